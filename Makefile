@@ -1,0 +1,94 @@
+# efec: RTL to GDS
+# stages are redone when the content of their inputs changes (stamps under build/stamps)
+
+CHIEN_POSITIONS ?= 320
+BUILD := build/efec
+STAMPS := build/stamps
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+UNITS := line_input line_store bch_decoder rs_decoder merge_stats reencoder error_injector ring_node ring_core_access clock_reset
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+STD_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach m,$(MACROS),$(SRAM)/lef/$(m).lef)
+MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+SYNTH_SDC := flow/efec_otu3.sdc
+SDC_FILES := $(wildcard flow/*.sdc)
+
+include tools/tools.mk
+
+.PHONY: all lint model-test bench synth floorplan place cts route final check-floorplan signoff early clean FORCE
+all: final
+
+# content stamps
+$(STAMPS)/rtl: FORCE
+	@scripts/content_stamp.sh $@ $(RTL_FILES) design.json
+$(STAMPS)/sdc: FORCE
+	@scripts/content_stamp.sh $@ $(SDC_FILES)
+$(STAMPS)/synth_script: FORCE
+	@scripts/content_stamp.sh $@ tools/synth.tcl tools/tools.mk Makefile
+$(STAMPS)/floorplan_scripts: FORCE
+	@scripts/content_stamp.sh $@ flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_settings.tcl
+$(STAMPS)/place_scripts: FORCE
+	@scripts/content_stamp.sh $@ flow/place.tcl flow/scan_stitch.tcl
+$(STAMPS)/cts_scripts: FORCE
+	@scripts/content_stamp.sh $@ flow/cts.tcl
+$(STAMPS)/route_scripts: FORCE
+	@scripts/content_stamp.sh $@ flow/route.tcl
+$(STAMPS)/final_scripts: FORCE
+	@scripts/content_stamp.sh $@ flow/final.tcl scripts/merge_gds.py
+
+# synthesis
+synth: $(BUILD)/synth/synth.v
+$(BUILD)/synth/synth.v: $(STAMPS)/rtl $(STAMPS)/sdc $(STAMPS)/synth_script
+	mkdir -p $(BUILD)/synth
+	$(call run_synthesis,$(BUILD)/synth)
+
+# layout stages, each saving its database
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth/synth.v $(STAMPS)/floorplan_scripts
+	mkdir -p $(BUILD)/reports $(BUILD)/logs
+	$(call run_stage,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
+
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place_scripts
+	$(call run_stage,flow/place.tcl,$(BUILD)/logs/3_place.log)
+
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts_scripts
+	$(call run_stage,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
+
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route_scripts
+	$(call run_stage,flow/route.tcl,$(BUILD)/logs/5_route.log)
+
+final: $(BUILD)/6_final.def
+$(BUILD)/6_final.def: $(BUILD)/5_route.odb $(STAMPS)/final_scripts
+	$(call run_stage,flow/final.tcl,$(BUILD)/logs/6_final.log)
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds
+
+# checks
+lint:
+	tests/lint.sh
+
+model-test:
+	python3 -m pytest -q tests/model
+
+check-floorplan: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py $(BUILD)/3_place.def flow/setup.tcl $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
+
+bench:
+	signoff run signoff/efec.toml --only lock,design,bench --out build/signoff-bench
+
+early: $(BUILD)/3_place.def
+	signoff run signoff/efec.toml --early $(BUILD)/3_place.def
+
+signoff: final
+	signoff run signoff/efec.toml
+
+clean:
+	rm -rf $(BUILD) $(STAMPS)

@@ -1,0 +1,28 @@
+source flow/setup.tcl
+read_db $build/4_cts.odb
+finish_setup
+set ::clock_tree_built 1
+read_sdc flow/efec_otu3.sdc
+set_propagated_clock [all_clocks]
+
+# global route
+# Metal2 is held back most because the cells' pins crowd it
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $build/reports/5_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap 0
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/5_congestion_after_repair.rpt
+
+repair_antennas -ratio_margin 30
+check_antennas
+
+# detailed route
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $build/reports/5_route_drc.rpt -verbose 1
+write_db $build/5_route.odb

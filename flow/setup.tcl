@@ -1,0 +1,37 @@
+# libraries, corners and wire models shared by every stage
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set store_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set log_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set build build/efec
+
+# corners
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro [list $store_macro $log_macro] {
+    read_liberty -corner slow $sram_views/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_views/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# physical views
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_views/lef/$store_macro.lef
+read_lef $sram_views/lef/$log_macro.lef
+
+proc finish_setup {} {
+    global platform
+    read_sdc -echo flow/efec_otu3.sdc
+    source $platform/setRC.tcl
+    set_extraction_rules_file $platform/rcx_patterns.rules
+
+    # TopMetal2 belongs to the chip
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+
+    # 5% on-chip variation, as at sign-off
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+}
