@@ -20,23 +20,18 @@ foreach lef $::env(MACRO_LEFS) {
 # the clock gate, lockup latch and delay cells are instantiated by hand where needed
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1 sg13g2_dlygate4sd* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
 
-# unit boundaries kept for the cell count by unit
-set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+# registers stay as written, so the register-level checks and the scan swap see each one
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
 
 read_slang -sv -top efec -G CHIEN_POSITIONS=$::env(CHIEN_POSITIONS) {*}$::env(SYNTH_FILES)
 link_design efec
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# registers stay as written, so the register-level checks and the scan swap see every one
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
-
 synthesize -effort medium -stages $out/stages
 
 report_results
 stat
-write_netlist $out/synth_hier.v
-write_cell_counts -netlist $out/synth_hier.v -top efec $out/cell_counts.txt
 write_netlist -flat $out/synth.v
-report_checks -path_count 20 > $out/synth_timing.rpt
+report_checks -path_count 20

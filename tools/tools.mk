@@ -12,7 +12,7 @@ EQUIV = eqcheck
 # synthesis of the block; run-record makes the run fail on anything dropped or guessed
 define run_synthesis
 	SYNTH_OUT=$(1) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) CHIEN_POSITIONS=$(CHIEN_POSITIONS) \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_KEEP="$(UNITS)" TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) \
+	SYNTH_THREADS=$(SYNTH_THREADS) TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) \
 	SLOW_LIB=$(SLOW_LIB) MACRO_LEFS="$(MACRO_LEFS)" MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" \
 	$(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1
 endef

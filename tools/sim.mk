@@ -1,0 +1,39 @@
+# four-state simulations in poppy, included by the Makefile
+# each run must end on BENCH PASS; poppy exits 1 on $error, $fatal or a failed assertion
+
+SIM ?= poppy
+SIM_OPTIONS := --timescale 1ns/100fs
+SIM_OUT := build/clocking
+
+CLOCKING_RTL := rtl/clock_reset.sv rtl/glitch_free_mux.sv rtl/clock_gate.sv rtl/sync_two_flop.sv rtl/reset_sync.sv
+CELL_MODELS := tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_or2_1.sv tb/cells/sg13g2_mux2_1.sv
+CLOCKING_BENCHES := clock_switch_tb reset_length_tb scan_capture_tb
+
+# run one bench: $(1) top, $(2) files, $(3) options, $(4) log suffix
+define run_sim
+	@mkdir -p $(SIM_OUT)
+	$(SIM) sim $(SIM_OPTIONS) $(3) --top $(1) $(2) > $(SIM_OUT)/$(1)$(4).log 2>&1 || (tail -20 $(SIM_OUT)/$(1)$(4).log; false)
+	@tail -1 $(SIM_OUT)/$(1)$(4).log | grep -qx 'BENCH PASS' || (echo "$(1)$(4): no BENCH PASS"; false)
+	@echo "$(1)$(4): pass"
+endef
+
+.PHONY: sim-clocking sim-xprop $(CLOCKING_BENCHES:%=sim-%)
+
+sim-clocking: $(CLOCKING_BENCHES:%=sim-%) sim-reset_length_random
+
+$(CLOCKING_BENCHES:%=sim-%): sim-%:
+	$(call run_sim,$*,$(CLOCKING_RTL) $(CELL_MODELS) tests/clocking/clock_watch.sv tests/clocking/$*.sv,--seed 1)
+
+# the reset bench again from random register contents
+.PHONY: sim-reset_length_random
+sim-reset_length_random:
+	$(call run_sim,reset_length_tb,$(CLOCKING_RTL) $(CELL_MODELS) tests/clocking/clock_watch.sv tests/clocking/reset_length_tb.sv,--seed 7 --two-state=random:7 --two-state-module clock_reset,_random)
+
+# whole block from unknown state: no control output may be unknown after reset
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+	RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+BLOCK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+sim-xprop:
+	$(call run_sim,efec_xprop_tb,$(BLOCK_RTL) $(CELL_MODELS) $(SRAM_MODELS) tests/clocking/efec_xprop_tb.sv,--seed 1 -notimingchecks)
