@@ -18,7 +18,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap 0
+repair_timing -setup
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement

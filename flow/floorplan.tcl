@@ -36,10 +36,17 @@ foreach inst [$block getInsts] {
 # the store block with its pin channels is one keep-out of 1431 x 1340 um
 set store_width 1431.0
 set store_height 1340.0
-set store_macros [lsort -dictionary -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} \
-    [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $store_macro ? $inst : [continue]}}]]
-set log_macros [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} \
-    [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $log_macro ? $inst : [continue]}}]]
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+set store_macros [macros_of $store_macro]
+set log_macros [macros_of $log_macro]
 puts "floorplan: [llength $store_macros] store macros, [llength $log_macros] log macros"
 if {[llength $store_macros] != 10 || [llength $log_macros] != 2} {
     error "floorplan: expected 10 store and 2 log macros"
@@ -72,6 +79,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # store: two columns of five macros around the die centre
 # pins are on the macro's bottom edge, so rows face each other in pairs across an 80 um channel
@@ -120,6 +129,9 @@ foreach inst $log_macros {
     place_macro -macro_name [$inst getName] -location [list [snap $x 0.48] [snap $y 0.42]] -orientation R0
     set x [expr {$x - $log_width - 2 * $halo}]
 }
+
+# rows stop at the halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # halos as hard placement blockages
 foreach inst [concat $store_macros $log_macros] {

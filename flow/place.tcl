@@ -3,6 +3,9 @@ read_db $build/2_floorplan.odb
 finish_setup
 source flow/scan_settings.tcl
 
+# buffers from synthesis were chosen before the cells had places
+remove_buffers
+
 # first placement, for the scan order
 set placement_density 0.62
 global_placement -density $placement_density -skip_io
@@ -15,7 +18,7 @@ repair_design
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap 0
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $build/reports/5_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap 0
+repair_timing -setup
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -start_incremental

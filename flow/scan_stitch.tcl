@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
         lappend core_flops [list $row $key $inst]
     }
 }
-set core_order [lmap entry [lsort -integer -index 0 -stable [lsort -integer -index 1 $core_flops]] {lindex $entry 2}]
-set ring_order [lmap entry [lsort -integer -index 0 -stable [lsort -integer -index 1 $ring_flops]] {lindex $entry 2}]
+set core_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $core_flops]] {lindex $entry 2}]
+set ring_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ring_flops]] {lindex $entry 2}]
 set total [expr {[llength $core_order] + [llength $ring_order]}]
 puts "scan stitch: [llength $core_order] core flops, [llength $ring_order] ring flops, $scan_chains chains"
 
@@ -41,7 +41,7 @@ proc output_net {inst} {
 
 # a chain must not end on the first stage of a synchronizer, because its output may be metastable
 proc first_stage {inst} {
-    return [string match *first* [$inst getName]]
+    return [regexp {\.stage(\$|\\?\[)} [$inst getName]]
 }
 
 # chain lengths differ by one at most

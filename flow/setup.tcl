@@ -28,7 +28,9 @@ proc finish_setup {} {
     set_extraction_rules_file $platform/rcx_patterns.rules
 
     # TopMetal2 belongs to the chip
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+        set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    }
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 
     # 5% on-chip variation, as at sign-off
