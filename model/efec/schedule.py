@@ -1,0 +1,230 @@
+import math
+import random
+from dataclasses import dataclass
+
+from . import layout
+
+LATENCY = 512
+QUERY_DELAY = 496
+MASK_LATENCY = 2
+MERGE_LATENCY = 1
+REENCODER_LATENCY = 3
+INJECTOR_LATENCY = 1
+KE_PERIOD = 32
+OUTER_KE_CYCLES = 18
+OUTER_CHIEN_CYCLES = math.ceil(layout.OUTER_LENGTH / 32)
+OUTER_PIPELINE = 4
+OUTER_LIST_DELAY = OUTER_KE_CYCLES + OUTER_CHIEN_CYCLES + OUTER_PIPELINE
+
+
+def lane_cycle(row, lane):
+    return layout.ROW_WORDS * row + layout.word_of_lane(lane)
+
+
+def bit_cycle(row, bit):
+    return layout.ROW_WORDS * row + bit // layout.WORD_BITS
+
+
+@dataclass
+class OuterTiming:
+    codeword: int
+    first_data: int
+    last_data: int
+    last_parity: int
+    start: int
+    ready: int
+    deadline: int
+
+    @property
+    def margin(self):
+        return self.deadline - self.ready
+
+
+def outer_arrivals():
+    arrivals = []
+    for codeword in range(layout.OUTER_CODEWORDS):
+        first = lane_cycle(*layout.data_location(layout.outer_data_index(codeword, 0)))
+        last = lane_cycle(*layout.data_location(layout.outer_data_index(codeword, layout.OUTER_DATA - 1)))
+        parity = max(lane_cycle(*place) for place in layout.PARITY_LANES[codeword])
+        arrivals.append((first, last, parity))
+    return arrivals
+
+
+def outer_starts(outer_wait):
+    arrivals = outer_arrivals()
+    count = layout.OUTER_CODEWORDS
+    starts = [None] * count
+    previous = -10 ** 9
+    for sweep in range(4):
+        for codeword in range(count):
+            earliest = arrivals[codeword][2] + outer_wait + layout.MF_WORDS * sweep
+            previous = max(earliest, previous + KE_PERIOD)
+            starts[codeword] = previous - layout.MF_WORDS * sweep
+    return starts
+
+
+def outer_schedule(outer_wait):
+    timings = []
+    for codeword, ((first, last, parity), start) in enumerate(zip(outer_arrivals(), outer_starts(outer_wait))):
+        timings.append(OuterTiming(codeword, first, last, parity, start,
+                                   start + OUTER_LIST_DELAY, first + QUERY_DELAY))
+    return timings
+
+
+def largest_outer_wait(reserve=0):
+    wait = 0
+    while min(t.margin for t in outer_schedule(wait + 1)) >= reserve:
+        wait += 1
+    if min(t.margin for t in outer_schedule(wait)) < reserve:
+        raise ArithmeticError("no outer wait meets the deadlines")
+    return wait
+
+
+def open_sets(timings):
+    return _peak([(t.first_data, t.start) for t in timings])
+
+
+def key_equation_queue(timings):
+    return _peak([(t.last_parity + 1, t.start) for t in timings])
+
+
+def _peak(intervals):
+    period = layout.MF_WORDS
+    span = max(end for _, end in intervals) + period
+    counts = [0] * (span + 2 * period)
+    for begin, end in intervals:
+        for shift in range(-2, 3):
+            for cycle in range(begin + shift * period, end + shift * period):
+                if 0 <= cycle < len(counts):
+                    counts[cycle] += 1
+    return max(counts[period:2 * period])
+
+
+OUTER_WAIT = largest_outer_wait()
+
+
+# inner decode timeline
+
+INNER_SYNDROME_LATENCY = 2
+INNER_KE_CYCLES = 10
+INNER_SOLVERS = 2
+CHIEN_PIPELINE = 3
+FOLD_LATENCY = 2
+INNER_SOLVE_ORDER = [layout.INNER_CODEWORDS - 1] + list(range(layout.INNER_CODEWORDS - 1))
+
+
+def inner_first_word(k):
+    return layout.INNER_INFO_BITS * k // layout.WORD_BITS
+
+
+def inner_last_word(k):
+    last = layout.INNER_PARITY_FIRST_BIT + layout.INNER_ZONE_BITS * (k + 1) - 1
+    return last // layout.WORD_BITS
+
+
+@dataclass
+class Locator:
+    key: object
+    ready: int
+    scan: int
+    deadline: int
+    ke_start: int = 0
+    arrival: int = 0
+    start: int = 0
+    release: int = 0
+    overload: bool = False
+
+
+def scan_length(exponents, corrected):
+    if not corrected:
+        return layout.INNER_LENGTH
+    return layout.INNER_LENGTH - min(exponents)
+
+
+class InnerDecoder:
+
+    def __init__(self, positions):
+        self.positions = positions
+        self.group = math.gcd(layout.INNER_LENGTH, positions)
+        self.groups_per_cycle = positions // self.group
+        self.full_pass = math.ceil(layout.INNER_LENGTH / positions)
+        self.solver_free = [0] * INNER_SOLVERS
+        self.bank_end = 0
+        self.waiting = []
+        self.queue_peak = 0
+
+    def solve(self, locators):
+        for locator in locators:
+            solver = min(range(INNER_SOLVERS), key=lambda s: self.solver_free[s])
+            locator.ke_start = max(locator.ready, self.solver_free[solver])
+            self.solver_free[solver] = locator.ke_start + INNER_KE_CYCLES
+            locator.arrival = self.solver_free[solver]
+        for locator in sorted(locators, key=lambda item: item.arrival):
+            start_group = max(locator.arrival * self.groups_per_cycle, self.bank_end)
+            locator.start = start_group // self.groups_per_cycle
+            self.waiting = [end for end in self.waiting if end > locator.arrival]
+            self.waiting.append(locator.start)
+            self.queue_peak = max(self.queue_peak, len(self.waiting))
+            if locator.start + self.full_pass + CHIEN_PIPELINE > locator.deadline:
+                locator.overload = True
+                locator.release = locator.start
+                continue
+            self.bank_end = start_group + math.ceil(locator.scan / self.group)
+            locator.release = (self.bank_end - 1) // self.groups_per_cycle + 1 + CHIEN_PIPELINE
+
+
+def row_locators(row_start, outcomes):
+    locators = []
+    for k in INNER_SOLVE_ORDER:
+        if k not in outcomes:
+            continue
+        corrected, exponents = outcomes[k]
+        locators.append(Locator(
+            key=k,
+            ready=row_start + inner_last_word(k) + INNER_SYNDROME_LATENCY,
+            scan=scan_length(exponents, corrected),
+            deadline=row_start + inner_first_word(k) + QUERY_DELAY))
+    return locators
+
+
+# every correcting pass scans all 2040 positions unless worst is false
+def chien_load(positions, rows, load, worst=True, seed=1):
+    rng = random.Random(seed)
+    decoder = InnerDecoder(positions)
+    overloads = 0
+    latest = 0
+    index = 0
+    for row in range(rows):
+        row_start = layout.ROW_WORDS * row
+        outcomes = {}
+        for k in range(layout.INNER_CODEWORDS):
+            if math.floor((index + 1) * load) > math.floor(index * load):
+                exponents = [0] if worst else rng.sample(range(layout.INNER_LENGTH), 8)
+                outcomes[k] = (True, exponents)
+            index += 1
+        locators = row_locators(row_start, outcomes)
+        decoder.solve(locators)
+        for locator in locators:
+            if locator.overload:
+                overloads += 1
+            else:
+                latest = max(latest, locator.release - (row_start + layout.ROW_WORDS - 1))
+    return overloads, latest, decoder.queue_peak
+
+
+def report():
+    timings = outer_schedule(OUTER_WAIT)
+    worst = min(t.margin for t in timings)
+    print(f"outer wait {OUTER_WAIT}, first start {timings[0].start}, period {KE_PERIOD}")
+    print(f"worst margin {worst} at codewords {[t.codeword for t in timings if t.margin == worst]}")
+    print(f"start after last parity {min(t.start - t.last_parity for t in timings)}"
+          f" to {max(t.start - t.last_parity for t in timings)}")
+    print(f"open syndrome sets {open_sets(timings)}, key-equation queue {key_equation_queue(timings)}")
+    for positions, load in ((320, 1.0), (160, 0.5), (120, 120 / 320), (96, 96 / 320), (120, 1.0)):
+        overloads, latest, peak = chien_load(positions, 64, load)
+        print(f"chien P {positions} load {load:.3f}: overloads {overloads} in 1024 codewords,"
+              f" last list {latest} cycles after row end, queue {peak}")
+
+
+if __name__ == "__main__":
+    report()

@@ -1,0 +1,56 @@
+import pathlib
+
+from efec import layout, schedule
+
+
+def test_outer_wait_is_the_largest_that_meets_every_deadline():
+    timings = schedule.outer_schedule(schedule.OUTER_WAIT)
+    assert min(t.margin for t in timings) >= 0
+    assert min(t.margin for t in schedule.outer_schedule(schedule.OUTER_WAIT + 1)) < 0
+    assert schedule.OUTER_WAIT == 209
+
+
+def test_key_equation_starts_every_32_cycles():
+    timings = schedule.outer_schedule(schedule.OUTER_WAIT)
+    for before, after in zip(timings, timings[1:]):
+        assert after.start - before.start == schedule.KE_PERIOD
+    assert timings[0].start + layout.MF_WORDS == timings[-1].start + schedule.KE_PERIOD
+    for t in timings:
+        assert t.start >= t.last_parity + schedule.OUTER_WAIT
+        assert t.first_data < t.last_data < t.last_parity
+
+
+def test_parity_row_lists_fold_in_time():
+    timings = schedule.outer_schedule(schedule.OUTER_WAIT)
+    overloads, latest, _ = schedule.chien_load(320, 32, 1.0)
+    assert overloads == 0
+    for t in timings:
+        row_end = (t.last_parity // layout.ROW_WORDS + 1) * layout.ROW_WORDS - 1
+        assert row_end + latest + 4 + schedule.FOLD_LATENCY < t.start
+
+
+def test_syndrome_sets_and_queue():
+    timings = schedule.outer_schedule(schedule.OUTER_WAIT)
+    assert schedule.open_sets(timings) == 14
+    assert schedule.key_equation_queue(timings) == 10
+
+
+def test_generated_package_is_current():
+    import importlib.util
+    root = pathlib.Path(__file__).resolve().parents[2]
+    spec = importlib.util.spec_from_file_location("gen_tables", root / "scripts" / "gen_tables.py")
+    generator = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(generator)
+    text = generator.package(schedule.OUTER_WAIT)
+    assert (root / "rtl" / "efec_tables_pkg.sv").read_text() == text
+
+
+def test_generated_vectors_are_current(tmp_path):
+    import subprocess
+    import sys
+    root = pathlib.Path(__file__).resolve().parents[2]
+    subprocess.run([sys.executable, str(root / "scripts" / "gen_vectors.py"), "--output-dir", str(tmp_path)],
+                   check=True, capture_output=True)
+    for name in ("vectors_rx.hex", "vectors_tx.hex", "vectors_counters.hex", "vectors_log.hex",
+                 "injector_masks.hex"):
+        assert (tmp_path / name).read_bytes() == (root / "tests" / "cases" / name).read_bytes(), name
