@@ -5,8 +5,8 @@ SIM ?= poppy
 SIM_OPTIONS := --timescale 1ns/100fs
 SIM_OUT := build/clocking
 
-CLOCKING_RTL := rtl/clock_reset.sv rtl/glitch_free_mux.sv rtl/clock_gate.sv rtl/sync_two_flop.sv rtl/reset_sync.sv
-CELL_MODELS := tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_or2_1.sv tb/cells/sg13g2_mux2_1.sv
+CLOCKING_RTL := rtl/clock_reset.sv rtl/glitch_free_mux.sv rtl/sync_two_flop.sv rtl/reset_sync.sv
+CELL_MODELS := tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_lgcp_1.sv tb/cells/sg13g2_or2_1.sv tb/cells/sg13g2_mux2_1.sv
 CLOCKING_BENCHES := clock_switch_tb reset_length_tb scan_capture_tb
 
 # run one bench: $(1) top, $(2) files, $(3) options, $(4) log suffix
