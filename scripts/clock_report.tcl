@@ -1,5 +1,3 @@
-# openroad -no_init -exit scripts/clock_report.tcl, from the project root
-
 set max_insertion 3.0
 set max_skew 0.6
 set modes {otu3 otu2}
@@ -109,10 +107,11 @@ foreach mode $modes {
         set text [read [set handle [open $log]]]
         close $handle
 
-        # the line clock must reach its tree, and every sink must have a figure
-        set line_clock [expr {$mode eq "otu3" ? "rx3_clk" : "rx2_clk"}]
-        if {![regexp "FIGURE $mode $corner $line_clock tree " $text] || ![regexp {UNREAD_COUNT 0} $text]} {
-            puts "clock report: $mode $corner has no $line_clock figure or an unread sink, see $log"
+        # exactly the mode's line clock and ring_clk reach the trees, and every sink has a figure
+        set expected [lsort [list [expr {$mode eq "otu3" ? "rx3_clk" : "rx2_clk"}] ring_clk]]
+        set trees [lsort [lmap {line clock} [regexp -all -inline -line "^FIGURE $mode $corner (\\S+) tree " $text] { set clock }]]
+        if {$trees ne $expected || ![regexp {UNREAD_COUNT 0} $text]} {
+            puts "clock report: $mode $corner has trees of {$trees}, not {$expected}, or an unread sink, see $log"
             incr failures
         }
         foreach {line insertion skew} [regexp -all -inline -line {^FIGURE \S+ \S+ \S+ \S+ \d+ ([-\d.]+) ([-\d.]+) .*$} $text] {

@@ -1,0 +1,112 @@
+# clocks
+create_clock -name rx3_clk -period 7.4388 [get_ports rx3_clk]
+create_clock -name rx2_clk -period 28.84 [get_ports rx2_clk]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.22316 [get_clocks rx3_clk]
+set_clock_uncertainty -setup 0.8652 [get_clocks rx2_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks {scan_clk ring_clk}]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# mode selection, with efec_mode set by the mode's own file
+# each glitch-free mux passes one clock in a mode, so the closed side's gate output is held at 0
+# and exactly one source clock reaches core_clk and ring_domain_clk.
+# a gate that is not found stops the read, since every clock would then reach both trees unnoticed.
+proc mux_gate {name} {
+    set pins [get_pins -quiet u_clock_reset.$name/GCLK]
+    if {![llength $pins]} {
+        error "no clock mux gate u_clock_reset.$name"
+    }
+    return $pins
+}
+
+if {$efec_mode eq "otu3"} {
+    # mode_otu3 high: the line mux keeps rx2_clk out
+    set_case_analysis 0 [mux_gate u_line_mux.u_gate_b]
+} else {
+    # otu2 passes rx2_clk, and scan tests run with mode_otu3 high, so shift passes rx3_clk at the line mux
+    set_case_analysis 0 [mux_gate u_line_mux.u_gate_[expr {$efec_mode eq "otu2" ? "a" : "b"}]]
+}
+if {$efec_mode eq "shift"} {
+    # scan_mode high: core and ring domains take scan_clk, their functional sides are closed
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 0 [mux_gate u_core_mux.u_gate_a]
+    set_case_analysis 0 [mux_gate u_ring_mux.u_gate_a]
+    # shift alone is timed here, because the capture pulse runs through the functional tree as in otu3 and otu2
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # functional modes: scan_mode and scan_en are low, so the scan sides of both muxes are closed
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [mux_gate u_core_mux.u_gate_b]
+    set_case_analysis 0 [mux_gate u_ring_mux.u_gate_b]
+}
+
+# drive, load and derates
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+
+# scan ports
+# the tester shifts at the chip's pins, so scan_in and scan_out keep 40% of scan_clk against the pin in every mode
+set_input_delay -clock scan_clk -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
+
+if {$efec_mode eq "shift"} {
+    # every other port at 40% of scan_clk against the pin as well
+    set shift_inputs [get_ports {rx_data[*] rx_sof ring_in_data[*] ring_in_valid}]
+    set shift_outputs [get_ports {tx_data[*] tx_sof ring_out_data[*] ring_out_valid}]
+    set_input_delay -clock scan_clk -max 16.0 $shift_inputs
+    set_input_delay -clock scan_clk -min 0.0 $shift_inputs
+    set_output_delay -clock scan_clk -max 16.0 $shift_outputs
+    set_output_delay -clock scan_clk -min 0.0 $shift_outputs
+} else {
+    # line interface
+    set line_period [expr {$efec_mode eq "otu2" ? 28.84 : 7.4388}]
+    set line [at_mean_arrival [expr {$efec_mode eq "otu2" ? "rx2_clk" : "rx3_clk"}]]
+    set_input_delay {*}$line -max [expr {0.45 * $line_period}] [get_ports {rx_data[*] rx_sof}]
+    set_input_delay {*}$line -min 0.0 [get_ports {rx_data[*] rx_sof}]
+
+    # transmit interface
+    set_output_delay {*}$line -max [expr {0.40 * $line_period}] [get_ports {tx_data[*] tx_sof}]
+    set_output_delay {*}$line -min 0.0 [get_ports {tx_data[*] tx_sof}]
+
+    # register ring
+    set ring [at_mean_arrival ring_clk]
+    set_input_delay {*}$ring -max 16.0 [get_ports {ring_in_data[*] ring_in_valid}]
+    set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+    set_output_delay {*}$ring -max 16.0 [get_ports {ring_out_data[*] ring_out_valid}]
+    set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+    # each chain ends on a line or ring clock register, whose value at scan_out nobody reads in these modes,
+    # so that crossing to scan_clk gets a loose bound of one scan_clk period
+    set_max_delay -ignore_clock_latency 40.0 -to [get_ports {scan_out[*]}]
+}
+
+# asynchronous inputs
+# the resets assert asynchronously and are released through synchronizers, and mode_otu3 is sampled only by
+# the clock muxes' synchronizers. The bound keeps each within one cycle of the fastest clock that samples it.
+set async_inputs [get_ports {rst_n ring_rst_n mode_otu3}]
+set_max_delay -ignore_clock_latency 7.0 -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# crossings
+# the clock muxes' handshakes and the ring to core request, acknowledge and held data all pass two-flop
+# synchronizers. A bound below the fastest period keeps held data ahead of the qualifier that releases it.
+set clocks {rx3_clk rx2_clk scan_clk ring_clk}
+foreach from $clocks {
+    foreach to $clocks {
+        if {$from ne $to} {
+            set_max_delay -ignore_clock_latency 7.0 -from [get_clocks $from] -to [get_clocks $to]
+            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+    }
+}

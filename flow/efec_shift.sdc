@@ -1,0 +1,2 @@
+set efec_mode shift
+source flow/efec_common.sdc

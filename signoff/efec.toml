@@ -1,0 +1,72 @@
+include = "signoff/efec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/efec/synth/synth.v"
+def = "build/efec/6_final.def"
+gds = "build/efec/6_final.gds"
+
+[[mode]]
+name = "otu3"
+sdc = ["flow/efec_otu3.sdc"]
+
+[[mode]]
+name = "otu2"
+sdc = ["flow/efec_otu2.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/efec_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched after the floorplan, and compared in functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from the core clock tree to the ring clock tree"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in shift the reset pins drive both domains directly, so that a zero shifted into a reset synchronizer resets nothing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets of the core and ring domains, released through reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mode_otu3"]
+reason = "static mode pin sampled by the clock muxes' two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_*_mux.a_on", "u_clock_reset.u_*_mux.b_on"]
+reason = "each side of a clock mux tells the other through a two-flop synchronizer that its gate is open"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_request", "u_ring_core_access.core_acknowledge", "u_ring_core_access.heartbeat_count"]
+reason = "request, acknowledge and heartbeat of the ring to core handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_write", "u_ring_node.core_address", "u_ring_node.core_write_data"]
+reason = "request fields held stable while the request is high, taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core_access.core_read_data"]
+reason = "read data held while the acknowledge is high, taken by the ring node only after the synchronized acknowledge"
