@@ -1,0 +1,169 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by readers who had only the requirements and the
+plan. They worked concrete cases through it and reported only faults that they could show with a failing
+case. The plan was fixed as the tables state, and the specification describes the fixed design. A later
+change of the architecture is reviewed the same way and added here.
+
+Each row names the test or run that covers the fault and its present state. "Passes" means that the check
+passes on the present RTL and model. "Not yet passing" means that the check exists and fails or stops
+before it reaches the case. "Not yet run" means that the check exists but has no recorded result. The
+testbench results were taken with the block at its default of P = 320, and the runs at the chosen P = 40
+are not yet run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Inner parity in fixed lanes of 32-word blocks landed on ODU and OPU overhead in row 2 of a
+       multiframe, so the re-encoder overwrote it, and a multiframe had 382 information bits too few.
+     - high
+     - Information is exactly columns 1 to 3824 of every row and all redundancy lies in columns 3825 to
+       4080. A row carries 16 inner codewords, and the outer RS(976,960) code takes lanes 0 to 3059 with
+       its parity in the 60-lane outer field.
+     - Model tests of the bit mapping and of clean multiframes: passes. Testbench check that every
+       information bit leaves unchanged on an error-free line: passes.
+   * - R2
+     - A Chien pass cost ceil(2040/P) cycles a locator, 7 at P = 320 against one codeword every 6.4
+       cycles, so the locator queue grew without bound at the stated load.
+     - high
+     - The bank runs on from one locator into the next at a boundary of gcd(2040, P) positions, the load
+       is defined as evenly spread, and a locator that cannot finish in time is discarded as overload.
+     - Model Chien queue tests at P = 320, at P/320 for lower P and beyond it: passes. Testbench
+       ``workload`` with ``FIGURE words_per_cycle`` at 1.0 and no overload, and ``burst``: passes.
+   * - R3
+     - The outer key equation waited for every inner list of its codeword. One list about 158 cycles late
+       made every later outer codeword miss its deadline until reset.
+     - high
+     - The outer key equation runs on a fixed schedule. A list that is late for any codeword it touches is
+       refused, applied nowhere and counted as inner overload.
+     - Model test of a list later than the start: passes. Testbench ``burst`` with fixed start times,
+       bounded overload and outer corrections right after the burst: passes.
+   * - R4
+     - With eight outer syndrome sets, a late inner list for the last block of codeword c arrived after
+       c + 8 had taken its set, giving a phantom outer correction or a bit flipped by both codes.
+     - high
+     - Every outer codeword keeps its own set from its first symbol to its key-equation start. The
+       schedule needs 14, which the RTL has.
+     - Model tests of the fold and of the set count: passes. Directed case in testbench
+       ``uncorrectable``: passes.
+   * - R5
+     - The outer root count ran over all 1023 positions, so a decode beyond t could accept a root
+       outside the shortened code and write into a parity lane.
+     - medium
+     - The Chien and Forney pass covers only the 976 positions of the code, and every root must lie there.
+     - Model tests with a weight-9 pattern from a weight-17 codeword, and the outer unit test with
+       roots outside the code: passes. Testbench ``uncorrectable``: passes.
+   * - R6
+     - Shifting a zero through a reset synchronizer reset its domain, and a zero in a mux select register
+       turned ``scan_clk`` off in mid-pattern.
+     - high
+     - The mux select registers stay off the chains and ``scan_mode`` forces them. Each reset
+       synchronizer is bypassed to its pin in scan mode.
+     - Four-state scan capture and clock switch runs, entering and leaving scan: passes. Scan shift
+       simulation through all sixteen chains of the placed netlist: not yet passing.
+   * - R7
+     - After a reset in mid-traffic, open codewords were decoded with their missing symbols taken as
+       zero, and a single wrong MFAS moved every open codeword.
+     - medium
+     - A flywheel that drops the multiframe only after three mismatches, and a validity bit on every
+       codeword set only if its first symbol arrived after lock.
+     - Model flywheel tests: passes. Testbench ``resets`` (counters zero two multiframes after a
+       mid-traffic reset) and ``lock`` (wrong MFAS, displaced ``rx_sof``): passes.
+   * - R8
+     - A core reset that cleared both mux selects stopped ``core_clk``, so the core's reset synchronizer
+       never saw an edge and the core stayed in reset.
+     - medium
+     - Each mux side is released by its own synchronizer on its own clock from a state that selects no
+       clock, and the core synchronizer releases once ``core_clk`` runs. ``rst_n`` has a minimum of
+       120 ns.
+     - Four-state reset run at exactly the minimum in each mode, alone and together, and from a random
+       start state: passes. Whole-block four-state run with ring accesses in the first served cycle
+       after each reset in both modes, and the ring unit test with a request in the first ring cycle
+       after a core reset: passes. Testbench ``resets``: passes.
+   * - R9
+     - Capture registers clocked 0.4 ns late left no room for the tree's spread within 3.0 ns and 0.6 ns
+       of skew, while the store read path needs 7.49 ns against 7.44 ns with balanced clocks.
+     - high
+     - The store macros are clocked 0.2 ns ahead of the register leaves, which gives about +0.13 ns, and
+       the specification states the two budget sums.
+     - Slow-corner timing after clock tree synthesis in ``otu3`` and ``otu2`` with the largest latency,
+       the spread over every clock pin, and the paths through ``B_DOUT``: not yet run.
+   * - R10
+     - The outline was sized before the scan swap, which adds about 0.25 mm2 and raises utilization from
+       about 59% to 65.5%.
+     - medium
+     - The floorplan counts every register at the area of its scan twin.
+     - Floorplan stage with the scan swap, and utilization read by the floorplan check: not yet run.
+   * - R11
+     - P moves only about 31,000 cells between 96 and 320, so a trial count above about 146,000 at
+       P = 320 stays above 115,000 at P = 96, and at P = 320 the Chien matrix needs twice the south
+       strip.
+     - medium
+     - P is chosen by the rule of the specification, below 96 only if P = 96 gives more than about
+       150,000 synthesized cells. The Chien bank may extend into the south of the west and east
+       regions.
+     - Trial synthesis of the whole block at P = 320 gave more than twice the sign-off ceiling, which set
+       P = 40. Trial synthesis at P = 40 with counts by unit, and the sign-off size check: not yet run.
+   * - R12
+     - Macro input hold of about 1.0 ns needs about 1,000 delay cells in channels that admitted only
+       registers, and the store stack needed 1,431 x 1,339 um.
+     - medium
+     - The channels admit the hold delay cells, the store block is 1,431 x 1,340 um, and the fifth row's
+       pins face the south strip.
+     - Hold into ``A_DIN``, ``A_ADDR`` and ``B_ADDR`` at both corners before and after repair, check
+       of the placement, and the floorplan check's keep-outs: not yet run.
+
+Second review
+-------------
+
+The fixed plan was read again for cases that the first review did not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Full scan had no usable capture cycle. Lowering ``scan_mode`` for capture ended the reset bypass,
+       and the mux then passed an uncounted number of line clock cycles.
+     - high
+     - ``scan_mode`` is static during a test and ``scan_en`` alone stops the shift clock. Each fall of
+       ``scan_en`` gives exactly one functional pulse to one domain, chosen by ``mode_otu3``.
+     - Four-state scan capture run: passes.
+   * - S2
+     - The first root of the outer code, the bit order of a symbol, the coefficient order and the
+       ``rx_data`` index of row bit 0 were not defined, so a self-consistent design could reject real
+       traffic.
+     - high
+     - :doc:`codes` defines them: roots alpha^0 to alpha^15, symbols MSB first, ``rx_data[319]`` first in
+       line order.
+     - Model tests that build codewords independently, by generator roots and by evaluation: passes.
+   * - S3
+     - A ring access ended by a ring reset or a timeout stayed live in the core and could write a wrong
+       register with a changed address or data.
+     - high
+     - The held address and data change only when a new access starts, and after every timeout or ring
+       reset no access starts before the recovery rule of :doc:`interface` is met.
+     - Ring unit test with ring resets, core resets and timeouts during core writes: passes. Its run
+       with the recovery rule disabled fails, as it must.
+   * - S4
+     - The correction log could be overwritten before the ring had read a bank.
+     - medium
+     - Two banks swap only on a write to ``LOG_RELEASE``, and entries that find the active bank full are
+       dropped and counted.
+     - Merge unit test of releases against entry writes, full banks, drops and queue overflow: passes.
