@@ -12,7 +12,7 @@ set row_height 3.78
 
 # outline from the netlist
 # every register is counted as its scan twin, because the scan swap follows the floorplan
-set scan_twin {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
+set scan_twin {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0

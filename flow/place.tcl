@@ -6,6 +6,64 @@ source flow/scan_settings.tcl
 # buffers from synthesis were chosen before the cells had places
 remove_buffers
 
+# store pin registers
+# each macro's address, write data and capture registers are fenced into the 40 um strip in front of its pins,
+# because the read access leaves the capture path no room for wire or buffers
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strip_near [expr {20 * $dbu}]
+set strip_far [expr {60 * $dbu}]
+set slice 0
+foreach entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $store_macro ? [list [$inst getName] $inst] : [continue]}}]] {
+    set macro [lindex $entry 1]
+    regexp {g_macro.?\[(\d+)} [$macro getName] -> slice
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "R0"} {
+        set y1 [expr {[$box yMin] - $strip_far}]
+        set y2 [expr {[$box yMin] - $strip_near}]
+    } else {
+        set y1 [expr {[$box yMax] + $strip_near}]
+        set y2 [expr {[$box yMax] + $strip_far}]
+    }
+    set region [odb::dbRegion_create $block "store_pins_$slice"]
+    odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+    set group [odb::dbGroup_create $region "store_pins_$slice"]
+    set members 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first "u_line_store.g_macro\[$slice\]." $name] == 0 && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "place: store slice $slice fences $members cells"
+}
+
+# clock muxes
+# the line and core muxes sit beside the line clock pins at the middle of the west edge, so the core tree
+# starts there; the ring mux sits under the ring and scan clock pins on the north edge
+proc fence {name pattern x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "place: fence $name holds $members cells"
+}
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+fence line_clock_mux {u_clock_reset.u_line_mux.*} 32 [expr {$die_height / 2 - 40}] 112 [expr {$die_height / 2 + 40}]
+fence core_clock_mux {u_clock_reset.u_core_mux.*} 32 [expr {$die_height / 2 - 40}] 112 [expr {$die_height / 2 + 40}]
+
 # first placement, for the scan order
 set placement_density 0.62
 global_placement -density $placement_density -skip_io

@@ -89,17 +89,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr index
     }
 
-    # last flop to the scan_out port; the tie that held the port low goes
+    # last flop to the scan_out port; the tie that held the port low goes once it drives nothing else
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$port getNet]
     $port disconnect
+    set loads 0
+    set ties {}
     foreach iterm [$old_net getITerms] {
-        set driver [$iterm getInst]
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
+        if {[$iterm isOutputSignal]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
         }
     }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
         odb::dbNet_destroy $old_net
     }
     $port connect $source_net
