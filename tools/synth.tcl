@@ -21,6 +21,7 @@ foreach lef $::env(MACRO_LEFS) {
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1 sg13g2_dlygate4sd* sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # registers stay as written, so the register-level checks and the scan swap see each one
+set_memory_limit 16384
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
