@@ -210,7 +210,8 @@ module rs_chien_forney
 
   assign queue_push = found_mask != '0;
   assign take_root = (current_mask != '0) && omega_ready[current_tag];
-  assign refill = (current_mask == '0) || (take_root && ((current_mask & below) == '0));
+  // a new search cycle is taken only once the current one is empty, which keeps this loop short
+  assign refill = current_mask == '0;
   assign queue_pop = refill && (queue_count != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -345,8 +346,8 @@ module rs_chien_forney
     value8 <= gf10_multiply(numerator7, inverse7);
   end
 
-  // per-codeword state, results and entries to the list store; the root count of a search cycle is
-  // added two cycles later, so the result comes two cycles after the last search cycle
+  // per-codeword state, results and entries to the list store. The root count of a search cycle is
+  // added two cycles later, so the result comes two cycles after the last search cycle.
   logic [3:0] root_total;
   logic [3:0] cycle_roots;
   logic       count_valid;

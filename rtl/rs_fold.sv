@@ -26,9 +26,9 @@ module rs_fold
     output syndromes_t [1:0]     fold_value
 );
 
-  // A list is accepted only if every codeword it touches starts its key equation at least this many
-  // cycles after the last decode step: wait for the previous list 8, own dispatch 8, bus holds for
-  // closing and parity writes up to 20, engine 4, with the rest kept as reserve.
+  // a list is accepted only if every codeword it touches starts its key equation at least this many
+  // cycles after the last decode step. That covers the previous list's dispatch (8), its own (8), bus
+  // holds for closing and parity writes (up to 20) and the engine (4), with the rest kept as reserve.
   localparam int FOLD_MARGIN = 64;
 
   typedef struct packed {
@@ -128,7 +128,7 @@ module rs_fold
     return result;
   endfunction
 
-  // constants of the list's row, taken once when the list is
+  // constants of the list's row, looked up once at intake
   typedef struct packed {
     logic [5:0] first_block;
     logic [5:0] used;
@@ -227,8 +227,8 @@ module rs_fold
     logic [3:0]         bit_index;
   } schedule_step_t;
 
-  // key-equation start of the owner in cycles of the list's multiframe; base and mf_behind are taken
-  // in one cycle, so the set is right across a multiframe start
+  // key-equation start of the owner in cycles of the list's multiframe. The base and mf_behind are
+  // taken in one cycle, so the set is right across a multiframe start.
   function automatic schedule_step_t schedule_step(owner_step_t value, logic [1:0] mf_behind, logic [4:0] base);
     schedule_step_t result;
     result.fold = value.fold;
@@ -367,7 +367,7 @@ module rs_fold
     end
   end
 
-  // dispatch, one fold a cycle; a bus held for a closing or parity write takes no fold
+  // dispatch, one fold a cycle, none to a bus held for a closing or parity write
   logic       engine_valid;
   logic [2:0] engine_entry;
 

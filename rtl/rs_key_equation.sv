@@ -40,7 +40,7 @@ module rs_key_equation
       .gated_clk   (gated_clk)
   );
 
-  // syndromes rotate so that the next one is always at the head; the window holds S(r-i)
+  // syndromes rotate so that the next one is at the head, and the window holds S(r - i)
   syndromes_t          rotation;
   symbol_t [0:OUTER_T] window;
   locator_t            lambda;

@@ -39,7 +39,7 @@ module rs_lists
   localparam int FIELD_FIRST_WORD = LAST_DATA_WORD;
 
   // a record is opened when its search starts, filled by the Forney values and marked when the root
-  // count is known; only a marked record is applied
+  // count is known. Only a marked record is applied.
   record_t [0:RECORD_COUNT-1] records;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,7 +143,7 @@ module rs_lists
     end
   end
 
-  // slot k holds codeword (block + 1 - k) of the queried word; its record is found a cycle ahead
+  // slot k holds codeword block + 1 - k of the queried word, whose record is found a cycle ahead
   logic [0:4][5:0]    slot_codeword;
   logic [0:4][2:0]    slot_multiframe;
   logic [0:4][2:0]    slot_record;

@@ -15,13 +15,13 @@ package rs_pkg;
   localparam int MULTIFRAME_WORDS = 1632;
   localparam int LAST_DATA_WORD = 95;
 
-  // Sets go round in codeword order. At most 14 codewords are open at once, and 51 is 9 modulo 14, so the
-  // set of codeword c of a multiframe is c plus that multiframe's base, and each base is 9 more than the last.
+  // sets go round in codeword order. At most 14 codewords are open at once, and 51 is 9 modulo 14, so the
+  // set of codeword c of a multiframe is c plus that multiframe's base, each base 9 more than the last.
   localparam int SET_COUNT = 14;
   localparam int SET_MULTIFRAME_STEP = OUTER_CODEWORDS % SET_COUNT;
 
-  // A list record lives from the start of its search to the query of its last parity symbol, at most
-  // about 180 cycles, so six records of codewords 32 cycles apart are enough.
+  // a list record lives from the start of its search to the query of its last parity symbol, at most
+  // about 180 cycles, so six records of codewords 32 cycles apart are enough
   localparam int RECORD_COUNT = 6;
 
   typedef symbol_t [0:OUTER_SYNDROMES-1] syndromes_t;

@@ -186,7 +186,7 @@ module rs_syndrome
     assign slot_sums[k] = horner8(slot_symbols[k]);
   end
 
-  // data accumulators of the four open data codewords
+  // data accumulators of the four open data codewords, each taking its neighbour's codeword in a shift word
   syndromes_t [1:4] accumulator;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -436,7 +436,7 @@ module rs_syndrome
     end
   end
 
-  // syndrome sets; each is written only on entry and by the buses, so each sits behind its own clock gate
+  // syndrome sets, written only on entry and by the buses, so each sits behind its own clock gate
   syndromes_t           sets [SET_COUNT];
   logic [SET_COUNT-1:0] set_valid;
   logic [SET_COUNT-1:0] set_open;
@@ -476,7 +476,7 @@ module rs_syndrome
     assign sets[s] = value;
   end
 
-  // key-equation schedule, decided one cycle ahead; consecutive codewords have consecutive sets
+  // key-equation schedule, decided one cycle ahead, with consecutive sets for consecutive codewords
   localparam int FIRST_BACK = int'(OUTER_KE_START_MF[FIRST_START]);
 
   logic [5:0]  start_next;
@@ -493,13 +493,22 @@ module rs_syndrome
   assign start_candidate = frame_start_in ? FIRST_START : start_next;
   assign start_due_in = cycle_in == (frame_start_in ? OUTER_KE_START[FIRST_START] : start_next_cycle);
 
+  // the sets of the candidate and of the one after it, each chosen late from values known early
+  localparam int FIRST_STEP_LOCKED = SET_MULTIFRAME_STEP * (1 - FIRST_BACK) + int'(FIRST_START);
+  localparam int FIRST_STEP_UNLOCKED = int'(FIRST_START) - SET_MULTIFRAME_STEP * FIRST_BACK;
+
+  logic [4:0] start_following_set;
+
   always_comb begin
     if (!frame_start_in) begin
       start_candidate_set = start_next_set;
+      start_following_set = set_add(start_next_set, 1);
     end else if (in_pos.mf_locked) begin
-      start_candidate_set = set_add(base, SET_MULTIFRAME_STEP * (1 - FIRST_BACK) + int'(FIRST_START));
+      start_candidate_set = set_add(base, FIRST_STEP_LOCKED);
+      start_following_set = set_add(base, FIRST_STEP_LOCKED + 1);
     end else begin
-      start_candidate_set = set_add(base, int'(FIRST_START) - SET_MULTIFRAME_STEP * FIRST_BACK);
+      start_candidate_set = set_add(base, FIRST_STEP_UNLOCKED);
+      start_following_set = set_add(base, FIRST_STEP_UNLOCKED + 1);
     end
   end
 
@@ -519,12 +528,12 @@ module rs_syndrome
       start_set <= start_candidate_set;
       if (start_due_in) begin
         start_next <= (start_candidate == 6'(OUTER_CODEWORDS - 1)) ? 6'd0 : start_candidate + 6'd1;
-        start_next_set <= set_add(start_candidate_set, 1);
+        start_next_set <= start_following_set;
       end else begin
         start_next <= start_candidate;
         start_next_set <= start_candidate_set;
       end
-      // looked up from the pointer one cycle later; starts are at least 32 cycles apart
+      // looked up from the pointer a cycle later, which is safe since starts are 32 cycles apart
       start_next_cycle <= OUTER_KE_START[start_next];
     end
   end

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Syndromes and expected lists for the key-equation and Chien/Forney test (tb_rs_key_chien.sv)."""
-
 import argparse
 import os
 import random

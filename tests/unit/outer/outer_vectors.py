@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Stimulus and expected results for the outer decoder unit test (tb_rs_decoder.sv).
-
-The stream starts at word 0 of a multiframe with the multiframe already locked, so global codeword c
-(from the reference model's layout) is valid exactly when c >= 0. Errors go only into codewords that
-finish well inside the run.
-"""
-
 import argparse
 import os
 import random

@@ -1,5 +1,4 @@
 #!/bin/sh
-# outer decoder unit tests: vectors from the reference model, benches in Verilator
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUTER_UNIT_DIR:-$root/build/outer/unit}
