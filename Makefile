@@ -1,7 +1,8 @@
 # efec: RTL to GDS
 # stages are redone when the content of their inputs changes (stamps under build/stamps)
 
-CHIEN_POSITIONS ?= 320
+# the sizing parameter is the RTL's own default, so that every tool sees the design as the testbench does
+CHIEN_POSITIONS := $(shell sed -n 's/.*parameter int CHIEN_POSITIONS = \([0-9]*\).*/\1/p' rtl/efec.sv)
 BUILD := build/efec
 STAMPS := build/stamps
 
@@ -20,8 +21,11 @@ SYNTH_SDC := flow/efec_otu3.sdc
 SDC_FILES := $(wildcard flow/*.sdc)
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/equivalence.mk
+include tools/scan.mk
 
-.PHONY: all lint model-test bench synth floorplan place cts route final check-floorplan signoff early clean FORCE
+.PHONY: all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
 all: final
 
 # content stamps
@@ -81,14 +85,29 @@ model-test:
 check-floorplan: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py $(BUILD)/3_place.def flow/setup.tcl $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
 
+unit-test:
+	tests/unit/ring/run.sh
+	tests/unit/reencoder/run.sh
+	tests/unit/inner/run.sh
+	tests/unit/outer/run.sh
+
 bench:
-	signoff run signoff/efec.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/efec.toml --only lock,design,bench,mutants --out build/signoff-bench
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/efec.toml --early $(BUILD)/3_place.def
 
+check-route: $(BUILD)/5_route.odb
+	python3 scripts/check_route.py $(BUILD)/reports/5_route_summary.txt signoff/pending
+
+# continuous integration: the test command of the README
+ci: bench model-test sim-clocking sim-xprop check-floorplan early route check-route equivalence
+
+# full sign-off from a clean checkout
 signoff: final
 	signoff run signoff/efec.toml
+	$(MAKE) scan-sim equivalence
+	openroad -no_init -exit scripts/clock_report.tcl
 
 clean:
 	rm -rf $(BUILD) $(STAMPS)

@@ -4,10 +4,10 @@ finish_setup
 
 # clock tree
 # the liberty fanout limit of 8 binds the tree too, so leaves are clustered by eight;
-# skew is bounded so that the tree does not spend it on timing
+# skew is bounded to 0.35 ns so that the leaves and the store macros' lead stay within 0.6 ns together
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 0.5
+    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 0.35
 set_propagated_clock [all_clocks]
 
 # store macros lead the register leaves

@@ -89,6 +89,10 @@ if {$efec_mode eq "shift"} {
     # each chain ends on a line or ring clock register, whose value at scan_out nobody reads in these modes,
     # so that crossing to scan_clk gets a loose bound of one scan_clk period
     set_max_delay -ignore_clock_latency 40.0 -to [get_ports {scan_out[*]}]
+
+    # scan_in reaches only the scan data pins of the chains' first flops, which the flops take only while
+    # scan_en is high; scan_en is held low in these modes, so the crossing from scan_clk carries nothing
+    set_false_path -from [get_ports {scan_in[*]}]
 }
 
 # asynchronous inputs

@@ -7,12 +7,12 @@ source flow/scan_settings.tcl
 remove_buffers
 
 # store pin registers
-# each macro's address, write data and capture registers are fenced into the 40 um strip in front of its pins,
+# each macro's address, write data and capture registers are fenced into the 20 um strip in front of its pins (its half of the channel),
 # because the read access leaves the capture path no room for wire or buffers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set strip_near [expr {20 * $dbu}]
-set strip_far [expr {60 * $dbu}]
+set strip_far [expr {40 * $dbu}]
 set slice 0
 foreach entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] getName] eq $store_macro ? [list [$inst getName] $inst] : [continue]}}]] {
@@ -43,7 +43,7 @@ foreach entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
 # clock muxes
 # the line and core muxes sit beside the line clock pins at the middle of the west edge, so the core tree
 # starts there; the ring mux sits under the ring and scan clock pins on the north edge
-proc fence {name pattern x1 y1 x2 y2} {
+proc fence {name patterns x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -51,9 +51,12 @@ proc fence {name pattern x1 y1 x2 y2} {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr members
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
         }
     }
     puts "place: fence $name holds $members cells"
@@ -61,8 +64,7 @@ proc fence {name pattern x1 y1 x2 y2} {
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-fence line_clock_mux {u_clock_reset.u_line_mux.*} 32 [expr {$die_height / 2 - 40}] 112 [expr {$die_height / 2 + 40}]
-fence core_clock_mux {u_clock_reset.u_core_mux.*} 32 [expr {$die_height / 2 - 40}] 112 [expr {$die_height / 2 + 40}]
+fence clock_muxes {u_clock_reset.u_line_mux.* u_clock_reset.u_core_mux.*} 32 [expr {$die_height / 2 - 40}] 112 [expr {$die_height / 2 + 40}]
 
 # first placement, for the scan order
 set placement_density 0.62

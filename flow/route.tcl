@@ -26,3 +26,25 @@ check_antennas
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $build/reports/5_route_drc.rpt -verbose 1
 write_db $build/5_route.odb
+
+# routed timing from extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set summary [open $build/reports/5_route_summary.txt w]
+puts $summary "setup_wns [sta::worst_slack_cmd max]"
+puts $summary "setup_tns [sta::total_negative_slack_cmd max]"
+puts $summary "hold_wns [sta::worst_slack_cmd min]"
+puts $summary "hold_tns [sta::total_negative_slack_cmd min]"
+puts $summary "router_violations [detailed_route_num_drvs]"
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts $summary "unrouted_nets $unrouted"
+close $summary
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/5_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/5_route_hold.rpt
