@@ -100,14 +100,21 @@
       "+test=vectors"
     ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/specification.rst",
+  "model": "model/efec/analyzer.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "flow/efec_otu3.sdc",
+      "flow/efec_otu2.sdc",
+      "flow/efec_shift.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_words_per_cycle",
     "claimed": null

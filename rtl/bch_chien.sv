@@ -116,7 +116,7 @@ module bch_chien
     end
   end
 
-  // bank state, one locator ending and one starting per cycle at most
+  // bank state
 
   logic                gated_clk;
   logic                bank_enable;
@@ -125,16 +125,17 @@ module bch_chien
   gf11_t [8:0]         a_value;
   logic                a_valid;
   logic [7:0]          a_left;
-  logic [TAG_BITS-1:0] a_tag;
+  logic [TAG_BITS-11:0] a_tag;
   logic [3:0]          a_degree;
   gf11_t [8:0]         b_value;
   logic                b_valid;
   logic [7:0]          b_start;
-  logic [TAG_BITS-1:0] b_tag;
+  logic [TAG_BITS-11:0] b_tag;
   logic [3:0]          b_degree;
 
   logic                a_end;
   logic                a_generation;
+  logic                low_generation;
   logic                cut;
   logic                cut_bank;
   logic                direct_take;
@@ -207,8 +208,8 @@ module bch_chien
 
   assign advance = bank_enable && (a_valid || b_valid || head_scan);
 
-  // A pass ends once its list holds as many roots as the locator's degree. The count is known one
-  // cycle after the evaluation, so the locator in the bank is cut only if it is still the same one.
+  // A pass ends once its list holds as many roots as the locator's degree. The count is registered
+  // two cycles after the evaluation, so the locator in the bank is cut only if it is still the same one.
   assign cut_bank = cut && low_generation == a_generation && a_valid && !a_end;
   assign queue_pop = (advance && (load_a || load_b)) || direct_take;
 
@@ -228,12 +229,12 @@ module bch_chien
       a_degree <= b_degree;
     end else if (load_a) begin
       a_value <= loaded;
-      a_tag <= head.tag;
+      a_tag <= head.tag[TAG_BITS-1:10];
       a_degree <= head.degree;
     end
     if (load_b) begin
       b_value <= loaded;
-      b_tag <= head.tag;
+      b_tag <= head.tag[TAG_BITS-1:10];
       b_degree <= head.degree;
       b_start <= next_a_left;
     end
@@ -255,18 +256,33 @@ module bch_chien
     end
   end
 
-  // evaluation, one input per group
+  // evaluation
 
   logic [POSITIONS-1:0] roots;
 
+  // group owners
+  logic [GROUPS-1:0] owner_a;
+  logic [GROUPS-1:0] owned;
+  logic [7:0]        next_split;
+
+  assign next_split = !next_a_valid ? 8'd0 : (next_a_left <= 8'(GROUPS) ? next_a_left : 8'(GROUPS));
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_a <= '0;
+      owned <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        owner_a[g] <= 8'(g) < next_split;
+        owned[g] <= 8'(g) < next_split || (load_b && 8'(g) >= next_a_left);
+      end
+    end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : group
-    logic        owner_a;
-    logic        owned;
     gf11_t [8:0] value;
 
-    assign owner_a = 8'(g) < split;
-    assign owned = owner_a || (b_valid && 8'(g) >= b_start);
-    assign value = owner_a ? a_value : b_value;
+    assign value = owner_a[g] ? a_value : b_value;
 
     for (genvar m = 1; m < 9; m++) begin : power
       logic [7:0]  low_a;
@@ -306,17 +322,35 @@ module bch_chien
         end
       end
 
-      assign roots[HARDWARE] = owned && (value[0] ^ term[1] ^ term[2] ^ term[3] ^ term[4]
+      assign roots[HARDWARE] = owned[g] && (value[0] ^ term[1] ^ term[2] ^ term[3] ^ term[4]
                                          ^ term[5] ^ term[6] ^ term[7] ^ term[8]) == '0;
     end
   end
 
-  // root register and what it belongs to
+  // root registers
+  // A second root register takes the bank's output while the first is still being emptied, so the
+  // bank's enable comes from a register and not from the end of the root extraction.
 
+  typedef struct packed {
+    logic [POSITIONS-1:0] found;
+    logic                 low_valid;
+    logic                 low_end;
+    logic                 low_generation;
+    logic [7:0]           low_groups;
+    logic [10:0]          low_base;
+    logic [TAG_BITS-11:0] low_tag;
+    logic [3:0]           low_degree;
+    logic                 high_valid;
+    logic [7:0]           high_start;
+  } flags_t;
+
+  flags_t               evaluated;
+  flags_t               current;
+  flags_t               waiting;
+  logic                 waiting_valid;
   logic [POSITIONS-1:0] found;
   logic                 low_valid;
   logic                 low_end;
-  logic                 low_generation;
   logic                 emitted;
   logic                 emitted_generation;
   logic                 stale;
@@ -331,37 +365,55 @@ module bch_chien
   logic                 final_step;
   logic                 result_hold;
   logic                 commit;
+  logic                 current_done;
+
+  always_comb begin
+    evaluated.found = roots & {POSITIONS{advance}};
+    evaluated.low_valid = a_valid && advance;
+    evaluated.low_end = a_end;
+    evaluated.low_generation = a_generation;
+    evaluated.low_groups = split;
+    evaluated.low_base = 11'((CODEWORD_GROUPS - int'(a_left)) * GROUP);
+    evaluated.low_tag = a_tag;
+    evaluated.low_degree = a_degree;
+    evaluated.high_valid = b_valid && advance;
+    evaluated.high_start = b_start;
+  end
+
+  assign current_done = commit && !more;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      found <= '0;
-      low_valid <= 1'b0;
-      low_end <= 1'b0;
-      low_generation <= 1'b0;
-      low_groups <= '0;
-      high_valid <= 1'b0;
-    end else if (commit && !more) begin
-      found <= roots & {POSITIONS{advance}};
-      low_valid <= a_valid && advance;
-      low_end <= a_end;
-      low_generation <= a_generation;
-      low_groups <= split;
-      high_valid <= b_valid && advance;
-    end else if (commit) begin
-      found <= found & ~taken;
+      current <= '0;
+      waiting <= '0;
+      waiting_valid <= 1'b0;
+    end else if (current_done) begin
+      current <= waiting_valid ? waiting : evaluated;
+      waiting_valid <= 1'b0;
+    end else begin
+      if (commit) begin
+        current.found <= current.found & ~taken;
+      end
+      if (advance) begin
+        waiting <= evaluated;
+        waiting_valid <= 1'b1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit && !more) begin
-      low_base <= 11'((CODEWORD_GROUPS - int'(a_left)) * GROUP);
-      low_tag <= a_tag[TAG_BITS-1:10];
-      low_degree <= a_degree;
-      high_start <= b_start;
-    end
-  end
+  assign found = current.found;
+  assign low_valid = current.low_valid;
+  assign low_end = current.low_end;
+  assign low_generation = current.low_generation;
+  assign low_groups = current.low_groups;
+  assign low_base = current.low_base;
+  assign low_tag = current.low_tag;
+  assign low_degree = current.low_degree;
+  assign high_valid = current.high_valid;
+  assign high_start = current.high_start;
 
-  // two roots a segment a cycle, the lowest and the highest
+  // root extraction
+  // Each segment gives up its lowest and highest root a cycle; a third one holds the bank.
 
   logic [CANDIDATES-1:0]       candidate_valid;
   logic [CANDIDATES-1:0]       candidate_low;
@@ -407,7 +459,7 @@ module bch_chien
     end
   end
 
-  // accumulated lists of the two owners
+  // lists of the two owners
 
   logic [3:0]       low_count;
   logic [7:0][10:0] low_positions;
@@ -451,11 +503,11 @@ module bch_chien
 
   assign final_step = !more;
   assign stale = emitted && emitted_generation == low_generation;
-  assign cut = final_step && low_valid && !low_end && !stale && low_degree != 4'd0 && low_count_next == low_degree;
-  assign list_done = final_step && low_valid && !stale && (low_end || cut);
+  assign cut = low_valid && !low_end && !stale && low_degree != 4'd0 && low_count == low_degree;
+  assign list_done = low_valid && !stale && ((final_step && low_end) || cut);
   assign result_hold = list_done && result_valid && !result_ready;
   assign commit = !result_hold;
-  assign bank_enable = commit && !more;
+  assign bank_enable = !waiting_valid;
   assign direct_take = head_direct && !(list_done && commit) && (!result_valid || result_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -463,7 +515,7 @@ module bch_chien
       low_count <= '0;
       high_count <= '0;
     end else if (commit) begin
-      if (final_step && (!low_valid || low_end || cut)) begin
+      if ((final_step && (!low_valid || low_end)) || cut) begin
         low_count <= high_valid ? high_count_next : 4'd0;
         high_count <= '0;
       end else begin
@@ -475,7 +527,7 @@ module bch_chien
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      if (final_step && (!low_valid || low_end || cut)) begin
+      if ((final_step && (!low_valid || low_end)) || cut) begin
         low_positions <= high_positions_next;
       end else begin
         low_positions <= low_positions_next;
@@ -489,13 +541,11 @@ module bch_chien
     if (!rst_n) begin
       emitted <= 1'b0;
       emitted_generation <= 1'b0;
-    end else if (commit && final_step) begin
-      if (cut) begin
-        emitted <= 1'b1;
-        emitted_generation <= low_generation;
-      end else if (low_valid && low_generation != emitted_generation) begin
-        emitted <= 1'b0;
-      end
+    end else if (commit && cut) begin
+      emitted <= 1'b1;
+      emitted_generation <= low_generation;
+    end else if (commit && final_step && low_valid && low_generation != emitted_generation) begin
+      emitted <= 1'b0;
     end
   end
 

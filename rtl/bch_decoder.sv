@@ -160,7 +160,12 @@ module bch_decoder
 
   // lists, fold handshake, masks and events
 
-  bch_lists u_lists (
+  // lists stored a row: the workload corrects at most P/320 of a row's 16 codewords
+  localparam int LISTS_PER_ROW = (16 * CHIEN_POSITIONS + 319) / 320 + 1 < 16 ? (16 * CHIEN_POSITIONS + 319) / 320 + 1 : 16;
+
+  bch_lists #(
+    .LISTS_PER_ROW (LISTS_PER_ROW)
+  ) u_lists (
     .clk                  (clk),
     .rst_n                (rst_n),
     .in_mf_locked         (in_mf_locked),

@@ -1,6 +1,8 @@
 module bch_lists
   import gf11_pkg::*;
-(
+#(
+  parameter int LISTS_PER_ROW = 16
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -129,17 +131,25 @@ module bch_lists
     return 15'(PARITY_ZONE_START - INFO_BITS_PER_CODEWORD) + 15'(PARITY_ZONE_BITS) * 15'(codeword) + 15'(position);
   endfunction
 
-  // stages in row order, the queried row in the last one
+  // row stages
+  // Stages hold rows in order and the queried row is in the last one.
 
-  logic [3:0]       stored_count [STAGES][16];
-  logic [7:0][10:0] stored_positions [STAGES][16];
+  // With 16 entries a row an entry is its codeword's own; with fewer, entries are taken in order and
+  // tagged with their codeword.
+  localparam int  ENTRIES = LISTS_PER_ROW;
+  localparam bit  DIRECT = ENTRIES == CODEWORDS_PER_ROW;
+  localparam int  ENTRY_BITS = $clog2(ENTRIES);
+
+  logic [STAGES-1:0][ENTRIES-1:0][3:0]       stored_count;
+  logic [STAGES-1:0][ENTRIES-1:0][7:0][10:0] stored_positions;
+  logic [STAGES-1:0][ENTRIES-1:0][3:0]       stored_codeword;
   logic        stage_valid [STAGES];
   logic [5:0]  stage_tag [STAGES];
   logic        shift;
 
   assign shift = query_word == 7'd0;
 
-  // list waiting for the fold
+  // fold handshake
 
   typedef enum logic [1:0] {
     EMPTY,
@@ -148,29 +158,69 @@ module bch_lists
     COMMIT
   } fold_state_t;
 
-  fold_state_t fold_state;
-  logic [3:0]  fold_row;
-  logic [15:0] fold_mf;
-  logic [3:0]  fold_codeword;
-  list_t       fold_list;
-  logic        fold_accepted;
-  logic        fold_completes;
-  logic        write_stage;
-  logic        write_found;
-  logic        take_list;
+  fold_state_t           fold_state;
+  logic [3:0]            fold_row;
+  logic [15:0]           fold_mf;
+  logic [3:0]            fold_codeword;
+  list_t                 fold_list;
+  logic                  fold_accepted;
+  logic                  fold_completes;
+  logic                  write_stage;
+  logic                  write_found;
+  logic [ENTRY_BITS-1:0] write_entry;
+  logic                  room;
+  logic                  offer_room;
+  logic                  withdraw;
+  logic                  take_list;
 
-  always_comb begin
-    write_found = 1'b0;
-    write_stage = 1'b0;
+  // entry for a list of row {mf, row} and codeword k in stage 0 or 1, if there is one
+  function automatic logic [ENTRY_BITS+1:0] place(input logic [1:0] mf, input logic [3:0] row,
+                                                  input logic [3:0] codeword);
+    logic                  found_stage;
+    logic                  which;
+    logic                  free;
+    logic [ENTRY_BITS-1:0] entry;
+    found_stage = 1'b0;
+    which = 1'b0;
+    free = 1'b0;
+    entry = '0;
     for (int stage = 1; stage >= 0; stage--) begin
-      if (stage_valid[stage] && stage_tag[stage] == {fold_mf[1:0], fold_row}) begin
-        write_found = 1'b1;
-        write_stage = 1'(stage);
+      if (stage_valid[stage] && stage_tag[stage] == {mf, row}) begin
+        found_stage = 1'b1;
+        which = 1'(stage);
       end
     end
+    if (DIRECT) begin
+      entry = ENTRY_BITS'(codeword);
+      free = stored_count[32'(which)][32'(codeword)] == '0;
+    end else begin
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (stored_count[32'(which)][e] == '0) begin
+          free = 1'b1;
+          entry = ENTRY_BITS'(e);
+        end
+      end
+    end
+    return {found_stage && free, which, entry};
+  endfunction
+
+  // A list is offered to the fold only if it can be stored, because a folded list must be applied.
+  // A row in stage 1 takes lists only early in the stage, so the fold always answers before it moves on.
+  always_comb begin
+    logic [ENTRY_BITS+1:0] target;
+    target = place(result_mf[1:0], result_row, result_codeword);
+    room = target[ENTRY_BITS+1] && (!target[ENTRY_BITS] || query_word < 7'd70);
+    target = place(fold_mf[1:0], fold_row, fold_codeword);
+    write_found = target[ENTRY_BITS+1];
+    write_stage = target[ENTRY_BITS];
+    write_entry = target[ENTRY_BITS-1:0];
+    offer_room = write_found && (!write_stage || query_word < 7'd70);
   end
 
-  assign take_list = result_valid && result_status == 2'd1 && fold_state == EMPTY;
+  // an offer that the fold has not taken while its row moved on is withdrawn as overload
+  assign withdraw = fold_state == OFFER && !list_ready && !offer_room;
+
+  assign take_list = result_valid && result_status == 2'd1 && fold_state == EMPTY && room;
   assign list_valid = fold_state == OFFER;
   assign list_row = fold_row;
   assign list_mf = fold_mf[1:0];
@@ -197,7 +247,10 @@ module bch_lists
           end
         end
         OFFER: begin
-          if (list_ready) begin
+          if (withdraw) begin
+            fold_state <= EMPTY;
+            fold_accepted <= 1'b0;
+          end else if (list_ready) begin
             fold_state <= fold_done ? COMMIT : WAIT;
             fold_accepted <= fold_accept;
           end
@@ -226,7 +279,7 @@ module bch_lists
     end
   end
 
-  // stage shift and writes
+  // shift and writes
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,44 +300,61 @@ module bch_lists
   logic write_list;
   assign write_list = fold_completes && fold_accepted && write_found;
 
+  // the fold answers well within the 32 cycles that a row in stage 1 still takes lists
+  folded_list_stored: assert property (@(posedge clk) disable iff (!rst_n) fold_completes && fold_accepted |-> write_found)
+    else $error("bch_lists: folded list of row %0d codeword %0d has no entry", fold_row, fold_codeword);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < STAGES; stage++) begin
-        for (int codeword = 0; codeword < 16; codeword++) begin
-          stored_count[stage][codeword] <= '0;
-        end
-      end
+      stored_count <= '0;
     end else if (shift) begin
-      for (int codeword = 0; codeword < 16; codeword++) begin
-        stored_count[0][codeword] <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        stored_count[0][e] <= '0;
         for (int stage = 1; stage < STAGES; stage++) begin
-          stored_count[stage][codeword] <= stored_count[stage - 1][codeword];
+          stored_count[stage][e] <= stored_count[stage - 1][e];
         end
       end
     end else if (write_list) begin
-      stored_count[3'(write_stage)][fold_codeword] <= fold_list.count;
+      stored_count[3'(write_stage)][write_entry] <= fold_list.count;
     end
   end
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      for (int codeword = 0; codeword < 16; codeword++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         for (int stage = 1; stage < STAGES; stage++) begin
-          stored_positions[stage][codeword] <= stored_positions[stage - 1][codeword];
+          stored_positions[stage][e] <= stored_positions[stage - 1][e];
         end
       end
     end else if (write_list) begin
-      stored_positions[3'(write_stage)][fold_codeword] <= fold_list.positions;
+      stored_positions[3'(write_stage)][write_entry] <= fold_list.positions;
     end
   end
 
-  // events, the fold outcome first, then direct outcomes, then dropped codewords
+  if (!DIRECT) begin : tags
+    always_ff @(posedge clk) begin
+      if (shift) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          for (int stage = 1; stage < STAGES; stage++) begin
+            stored_codeword[stage][e] <= stored_codeword[stage - 1][e];
+          end
+        end
+      end else if (write_list) begin
+        stored_codeword[3'(write_stage)][write_entry] <= fold_codeword;
+      end
+    end
+  end else begin : no_tags
+    assign stored_codeword = '0;
+  end
+
+  // events
+  // The fold outcome goes first, then direct outcomes, then dropped codewords.
 
   logic direct_event;
   logic fold_event;
 
-  assign fold_event = fold_completes;
-  assign direct_event = result_valid && result_status != 2'd1 && !fold_event;
+  assign fold_event = fold_completes || withdraw;
+  assign direct_event = result_valid && !fold_event && (result_status != 2'd1 || (fold_state == EMPTY && !room));
   assign result_ready = take_list || direct_event;
   assign drop_ready = !fold_event && !direct_event;
 
@@ -299,13 +369,13 @@ module bch_lists
     end else begin
       inner_event_valid <= fold_event || direct_event || drop_valid;
       if (fold_event) begin
-        inner_event_status <= (fold_accepted && write_found) ? 2'd1 : 2'd3;
-        inner_event_count <= (fold_accepted && write_found) ? fold_list.count : 4'd0;
+        inner_event_status <= write_list ? 2'd1 : 2'd3;
+        inner_event_count <= write_list ? fold_list.count : 4'd0;
         inner_event_row <= fold_row;
         inner_event_codeword <= fold_codeword;
         inner_event_mf <= fold_mf;
       end else if (direct_event) begin
-        inner_event_status <= result_status;
+        inner_event_status <= result_status == 2'd1 ? 2'd3 : result_status;
         inner_event_count <= '0;
         inner_event_row <= result_row;
         inner_event_codeword <= result_codeword;
@@ -320,7 +390,7 @@ module bch_lists
     end
   end
 
-  // query, registered once before the mask
+  // query register
 
   logic       query_hit;
   logic [6:0] word_q;
@@ -336,7 +406,8 @@ module bch_lists
     end
   end
 
-  // mask of the queried word, one decoder per list position, each limited to the lanes its slot can reach
+  // mask
+  // Each list position has its own decoder, limited to the lanes that its segment can reach.
 
   logic [319:0]          mask;
   logic [ROW_WORDS-1:0]  word_select;
@@ -372,17 +443,27 @@ module bch_lists
       assign codeword_select[codeword] = |(word_select & WORDS);
     end
 
+    logic [ENTRIES-1:0] entry_select;
+
     always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (DIRECT) begin
+          entry_select[e] = codeword_select[e % 16];
+        end else begin
+          entry_select[e] = stored_count[STAGES - 1][e] != '0
+                            && codeword_select[stored_codeword[STAGES - 1][e]];
+        end
+      end
       list = '0;
-      for (int codeword = 0; codeword < 16; codeword++) begin
-        if (codeword_select[codeword]) begin
-          list.count = list.count | stored_count[STAGES - 1][codeword];
-          list.positions = list.positions | stored_positions[STAGES - 1][codeword];
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_select[e]) begin
+          list.count = list.count | stored_count[STAGES - 1][e];
+          list.positions = list.positions | stored_positions[STAGES - 1][e];
         end
       end
     end
 
-    // offset = 32 high + low, decoded in two parts
+    // offset = 32 high + low
     always_comb begin
       slot_mask = '0;
       for (int i = 0; i < 8; i++) begin

@@ -28,7 +28,7 @@ module bch_syndrome
 
   typedef gf11_t [7:0] syndrome_set_t;
 
-  // weights of the odd syndromes
+  // syndrome weights
 
   typedef syndrome_set_t [319:0] weight_table_t;
   typedef syndrome_set_t [15:0] constant_table_t;
@@ -105,7 +105,7 @@ module bch_syndrome
     assign info_constants[codeword] = CONSTANT;
   end
 
-  // lane partial sums and word sums
+  // lane and word sums
 
   syndrome_set_t lane_sum [32];
   logic [31:0]   prefix_lanes;
@@ -283,7 +283,7 @@ module bch_syndrome
     end
   end
 
-  // information syndromes, one bank per row parity
+  // information banks, one per row parity
 
   syndrome_set_t bank [2][16];
   logic [15:0]   bank_valid [2];
@@ -297,7 +297,7 @@ module bch_syndrome
     end
   end
 
-  // dispatch state
+  // dispatch
 
   localparam logic [63:0] DISPATCH_ORDER = 64'hEDCB_A987_6543_210F;
 
@@ -305,21 +305,16 @@ module bch_syndrome
   logic [4:0]    dispatch_step;
   logic [3:0]    dispatch_codeword;
   logic          dispatch_active;
-  logic          dispatch_late;
   logic          dispatch_work;
-  logic          dispatch_take;
   logic          dispatch_advance;
   logic          restart_pending;
   logic          restart_bank;
-  logic [9:0]    dispatch_deadline;
   logic [89:0]   zone;
   syndrome_set_t zone_sum;
   syndrome_set_t full_sum;
 
   assign dispatch_active = dispatch_step != 5'd16;
   assign dispatch_codeword = DISPATCH_ORDER[4 * dispatch_step[3:0] +: 4];
-  assign dispatch_deadline = bank_deadline[dispatch_bank] - 10'(INNER_BUDGET - DISPATCH_BUDGET);
-  assign dispatch_late = $signed(now - dispatch_deadline) >= 0;
 
   // the parity zone is added as the codeword leaves, from the captured zone of its row
   always_comb begin
@@ -340,20 +335,54 @@ module bch_syndrome
 
   assign dispatch_work = bank_valid[dispatch_bank][dispatch_codeword] && full_sum != '0;
 
-  assign set_valid = dispatch_active && dispatch_work && !dispatch_late;
-  assign set_syndromes = full_sum;
-  assign set_codeword = dispatch_codeword;
-  assign set_row = bank_row[dispatch_bank];
-  assign set_mf = bank_mf[dispatch_bank];
-  assign set_deadline = bank_deadline[dispatch_bank];
+  // one register stage between the bank and the solvers
 
-  assign drop_valid = dispatch_active && dispatch_work && dispatch_late;
-  assign drop_codeword = dispatch_codeword;
-  assign drop_row = bank_row[dispatch_bank];
-  assign drop_mf = bank_mf[dispatch_bank];
+  logic          slot_full;
+  logic          slot_late;
+  logic          slot_taken;
+  logic          slot_load;
+  syndrome_set_t slot_sum;
+  logic [3:0]    slot_codeword;
+  logic [3:0]    slot_row;
+  logic [15:0]   slot_mf;
+  logic [9:0]    slot_deadline;
 
-  assign dispatch_take = (set_valid && set_ready) || (drop_valid && drop_ready);
-  assign dispatch_advance = dispatch_active && (!dispatch_work || dispatch_take);
+  assign slot_late = $signed(now - (slot_deadline - 10'(INNER_BUDGET - DISPATCH_BUDGET))) >= 0;
+  assign slot_taken = (set_valid && set_ready) || (drop_valid && drop_ready);
+  assign slot_load = dispatch_active && dispatch_work && (!slot_full || slot_taken);
+  assign dispatch_advance = dispatch_active && (!dispatch_work || !slot_full || slot_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full <= 1'b0;
+    end else if (slot_load) begin
+      slot_full <= 1'b1;
+    end else if (slot_taken) begin
+      slot_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load) begin
+      slot_sum <= full_sum;
+      slot_codeword <= dispatch_codeword;
+      slot_row <= bank_row[dispatch_bank];
+      slot_mf <= bank_mf[dispatch_bank];
+      slot_deadline <= bank_deadline[dispatch_bank];
+    end
+  end
+
+  assign set_valid = slot_full && !slot_late;
+  assign set_syndromes = slot_sum;
+  assign set_codeword = slot_codeword;
+  assign set_row = slot_row;
+  assign set_mf = slot_mf;
+  assign set_deadline = slot_deadline;
+
+  assign drop_valid = slot_full && slot_late;
+  assign drop_codeword = slot_codeword;
+  assign drop_row = slot_row;
+  assign drop_mf = slot_mf;
 
   // bank flags
 

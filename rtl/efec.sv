@@ -1,5 +1,5 @@
 module efec #(
-    parameter int CHIEN_POSITIONS = 320
+    parameter int CHIEN_POSITIONS = 40
 ) (
     // line side
     input  logic         rx3_clk,
@@ -55,6 +55,81 @@ module efec #(
       .rst_n_ring      (rst_n_ring)
   );
 
+  // Each unit gets its own release stage, so that no reset net spans the die and every release has a full cycle.
+  // In scan the stages pass rst_n_core through, as the core synchronizer passes the pin.
+  logic rst_n_line_input;
+  logic rst_n_line_store;
+  logic rst_n_bch_decoder;
+  logic rst_n_rs_decoder;
+  logic rst_n_merge_stats;
+  logic rst_n_reencoder;
+  logic rst_n_error_injector;
+  logic rst_n_ring_core_access;
+  logic rst_n_output;
+
+  reset_sync u_reset_line_input (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_line_input)
+  );
+
+  reset_sync u_reset_line_store (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_line_store)
+  );
+
+  reset_sync u_reset_bch_decoder (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_bch_decoder)
+  );
+
+  reset_sync u_reset_rs_decoder (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_rs_decoder)
+  );
+
+  reset_sync u_reset_merge_stats (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_merge_stats)
+  );
+
+  reset_sync u_reset_reencoder (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_reencoder)
+  );
+
+  reset_sync u_reset_error_injector (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_error_injector)
+  );
+
+  reset_sync u_reset_ring_core_access (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_ring_core_access)
+  );
+
+  reset_sync u_reset_output (
+      .clk        (core_clk),
+      .rst_n      (rst_n_core),
+      .bypass     (scan_mode),
+      .rst_n_sync (rst_n_output)
+  );
+
   // line input and flywheel
   logic [WORD_BITS-1:0] in_word;
   pos_t                 in_pos;
@@ -64,7 +139,7 @@ module efec #(
 
   line_input u_line_input (
       .clk           (core_clk),
-      .rst_n         (rst_n_core),
+      .rst_n         (rst_n_line_input),
       .rx_data       (rx_data),
       .rx_sof        (rx_sof),
       .in_word       (in_word),
@@ -79,7 +154,7 @@ module efec #(
 
   line_store u_line_store (
       .clk        (core_clk),
-      .rst_n      (rst_n_core),
+      .rst_n      (rst_n_line_store),
       .write_word (in_word),
       .read_word  (raw_word)
   );
@@ -121,7 +196,7 @@ module efec #(
 
   ring_core_access u_ring_core_access (
       .clk                (core_clk),
-      .rst_n              (rst_n_core),
+      .rst_n              (rst_n_ring_core_access),
       .core_request       (core_request),
       .core_write         (core_write),
       .core_address       (core_address),
@@ -175,7 +250,7 @@ module efec #(
       .CHIEN_POSITIONS (CHIEN_POSITIONS)
   ) u_bch_decoder (
       .clk                  (core_clk),
-      .rst_n                (rst_n_core),
+      .rst_n                (rst_n_bch_decoder),
       .scan_en              (scan_en),
       .in_word              (in_word),
       .in_mf_locked         (in_pos.mf_locked),
@@ -213,7 +288,7 @@ module efec #(
 
   rs_decoder u_rs_decoder (
       .clk                  (core_clk),
-      .rst_n                (rst_n_core),
+      .rst_n                (rst_n_rs_decoder),
       .scan_en              (scan_en),
       .in_word              (in_word),
       .in_pos               (in_pos),
@@ -242,7 +317,7 @@ module efec #(
 
   merge_stats u_merge_stats (
       .clk                  (core_clk),
-      .rst_n                (rst_n_core),
+      .rst_n                (rst_n_merge_stats),
       .scan_en              (scan_en),
       .raw_word             (raw_word),
       .inner_mask           (inner_mask),
@@ -275,8 +350,8 @@ module efec #(
   // position of the merged word
   pos_t merge_pos [MASK_LATENCY + MERGE_LATENCY];
 
-  always_ff @(posedge core_clk or negedge rst_n_core) begin
-    if (!rst_n_core) begin
+  always_ff @(posedge core_clk or negedge rst_n_output) begin
+    if (!rst_n_output) begin
       for (int i = 0; i < MASK_LATENCY + MERGE_LATENCY; i++) begin
         merge_pos[i] <= '0;
       end
@@ -294,7 +369,7 @@ module efec #(
 
   reencoder u_reencoder (
       .clk      (core_clk),
-      .rst_n    (rst_n_core),
+      .rst_n    (rst_n_reencoder),
       .word_in  (merged_word),
       .pos_in   (merge_pos[MASK_LATENCY + MERGE_LATENCY - 1]),
       .word_out (encoded_word),
@@ -307,7 +382,7 @@ module efec #(
 
   error_injector u_error_injector (
       .clk              (core_clk),
-      .rst_n            (rst_n_core),
+      .rst_n            (rst_n_error_injector),
       .scan_en          (scan_en),
       .inject_enable    (injector_enable),
       .inject_threshold (injector_threshold),
@@ -320,6 +395,8 @@ module efec #(
   );
 
   // output alignment
+  // Units deeper than the latency allows make OUTPUT_PADDING negative and leave the aligned word undriven,
+  // which lint and synthesis refuse.
   logic [WORD_BITS-1:0] aligned_word;
   logic                 aligned_sof;
 
@@ -334,8 +411,8 @@ module efec #(
       end
     end
 
-    always_ff @(posedge core_clk or negedge rst_n_core) begin
-      if (!rst_n_core) begin
+    always_ff @(posedge core_clk or negedge rst_n_output) begin
+      if (!rst_n_output) begin
         sof_delay <= '0;
       end else begin
         sof_delay <= OUTPUT_PADDING'({sof_delay, injected_sof});
@@ -344,14 +421,14 @@ module efec #(
 
     assign aligned_word = word_delay[OUTPUT_PADDING-1];
     assign aligned_sof = sof_delay[OUTPUT_PADDING-1];
-  end else begin : g_no_padding
+  end else if (OUTPUT_PADDING == 0) begin : g_no_padding
     assign aligned_word = injected_word;
     assign aligned_sof = injected_sof;
   end
 
   // transmit registers
-  always_ff @(posedge core_clk or negedge rst_n_core) begin
-    if (!rst_n_core) begin
+  always_ff @(posedge core_clk or negedge rst_n_output) begin
+    if (!rst_n_output) begin
       tx_data <= '0;
       tx_sof <= 1'b0;
     end else begin

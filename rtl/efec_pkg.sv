@@ -12,7 +12,7 @@ package efec_pkg;
 
   // latency from the rx_data sampling edge to the tx_data launching edge
   localparam int THROUGH_LATENCY = 512;
-  localparam int QUERY_DELAY = 496;
+  localparam int QUERY_DELAY = 505;
   localparam int MASK_LATENCY = 2;
   localparam int MERGE_LATENCY = 1;
   localparam int REENCODER_LATENCY = 1;

@@ -13,7 +13,7 @@ package gf11_pkg;
   localparam int LANES_PER_WORD = 32;
 
   // a list must reach the outer fold within this many cycles of the row's last word
-  localparam int INNER_BUDGET = 120;
+  localparam int INNER_BUDGET = 150;
 
   // the last cycle after the row's last word at which a codeword may still enter a key equation solver
   localparam int DISPATCH_BUDGET = 90;
@@ -76,19 +76,6 @@ package gf11_pkg;
       column = gf_times_alpha(column);
     end
     return result;
-  endfunction
-
-  // first lane of codeword k's information
-  function automatic int info_first_lane(input int codeword);
-    return INFO_LANES_PER_CODEWORD * codeword;
-  endfunction
-
-  // row bit of position j (transmission order) of codeword k
-  function automatic int row_bit(input int codeword, input int position);
-    if (position < INFO_BITS_PER_CODEWORD) begin
-      return INFO_BITS_PER_CODEWORD * codeword + position;
-    end
-    return PARITY_ZONE_START + PARITY_ZONE_BITS * codeword + position - INFO_BITS_PER_CODEWORD;
   endfunction
 
 endpackage

@@ -10,7 +10,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/efec.sv" -match "*scan_in*"
 lint_off -rule UNUSEDPARAM -file "*rtl/*_pkg.sv"
 
 // the flywheel's change queue bound is checked by an assertion that samples the reset
-lint_off -rule SYNCASYNCNET -file "*rtl/efec.sv" -match "*rst_n_core*"
+lint_off -rule SYNCASYNCNET -file "*rtl/efec.sv" -match "*rst_n_*"
 
 // the position helper leaves the frame start bit of its scratch value unread
 lint_off -rule UNUSEDSIGNAL -file "*rtl/line_input.sv" -match "*'result'*"
