@@ -20,12 +20,13 @@ MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 SYNTH_SDC := flow/efec_otu3.sdc
 SDC_FILES := $(wildcard flow/*.sdc)
 
+SCAN_NETLIST ?= $(BUILD)/6_final.v
 include tools/tools.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/scan.mk
 
-.PHONY: all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
+.PHONY: scan-sim all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
 all: final
 
 # content stamps
@@ -99,6 +100,10 @@ early: $(BUILD)/3_place.def
 
 check-route: $(BUILD)/5_route.odb
 	python3 scripts/check_route.py $(BUILD)/reports/5_route_summary.txt signoff/pending
+
+# scan shift through every chain, four-state and two-state
+scan-sim: scan-sim-four-state
+	tests/scan/run.sh $(SCAN_NETLIST)
 
 # continuous integration: the test command of the README
 ci: bench model-test sim-clocking sim-xprop check-floorplan early route check-route equivalence
