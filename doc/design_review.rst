@@ -167,3 +167,82 @@ The fixed plan was read again for cases that the first review did not reach.
      - Two banks swap only on a write to ``LOG_RELEASE``, and entries that find the active bank full are
        dropped and counted.
      - Merge unit test of releases against entry writes, full banks, drops and queue overflow: passes.
+
+Review of the changes after trial synthesis
+-------------------------------------------
+
+Trial synthesis and the first layout runs changed the plan in nine places (sizing, query delay, outer sets,
+fold rate, store clock lead, scan capture, re-encoder validity, power grid and outline). These changes were
+reviewed in the same way, from the requirements, the plan and the list of changes alone, with the outer
+schedule rebuilt in a short script of the review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - ``CHIEN_POSITIONS`` = 40 is below the range of 96 to 320, and still leaves the block above what this
+       machine signs off: each position costs about 290 cells, so even P = 0 would give about 258,000 cells.
+       The fixed part of the design, not P, is what overran the plan's 115,000.
+     - high
+     - Open. The units that overran were cut where it kept their function (the inner list store from 46,700
+       to 23,300 cells, the outer decoder from 101,000 to 78,000), and P stays at 40, which the requirements
+       allow when P = 96 gives more than 150,000 cells. The block is 244,870 cells at the freeze.
+     - Trial synthesis records in ``runs/``; sign-off size check.
+   * - C2
+     - Raising the query delay to 505 in place of padding registers.
+     - none
+     - Sound: nine stages remain after the query, and five are used.
+     - Testbench latency check in every run.
+   * - C3
+     - The outer schedule has no margin at codewords 19 and 35 when counted at a query delay of 496. One more
+       cycle between list and mask would miss them in every multiframe.
+     - medium
+     - The query delay of 505 gives nine cycles of margin. The offset of 209 cycles is kept, because the
+       inner lists of the parity row need it at P = 40.
+     - Model schedule test; outer unit bench with the table's start times.
+   * - C4
+     - One inner list folded at a time, one correction a cycle.
+     - none
+     - Sound at P = 40: at most two lists a row, about 30 of 102 cycles. A list is refused before any of it
+       is folded.
+     - Outer unit bench (late list refused, nothing folded).
+   * - C5
+     - The tree's skew bound of 0.5 ns plus the store macros' lead of about 0.25 ns can reach 0.75 ns, over
+       the 0.6 ns limit.
+     - high
+     - The bound is now 5% of the period (0.37 ns) and the tree is evened out for skew before the lead is
+       made. The fence strip lies 20 to 40 um from the pins, outside the halo.
+     - Clock latency and skew report on the routed layout (``scripts/clock_report.tcl``).
+   * - C6
+     - With static ``scan_mode`` the plan's forced selects leave no path for the capture pulse. Separately,
+       ``rst_n`` clearing a mux enable while the clock is high could cut a pulse short.
+     - high, medium
+     - The capture pulse passes its own clock gate beside the stopped scan clock, as built. The mux gates are
+       latch-based, so an enable that falls while the clock is high takes effect only after the clock falls.
+     - Four-state scan capture run (one pulse per capture) and reset runs at several phases: pass.
+   * - C7
+     - The re-encoder rewrites a codeword's outer parity if all its data left while locked, while the decoders
+       need lock from the first symbol to the key-equation start. After a lock the two rules can pick different
+       codewords, and uncorrected data then leave with valid parity.
+     - medium
+     - Open. The decoders' accept bit per codeword should be passed to the re-encoder. On an error-free line
+       both rules give the same output.
+     - Not yet covered; listed as a weakness.
+   * - C8
+     - Power grid with rails joined to TopMetal1 by via stacks.
+     - none
+     - Sound by estimate: under 1% on the rails and straps at 1 W.
+     - Sign-off static IR drop.
+   * - C9
+     - The outline follows a netlist that cannot sign off on this machine, and is 1.7 times the required
+       5.9 mm2.
+     - high
+     - Open, with C1. The outline is derived from the synthesized cell area with every register counted as its
+       scan twin, at 58% utilization outside the macros and halos.
+     - Floorplan check in CI.

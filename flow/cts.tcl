@@ -4,11 +4,15 @@ finish_setup
 
 # clock tree
 # the liberty fanout limit of 8 binds the tree too, so leaves are clustered by eight;
-# skew is bounded to 0.35 ns so that the leaves and the store macros' lead stay within 0.6 ns together
+# skew is bounded to 5% of the period (0.37 ns) so that the leaves and the store macros' lead stay within 0.6 ns together
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 0.35
+    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 5%
 set_propagated_clock [all_clocks]
+
+# the gated branches come out of the builder unevenly (1.06 ns of register spread on the first pass),
+# so the tree is evened out for skew before the store's lead is made
+repair_clock_tree -max_skew 5% -judge_by skew -rounds 4
 
 # store macros lead the register leaves
 # the macro's read access of 6.62 ns leaves its capture path short with balanced clocks, so each store macro

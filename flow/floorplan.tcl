@@ -33,9 +33,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
 }
 
-# the store block with its pin channels is one keep-out of 1431 x 1340 um
+# the store block with its pin channels is one keep-out of 1431 x 1419 um
+# pin channels are 120 um rather than 80: at 80 um the first routed pass overflowed at the channel mouths,
+# where each channel carries the write data, read data and addresses of four macros
 set store_width 1431.0
-set store_height 1340.0
+set store_height 1419.0
 proc macros_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -83,12 +85,12 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # store: two columns of five macros around the die centre
-# pins are on the macro's bottom edge, so rows face each other in pairs across an 80 um channel
+# pins are on the macro's bottom edge, so rows face each other in pairs across a 120 um channel
 # and the lowest row faces the south strip
 set store_master [[lindex $store_macros 0] getMaster]
 set macro_width [expr {[$store_master getWidth] / double($dbu)}]
 set macro_height [expr {[$store_master getHeight] / double($dbu)}]
-set pin_channel 80.0
+set pin_channel 120.0
 set back_gap 40.0
 set column_gap [expr {$store_width - 2 * $macro_width}]
 set store_x [expr {$die_width / 2 - $store_width / 2}]

@@ -68,7 +68,7 @@ fence clock_muxes {u_clock_reset.u_line_mux.* u_clock_reset.u_core_mux.*} 32 [ex
 
 # first placement, for the scan order
 set placement_density 0.62
-global_placement -density $placement_density -skip_io
+global_placement -density $placement_density -skip_io -routability_driven
 source flow/scan_stitch.tcl
 
 # timing-driven placement with the chains in

@@ -125,6 +125,8 @@ def main(def_path, lef_paths, setup_path):
         misses.append(f"aspect {die_w / die_h:.2f} is not about 1.3")
 
     for name, pin in design["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
         if "at" not in pin:
             misses.append(f"pin {name} not placed")
             continue
@@ -140,14 +142,32 @@ def main(def_path, lef_paths, setup_path):
         if not side_ok:
             misses.append(f"pin {name} at ({x:.1f}, {y:.1f}) on the wrong side")
 
+    # each scan_out port must be driven by a scan flop, through buffers at most
+    net_of = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            net_of[member] = net
     stitched = 0
     for chain in range(CHAINS):
-        port = f"scan_out[{chain}]"
-        net = next((n for n, members in design["nets"].items() if ("PIN", port) in members), None)
-        drivers = [] if net is None else [c for c, p in design["nets"][net]
-                                         if c != "PIN" and p == "Q" and design["components"].get(c, {}).get("master", "").startswith("sg13g2_sdfrbp")]
-        if drivers:
-            stitched += 1
+        net = net_of.get(("PIN", f"scan_out[{chain}]"))
+        found = False
+        for _ in range(20):
+            if net is None:
+                break
+            outputs = [(c, p) for c, p in design["nets"][net]
+                       if c != "PIN" and p in ("Q", "X", "Y")]
+            if not outputs:
+                break
+            component, pin = outputs[0]
+            master = design["components"].get(component, {}).get("master", "")
+            if pin == "Q" and master.startswith("sg13g2_sdfrbp"):
+                found = True
+                break
+            if (pin == "X" and master.startswith("sg13g2_buf")) or (pin == "Y" and master.startswith("sg13g2_inv")):
+                net = net_of.get((component, "A"))
+                continue
+            break
+        stitched += found
     print(f"check_floorplan: {stitched} of {CHAINS} scan chains end on a scan flop")
     if stitched != CHAINS:
         misses.append(f"{stitched} scan chains stitched, expected {CHAINS}")

@@ -20,9 +20,24 @@ def main(def_path, png_path, width=1200):
                         os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
                        [os.path.join(sram, "lef", name + ".lef") for name in macros]
 
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "OUTLINE (235/5)"
+
     view = lay.LayoutView()
+    view.set_config("text-visible", "false")
+    view.set_config("background-color", "#000000")
     view.load_layout(def_path, options, "")
-    view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
+
+    # cell outlines and signal wires only: the rails and supply straps would cover everything
+    view.clear_layers()
+    for source, color in (("235/5@1", 0x807050), ("10/0@1", 0xC03030), ("30/0@1", 0x3080C0),
+                          ("50/0@1", 0x30A040), ("67/0@1", 0xC0A020)):
+        node = lay.LayerPropertiesNode()
+        node.source = source
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = 1
+        view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()
     box = view.box()

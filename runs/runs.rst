@@ -1,0 +1,76 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
+flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
+sign-off run. Records: ``001`` to ``005`` in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - Router violations
+     - Cells
+     - Area (mm2)
+     - Record
+   * - 1 trial synthesis, P = 320, no inner decoder
+     - ``5145b9e`` (working tree before it)
+     - synthesis
+     - -3.34
+     - -1453
+     -
+     -
+     -
+     - 175,548
+     - 4.33 with macros
+     - 001
+   * - 2 placement and tree trials on run 1
+     - as run 1
+     - clock tree
+     - -1.25
+     - -43.4
+     - 0.03
+     -
+     -
+     - 175,548
+     - die 7.67
+     - 001, 002
+   * - 3 trial synthesis with the inner decoder, P = 320 and 40
+     - as run 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 352,500 and 270,005
+     -
+     - 001
+   * - 4 full flow, P = 320
+     - ``ea4200e`` less P
+     - detailed route, stopped at 40,795 violations
+     - -0.35 placed
+     - -13.2 placed
+     -
+     - 3% of the die
+     - 40,795 (iteration 6)
+     - 332,108
+     - die 11.7
+     - 003
+   * - 5 first pass of the frozen RTL, P = 40, 80 um channels
+     - ``ea4200e``
+     - detailed route, stopped at 62,107 violations
+     - -0.78 after the tree
+     - -72.4
+     -
+     - 5% of the die
+     - 62,107 (iteration 3)
+     - 244,870
+     - die 9.43
+     - 004
