@@ -93,7 +93,9 @@
       "+test=uncorrectable",
       "+test=burst",
       "+test=lock",
+      "+test=slip",
       "+test=registers",
+      "+test=log",
       "+test=injector",
       "+test=resets",
       "+test=otu2",

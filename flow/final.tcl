@@ -16,11 +16,9 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_power.v
 write_abstract_lef -bloat_occupied_layers $build/efec.lef
 
-# parasitics and timing by corner
+# parasitics from the kit's extraction rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef -corner $corner $build/6_final_$corner.spef
-}
+write_spef $build/6_final.spef
 report_wns
 report_tns
 report_worst_slack -min

@@ -30,10 +30,11 @@ write_db $build/5_route.odb
 # routed timing from extracted parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set summary [open $build/reports/5_route_summary.txt w]
-puts $summary "setup_wns [sta::worst_slack_cmd max]"
-puts $summary "setup_tns [sta::total_negative_slack_cmd max]"
-puts $summary "hold_wns [sta::worst_slack_cmd min]"
-puts $summary "hold_tns [sta::total_negative_slack_cmd min]"
+# slacks in ns
+puts $summary "setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]"
+puts $summary "setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]"
+puts $summary "hold_wns [expr {[sta::worst_slack_cmd min] * 1e9}]"
+puts $summary "hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e9}]"
 puts $summary "router_violations [detailed_route_num_drvs]"
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {

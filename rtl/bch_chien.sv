@@ -39,11 +39,21 @@ module bch_chien
     return x;
   endfunction
 
+  function automatic int segment_size(input int group_size);
+    for (int size = 40; size > 1; size--) begin
+      if (group_size % size == 0) begin
+        return size;
+      end
+    end
+    return 1;
+  endfunction
+
   // positions of a codeword are scanned in groups that divide both 2040 and the bank
   localparam int GROUP = greatest_divisor(CODEWORD_BITS, POSITIONS);
   localparam int GROUPS = POSITIONS / GROUP;
   localparam int CODEWORD_GROUPS = CODEWORD_BITS / GROUP;
-  localparam int SEGMENT = greatest_divisor(POSITIONS, 40);
+  // root extraction segments lie inside one group and hold at most 40 positions
+  localparam int SEGMENT = segment_size(GROUP);
   localparam int SEGMENTS = POSITIONS / SEGMENT;
   localparam int CANDIDATES = 2 * SEGMENTS;
   localparam int SCAN_CYCLES = (CODEWORD_GROUPS + GROUPS - 1) / GROUPS + 4;

@@ -90,7 +90,7 @@ module bch_syndrome
   function automatic int info_exponent(input int codeword);
     int last_word;
     last_word = (INFO_LANES_PER_CODEWORD * (codeword + 1) - 1) / LANES_PER_WORD;
-    return 1720 + INFO_BITS_PER_CODEWORD * codeword - 320 * last_word;
+    return CODEWORD_BITS - 320 + INFO_BITS_PER_CODEWORD * codeword - 320 * last_word;
   endfunction
 
   localparam weight_table_t BIT_WEIGHTS = make_weights(320);

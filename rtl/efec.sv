@@ -55,8 +55,8 @@ module efec #(
       .rst_n_ring      (rst_n_ring)
   );
 
-  // Each unit gets its own release stage, so that no reset net spans the die and every release has a full cycle.
-  // In scan the stages pass rst_n_core through, as the core synchronizer passes the pin.
+  // each unit gets its own release stage, so that no reset net spans the die and every release has a full cycle.
+  // in scan the stages pass rst_n_core through, as the core synchronizer passes the pin.
   logic rst_n_line_input;
   logic rst_n_line_store;
   logic rst_n_bch_decoder;
@@ -395,7 +395,7 @@ module efec #(
   );
 
   // output alignment
-  // Units deeper than the latency allows make OUTPUT_PADDING negative and leave the aligned word undriven,
+  // units deeper than the latency allows make OUTPUT_PADDING negative and leave the aligned word undriven,
   // which lint and synthesis refuse.
   logic [WORD_BITS-1:0] aligned_word;
   logic                 aligned_sof;

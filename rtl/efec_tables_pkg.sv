@@ -7,7 +7,7 @@ package efec_tables_pkg;
     localparam int OUTER_LIST_DELAY = 53;
     localparam int OUTER_SETS = 14;
     localparam int OUTER_KE_QUEUE = 10;
-    localparam int OUTER_WORST_MARGIN = 0;
+    localparam int OUTER_WORST_MARGIN = 9;
 
     // cycles from word 0 of the multiframe that holds the codeword's first data symbol
     localparam logic [11:0] OUTER_FIRST_DATA [0:50] = '{
@@ -26,9 +26,9 @@ package efec_tables_pkg;
         12'd1423, 12'd1524, 12'd1524, 12'd1525, 12'd1626, 12'd1626, 12'd1627, 12'd1727, 12'd1728, 12'd1728, 12'd1729
     };
     localparam logic [11:0] OUTER_DEADLINE [0:50] = '{
-        12'd496, 12'd526, 12'd556, 12'd586, 12'd622, 12'd652, 12'd682, 12'd718, 12'd748, 12'd778, 12'd815, 12'd845, 12'd875, 12'd911, 12'd941, 12'd971, 12'd1007, 12'd1037, 12'd1067, 12'd1097,
-        12'd1134, 12'd1164, 12'd1194, 12'd1230, 12'd1260, 12'd1290, 12'd1327, 12'd1357, 12'd1387, 12'd1423, 12'd1453, 12'd1483, 12'd1519, 12'd1549, 12'd1579, 12'd1609, 12'd1646, 12'd1676, 12'd1706, 12'd1742,
-        12'd1772, 12'd1802, 12'd1838, 12'd1868, 12'd1898, 12'd1935, 12'd1965, 12'd1995, 12'd2031, 12'd2061, 12'd2091
+        12'd505, 12'd535, 12'd565, 12'd595, 12'd631, 12'd661, 12'd691, 12'd727, 12'd757, 12'd787, 12'd824, 12'd854, 12'd884, 12'd920, 12'd950, 12'd980, 12'd1016, 12'd1046, 12'd1076, 12'd1106,
+        12'd1143, 12'd1173, 12'd1203, 12'd1239, 12'd1269, 12'd1299, 12'd1336, 12'd1366, 12'd1396, 12'd1432, 12'd1462, 12'd1492, 12'd1528, 12'd1558, 12'd1588, 12'd1618, 12'd1655, 12'd1685, 12'd1715, 12'd1751,
+        12'd1781, 12'd1811, 12'd1847, 12'd1877, 12'd1907, 12'd1944, 12'd1974, 12'd2004, 12'd2040, 12'd2070, 12'd2100
     };
 
     // key-equation start as multiframe offset and cycle within that multiframe

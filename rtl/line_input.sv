@@ -186,8 +186,8 @@ module line_input
     in_word <= data_pin;
   end
 
-  // Out-side position. Between changes the out side advances exactly as the in side did, so only the
-  // positions that broke the count are queued, each with the cycle at which the out side must load it.
+  // the out side advances exactly as the in side did between changes, so only the positions that broke
+  // the count are queued, each with the cycle at which the out side must load it
   logic [8:0]                     tick;
   change_t                        queue [QUEUE_DEPTH];
   logic [$clog2(QUEUE_DEPTH)-1:0] queue_head;
@@ -244,7 +244,7 @@ module line_input
     out_pos.sof = sof_delay[QUERY_DELAY-1];
   end
 
-  // at most six changes fit in one query delay
+  // at most five changes fall within one query delay
   queue_bound : assert property (@(posedge clk) disable iff (!rst_n) !(change && queue_count == 4'(QUEUE_DEPTH) && !queue_pop));
 
 endmodule

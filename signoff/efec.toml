@@ -1,5 +1,6 @@
 include = "signoff/efec.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/efec/synth/synth.v"

@@ -1,13 +1,11 @@
-"""Vectors for the inner decoder unit tests.
+"""Inner decoder vectors from the reference model.
 
-key.hex      one line per codeword case: {positions j 8 x 11, count 4, status 4, syndromes S15..S1 8 x 11}
-rows.hex     one line per line word of the decoder run, 320 bits, rx_data order
-             (arguments: output folder, rows, bank width P whose load P/320 is generated or -1 for a
-             heavy mix, seed)
-expect.hex   one line per (row, codeword) of that run: {row bits 8 x 15, count 4, status 4}
+Arguments: output folder, rows, bank width P (the rows then need correction in P/320 of their codewords,
+spread evenly) or -1 for a heavy mix with uncorrectable codewords, seed.
 
-Expected outcomes come from the reference model (model/efec/bch.py); the line rows are encoded with
-tests/unit/inner/bch_reference.py, which the model's decoder checks in turn.
+key.hex     {positions j 8 x 11, count 4, status 4, syndromes S15..S1 8 x 11} a codeword
+rows.hex    one 320-bit line word a line, rx_data order
+expect.hex  {syndromes S15..S1 8 x 11, row bits 8 x 15, count 4, status 4} a codeword of rows.hex
 """
 
 import os
@@ -16,14 +14,11 @@ import sys
 
 here = os.path.dirname(os.path.abspath(__file__))
 root = os.path.abspath(os.path.join(here, "..", "..", ".."))
-sys.path.insert(0, here)
 sys.path.insert(0, os.path.join(root, "model"))
 
-import bch_reference as ref  # noqa: E402
-from efec import bch  # noqa: E402
+from efec import bch, layout, line  # noqa: E402
 
-CORRECTED = 1
-UNCORRECTABLE = 2
+LENGTH = bch.LENGTH
 
 
 def syndromes_of(positions):
@@ -31,14 +26,18 @@ def syndromes_of(positions):
     for i in range(1, 17):
         s = 0
         for position in positions:
-            s ^= ref.power(i * (ref.CODEWORD_BITS - 1 - position))
+            s ^= bch.FIELD.alpha(i * (LENGTH - 1 - position))
         values.append(s)
     return values
 
 
+def row_bit(codeword, position):
+    return layout.inner_bit(codeword, LENGTH - 1 - position)
+
+
 def expected(positions):
     status, exponents = bch.decode_syndromes(syndromes_of(positions))
-    found = sorted(ref.CODEWORD_BITS - 1 - e for e in exponents)
+    found = sorted(LENGTH - 1 - e for e in exponents)
     if status == bch.CORRECTED:
         assert found == sorted(positions)
     return status, found
@@ -62,7 +61,7 @@ def key_cases(rng, count):
     # every weight, errors anywhere
     for index in range(count):
         weight = index % 13
-        cases.append(rng.sample(range(ref.CODEWORD_BITS), weight))
+        cases.append(rng.sample(range(LENGTH), weight))
     # errors in one segment, at both ends of the codeword and on the zero bits
     cases.append(list(range(0, 8)))
     cases.append(list(range(2032, 2040)))
@@ -76,15 +75,15 @@ def key_cases(rng, count):
 
 
 def write_key(path, rng, count):
-    lines = []
+    texts = []
     statuses = [0, 0, 0]
     for positions in key_cases(rng, count):
-        line, status = key_line(positions)
-        lines.append(line)
+        text, status = key_line(positions)
+        texts.append(text)
         statuses[status] += 1
     with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    return len(lines), statuses
+        handle.write("\n".join(texts) + "\n")
+    return len(texts), statuses
 
 
 def row_weights(rng, corrected):
@@ -113,29 +112,27 @@ def write_rows(words_path, expect_path, rng, rows, bank):
     for row in range(rows):
         # P/320 of the codewords need correction, spread evenly over rows and codewords
         corrected = -1 if bank < 0 else (16 * (row + 1) * bank) // 320 - (16 * row * bank) // 320
-        info = [rng.getrandbits(1) for _ in range(31200)]
-        for bit in range(30592, 30600):
-            info[bit] = 0
-        line = ref.encode_row(info)
+        information = rng.getrandbits(layout.INNER_PARITY_FIRST_BIT)
+        row_value = information << (layout.ROW_BITS - layout.INNER_PARITY_FIRST_BIT) & ~line.ZERO_BITS_MASK
+        row_value = line.inner_encode_row(row_value)
         weights = row_weights(rng, corrected)
         for codeword in range(16):
             weight = weights[codeword]
-            positions = rng.sample(range(ref.CODEWORD_BITS), weight)
+            positions = rng.sample(range(LENGTH), weight)
             for position in positions:
-                line[ref.row_bit(codeword, position)] ^= 1
+                row_value ^= line.bit_mask(row_bit(codeword, position))
             status, found = expected(positions)
-            bits = [ref.row_bit(codeword, j) for j in found]
+            bits = [row_bit(codeword, j) for j in found]
             value = 0
+            for s in reversed(syndromes_of(positions)[0::2]):
+                value = (value << 11) | s
             for bit in reversed(bits + [0] * (8 - len(bits))):
                 value = (value << 15) | bit
             value = (value << 4) | len(found)
             value = (value << 4) | status
-            outcomes.append("%032x" % value)
-        for word in range(102):
-            value = 0
-            for bit in line[320 * word:320 * (word + 1)]:
-                value = (value << 1) | bit
-            words.append("%080x" % value)
+            outcomes.append("%054x" % value)
+        for word in line.words_from_row(row_value):
+            words.append("%080x" % word)
     with open(words_path, "w") as handle:
         handle.write("\n".join(words) + "\n")
     with open(expect_path, "w") as handle:

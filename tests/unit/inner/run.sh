@@ -4,7 +4,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${INNER_UNIT_DIR:-$root/build/inner/unit}
-positions=${INNER_POSITIONS:-"320 120 96"}
+positions=${INNER_POSITIONS:-"40 64 96 320"}
 mkdir -p "$out"
 
 python3 "$root/tests/unit/inner/inner_vectors.py" "$out/heavy" 20 -1
@@ -17,7 +17,7 @@ files="$rtl/gf11_pkg.sv $rtl/clock_gate.sv $root/tb/cells/sg13g2_slgcp_1.sv $rtl
   $rtl/bch_key_equation.sv $rtl/bch_chien.sv $rtl/bch_lists.sv $rtl/bch_decoder.sv"
 
 build() {
-    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert -GPOSITIONS="$2" \
+    verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style --assert -GPOSITIONS="$2" \
         --top-module "$1" -Mdir "$out/obj_$1_$2" $files "$root/tests/unit/inner/$1.sv" \
         > "$out/build_$1_$2.log" 2>&1 || { tail -30 "$out/build_$1_$2.log"; exit 1; }
 }

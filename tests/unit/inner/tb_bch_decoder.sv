@@ -12,7 +12,7 @@ module tb_bch_decoder;
   always #5 clk = ~clk;
 
   logic [319:0] words [WORDS];
-  logic [127:0] outcomes [ROWS * 16];
+  logic [215:0] outcomes [ROWS * 16];
   string vectors;
   int errors = 0;
   bit allow_overload;
@@ -124,7 +124,7 @@ module tb_bch_decoder;
       int row;
       int codeword;
       int outcome_index;
-      logic [127:0] outcome;
+      logic [215:0] outcome;
       row = global_row({14'd0, list_mf}, list_row);
       codeword = codeword_of(int'(list_pos[0]));
       outcome_index = 16 * row + codeword;
@@ -161,6 +161,26 @@ module tb_bch_decoder;
       fold_done <= 1'b1;
       fold_accept <= pending_accept;
       pending_answer <= 1'b0;
+    end
+  end
+
+  // syndromes handed to the solvers or dropped, once for every codeword that is not clean
+
+  int dispatched [ROWS][16];
+
+  always_ff @(posedge clk) begin
+    if ((u_decoder.set_valid && u_decoder.set_ready) || (u_decoder.drop_valid && u_decoder.drop_ready)) begin
+      int row;
+      int codeword;
+      row = u_decoder.set_valid ? global_row(u_decoder.set_mf, u_decoder.set_row)
+                                : global_row(u_decoder.drop_mf, u_decoder.drop_row);
+      codeword = u_decoder.set_valid ? int'(u_decoder.set_codeword) : int'(u_decoder.drop_codeword);
+      dispatched[row][codeword] <= dispatched[row][codeword] + 1;
+      if (u_decoder.set_valid && u_decoder.set_syndromes != outcomes[16 * row + codeword][215:128]) begin
+        $display("FAIL row %0d codeword %0d: syndromes %h, expected %h", row, codeword, u_decoder.set_syndromes,
+                 outcomes[16 * row + codeword][215:128]);
+        errors++;
+      end
     end
   end
 
@@ -235,6 +255,7 @@ module tb_bch_decoder;
     for (int row = 0; row < ROWS; row++) begin
       for (int codeword = 0; codeword < 16; codeword++) begin
         events[row][codeword] = 0;
+        dispatched[row][codeword] = 0;
         accepted[row][codeword] = 1'b0;
         refused[row][codeword] = 1'b0;
         accepted_count[row][codeword] = 0;
@@ -247,8 +268,12 @@ module tb_bch_decoder;
     // one event for every codeword that is not clean, with the outcome of its fold
     for (int row = 0; row < ROWS; row++) begin
       for (int codeword = 0; codeword < 16; codeword++) begin
-        logic [127:0] outcome;
+        logic [215:0] outcome;
         outcome = outcomes[16 * row + codeword];
+        if ((outcome[3:0] != 4'd0) != (dispatched[row][codeword] == 1) || dispatched[row][codeword] > 1) begin
+          $display("FAIL row %0d codeword %0d: dispatched %0d times", row, codeword, dispatched[row][codeword]);
+          errors++;
+        end
         if (outcome[3:0] == 4'd0) begin
           if (events[row][codeword] != 0) begin
             $display("FAIL row %0d codeword %0d: event for a clean codeword", row, codeword);
