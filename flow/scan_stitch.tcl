@@ -107,6 +107,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             odb::dbInst_destroy $tie
         }
         odb::dbNet_destroy $old_net
+    } elseif {[$old_net getName] eq "scan_out\[$chain\]" || [$old_net getName] eq "scan_out\\\[$chain\\\]"} {
+        # the constant keeps its loads but must not keep the port's name, which checks read as the port
+        $old_net rename "scan_tie_$chain"
     }
     $port connect $source_net
     puts "scan stitch: chain $chain has [llength $members] flops"

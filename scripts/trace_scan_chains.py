@@ -69,6 +69,9 @@ def next_stops(net, cells, loads, aliases):
         if current in seen:
             continue
         seen.add(current)
+        if re.fullmatch(r"scan_out\[\d+\]", current):
+            # a port net named as the port, driven straight by a buffer or inverter
+            stops.append(("port", current, inverted))
         for alias in aliases.get(current, []):
             stops.append(("port", alias, inverted))
         for name, pin in loads.get(current, []):

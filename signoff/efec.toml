@@ -71,3 +71,10 @@ reason = "request fields held stable while the request is high, taken by the cor
 scheme = "qualified"
 from = ["u_ring_core_access.core_read_data"]
 reason = "read data held while the acknowledge is high, taken by the ring node only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["otu3", "otu2"]
+reason = "the last flop of each scan chain drives scan_out, which the tester reads only in shift mode, where that flop runs on scan_clk; in the functional modes nothing reads it"
