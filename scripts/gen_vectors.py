@@ -15,6 +15,7 @@ MULTIFRAMES = 5
 INJECTOR_SEED = 0x5EED1234
 INJECTOR_THRESHOLD = 0x40000000
 INJECTOR_WORDS = 64
+CHIEN_POSITIONS = 40
 
 
 def flip(words, row, bit):
@@ -30,25 +31,31 @@ def stimulus(seed):
         words += line.words_from_row(row)
         sofs += [int(index % layout.FRAME_ROWS == 0 and w == 0) for w in range(layout.ROW_WORDS)]
 
-    # scattered errors, at most eight per inner codeword
+    burst_rows = (2 * layout.MF_ROWS + 6, 3 * layout.MF_ROWS + 9)
+    overfull_row = 3 * layout.MF_ROWS + 2
+    wide_burst_row = 3 * layout.MF_ROWS + 12
+
+    # Scattered errors stay within the workload of P = 40 (two inner codewords a row at most), so that no
+    # list depends on how the inner decoder orders late work.
     for row in range(2 * layout.MF_ROWS, 4 * layout.MF_ROWS):
-        for bit in rng.sample(range(layout.ROW_BITS), rng.randrange(0, 12)):
-            flip(words, row, bit)
+        if row in burst_rows + (overfull_row, wide_burst_row):
+            continue
+        for k in rng.sample(range(layout.INNER_CODEWORDS), rng.randrange(0, 3)):
+            for bit in rng.sample(layout.inner_codeword_bits(k), rng.randrange(1, 8)):
+                flip(words, row, bit)
 
     # bursts that the inner code cannot correct
-    for row, first in ((2 * layout.MF_ROWS + 6, 7003), (3 * layout.MF_ROWS + 9, 21017)):
+    for row, first in zip(burst_rows, (7003, 21017)):
         for bit in range(first, first + 36):
             flip(words, row, bit)
 
     # one inner codeword with more than eight errors inside one outer symbol per codeword
-    row = 3 * layout.MF_ROWS + 2
     for bit in rng.sample(range(layout.INNER_INFO_BITS * 3, layout.INNER_INFO_BITS * 4), 9):
-        flip(words, row, bit)
+        flip(words, overfull_row, bit)
 
     # a burst over nine symbols of four outer codewords
-    row = 3 * layout.MF_ROWS + 12
     for bit in range(12000, 12370):
-        flip(words, row, bit)
+        flip(words, wide_burst_row, bit)
 
     # a single misplaced frame start, which only counts a slip
     sofs[3 * layout.MF_WORDS + 211] = 1
@@ -64,13 +71,14 @@ def hex_word(sof, word):
 def main():
     parser = argparse.ArgumentParser(description="write line vectors and expected output for the testbench")
     parser.add_argument("--seed", type=int, default=3264)
+    parser.add_argument("--chien-positions", type=int, default=CHIEN_POSITIONS)
     parser.add_argument("--output-dir", default=str(ROOT / "tests" / "cases"))
     arguments = parser.parse_args()
     output = pathlib.Path(arguments.output_dir)
     output.mkdir(parents=True, exist_ok=True)
 
     words, sofs = stimulus(arguments.seed)
-    result = analyzer.analyze(words, sofs)
+    result = analyzer.analyze(words, sofs, chien_positions=arguments.chien_positions)
 
     lines = [hex_word(sof, word) for sof, word in zip(sofs, words)]
     (output / "vectors_rx.hex").write_text(HEADER + "\n".join(lines) + "\n")

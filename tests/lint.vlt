@@ -20,3 +20,12 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/efec.sv" -match "*'encoded_pos'*"
 
 // correction lists and tables are indexed in ascending order, as the interface defines them
 lint_off -rule ASCRANGE
+
+// the outer decoder uses neither the frame start nor the frame lock of the position bus
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rs_syndrome.sv" -match "*'in_pos'*"
+
+// the outer decoder's assertions are disabled by the reset that also clears its registers
+lint_off -rule SYNCASYNCNET -file "*rtl/rs_decoder.sv" -match "*rst_n*"
+
+// the injector's flip count is read only by its unit test
+lint_off -rule PINCONNECTEMPTY -file "*rtl/efec.sv" -match "*inject_count*"

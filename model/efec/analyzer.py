@@ -188,22 +188,28 @@ class Analyzer:
     def _fold(self):
         fold_free = 0
         self.folded = {row: 0 for row in self.raw}
+        stored = {row: 0 for row in self.raw}
         for row, k in sorted(self.lists, key=lambda key: self.inner_results[key]["locator"].release):
             result = self.inner_results[row, k]
             release = result["locator"].release
             codewords = self.touched(row, result["bits"])
             accepted = True
             finish = release
-            if codewords:
-                begin = max(release, fold_free)
-                fold_free = begin + (len(result["bits"]) + 1) // 2
-                finish = fold_free + schedule.FOLD_LATENCY
+            begin = max(release, fold_free)
+            if stored[row] == schedule.lists_per_row(self.chien_positions) or begin >= schedule.list_window(self.row_start[row]):
+                accepted = False
+            elif not codewords:
+                fold_free = begin + schedule.FOLD_PERIOD_UNTOUCHED
+            else:
+                fold_free = begin + schedule.FOLD_PERIOD + len(result["bits"])
+                finish = begin + schedule.FOLD_LATENCY + len(result["bits"])
                 for codeword in codewords:
                     times = self.outer_start_cycle(codeword)
-                    if times is not None and finish >= times[1]:
+                    if times is not None and begin + schedule.FOLD_DECISION >= times[1]:
                         accepted = False
             mf_count = self.positions[self.row_start[row]].mf_count
             if accepted:
+                stored[row] += 1
                 result["accepted"] = True
                 mask = 0
                 for bit in result["bits"]:

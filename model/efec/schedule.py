@@ -5,10 +5,10 @@ from dataclasses import dataclass
 from . import layout
 
 LATENCY = 512
-QUERY_DELAY = 496
+QUERY_DELAY = 505
 MASK_LATENCY = 2
 MERGE_LATENCY = 1
-REENCODER_LATENCY = 3
+REENCODER_LATENCY = 1
 INJECTOR_LATENCY = 1
 KE_PERIOD = 32
 OUTER_KE_CYCLES = 18
@@ -100,16 +100,26 @@ def _peak(intervals):
     return max(counts[period:2 * period])
 
 
-OUTER_WAIT = largest_outer_wait()
+# The key-equation schedule in the RTL was built for a query delay of 496, so the wait stays where that delay put
+# it and the later query only adds margin.
+OUTER_WAIT = 209
 
 
 # inner decode timeline
 
-INNER_SYNDROME_LATENCY = 2
+INNER_SYNDROME_LATENCY = 6
 INNER_KE_CYCLES = 10
 INNER_SOLVERS = 2
-CHIEN_PIPELINE = 3
-FOLD_LATENCY = 2
+CHIEN_PIPELINE = 4
+LIST_LATENCY = 5
+CHIEN_QUEUE = 4
+DISPATCH_BUDGET = 90
+INNER_BUDGET = 150
+# one list outstanding at the fold, which takes one correction a cycle
+FOLD_LATENCY = 11
+FOLD_DECISION = 2
+FOLD_PERIOD = 14
+FOLD_PERIOD_UNTOUCHED = 3
 INNER_SOLVE_ORDER = [layout.INNER_CODEWORDS - 1] + list(range(layout.INNER_CODEWORDS - 1))
 
 
@@ -122,12 +132,22 @@ def inner_last_word(k):
     return last // layout.WORD_BITS
 
 
+# A row's lists are written while the row is the newest in the list store, or the one before it early in a row.
+def list_window(row_start):
+    return row_start + QUERY_DELAY - 3 * layout.ROW_WORDS + 70
+
+
+def lists_per_row(positions):
+    return min(layout.INNER_CODEWORDS, -(-layout.INNER_CODEWORDS * positions // 320) + 1)
+
+
 @dataclass
 class Locator:
     key: object
     ready: int
     scan: int
     deadline: int
+    dispatch_deadline: int = 0
     ke_start: int = 0
     arrival: int = 0
     start: int = 0
@@ -141,6 +161,8 @@ def scan_length(exponents, corrected):
     return layout.INNER_LENGTH - min(exponents)
 
 
+# Locators of a row are dispatched after its last word, one a cycle. A solver result waits for room in the
+# locator queue, so a full queue delays the solvers and the dispatch budget then drops codewords.
 class InnerDecoder:
 
     def __init__(self, positions):
@@ -150,6 +172,7 @@ class InnerDecoder:
         self.full_pass = math.ceil(layout.INNER_LENGTH / positions)
         self.solver_free = [0] * INNER_SOLVERS
         self.bank_end = 0
+        self.queue_leave = []
         self.waiting = []
         self.queue_peak = 0
 
@@ -157,11 +180,17 @@ class InnerDecoder:
         for locator in locators:
             solver = min(range(INNER_SOLVERS), key=lambda s: self.solver_free[s])
             locator.ke_start = max(locator.ready, self.solver_free[solver])
-            self.solver_free[solver] = locator.ke_start + INNER_KE_CYCLES
-            locator.arrival = self.solver_free[solver]
-        for locator in sorted(locators, key=lambda item: item.arrival):
+            if locator.ke_start > locator.dispatch_deadline:
+                locator.overload = True
+                locator.start = locator.release = locator.dispatch_deadline
+                continue
+            done = locator.ke_start + INNER_KE_CYCLES
+            room = self.queue_leave[-CHIEN_QUEUE] if len(self.queue_leave) >= CHIEN_QUEUE else 0
+            locator.arrival = max(done, room)
+            self.solver_free[solver] = locator.arrival
             start_group = max(locator.arrival * self.groups_per_cycle, self.bank_end)
-            locator.start = start_group // self.groups_per_cycle
+            locator.start = -(-start_group // self.groups_per_cycle)
+            self.queue_leave.append(locator.start)
             self.waiting = [end for end in self.waiting if end > locator.arrival]
             self.waiting.append(locator.start)
             self.queue_peak = max(self.queue_peak, len(self.waiting))
@@ -170,20 +199,22 @@ class InnerDecoder:
                 locator.release = locator.start
                 continue
             self.bank_end = start_group + math.ceil(locator.scan / self.group)
-            locator.release = (self.bank_end - 1) // self.groups_per_cycle + 1 + CHIEN_PIPELINE
+            locator.release = (self.bank_end - 1) // self.groups_per_cycle + 1 + CHIEN_PIPELINE + LIST_LATENCY
 
 
 def row_locators(row_start, outcomes):
     locators = []
+    row_end = row_start + layout.ROW_WORDS - 1
     for k in INNER_SOLVE_ORDER:
         if k not in outcomes:
             continue
         corrected, exponents = outcomes[k]
         locators.append(Locator(
             key=k,
-            ready=row_start + inner_last_word(k) + INNER_SYNDROME_LATENCY,
+            ready=row_end + INNER_SYNDROME_LATENCY + len(locators),
             scan=scan_length(exponents, corrected),
-            deadline=row_start + inner_first_word(k) + QUERY_DELAY))
+            deadline=row_end + INNER_BUDGET,
+            dispatch_deadline=row_end + DISPATCH_BUDGET))
     return locators
 
 

@@ -57,3 +57,16 @@ def test_latency_and_sof(clean_stream):
     result = analyzer.analyze(words, sofs)
     assert result.tx_sof == list(sofs)
     assert len(result.tx) == len(words)
+
+
+def test_lists_beyond_the_row_store_are_overload(clean_stream):
+    words, sofs = clean_stream
+    received = list(words)
+    row = 2 * layout.MF_ROWS + 3
+    for k in range(5):
+        flip(received, row, layout.INNER_INFO_BITS * k + 7)
+    result = analyzer.analyze(received, sofs, chien_positions=40)
+    inner = [e for e in result.events if e.code == 0]
+    assert sorted(e.status for e in inner) == [analyzer.CORRECTED] * 3 + [analyzer.OVERLOAD] * 2
+    assert result.counters["inner_overload"] == 2
+    assert result.counters["inner_ones"] + result.counters["inner_zeros"] == 3
