@@ -13,7 +13,7 @@ for p in $positions; do
 done
 
 rtl="$root/rtl"
-files="$rtl/gf11_pkg.sv $rtl/clock_gate.sv $root/tb/cells/sg13g2_slgcp_1.sv $rtl/bch_syndrome.sv
+files="$rtl/efec_pkg.sv $rtl/gf11_pkg.sv $rtl/clock_gate.sv $root/tb/cells/sg13g2_slgcp_1.sv $rtl/bch_syndrome.sv
   $rtl/bch_key_equation.sv $rtl/bch_chien.sv $rtl/bch_lists.sv $rtl/bch_decoder.sv"
 
 build() {

@@ -3,7 +3,7 @@ module tb_bch_decoder;
   parameter int POSITIONS = 120;
   parameter int ROWS = 20;
   localparam int WORDS = ROWS * 102;
-  localparam int QUERY_DELAY = 496;
+  localparam int QUERY_DELAY = efec_pkg::QUERY_DELAY;
   localparam int DRAIN_ROWS = 6;
 
   logic clk = 1'b0;
