@@ -19,5 +19,5 @@ endef
 
 # one layout stage: a Tcl script of OpenROAD commands run in the place-and-route tool
 define run_stage
-	cd $(CURDIR) && FLOW_THREADS=$(PNR_THREADS) $(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
+	cd $(CURDIR) && FLOW_BUILD=$(BUILD) FLOW_THREADS=$(PNR_THREADS) $(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
 endef
