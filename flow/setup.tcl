@@ -4,7 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set store_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set log_macro RM_IHPSG13_1P_256x32_c2_bm_bist
-set build build/efec
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/efec"}]
 
 # corners
 define_corners slow fast

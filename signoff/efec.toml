@@ -2,10 +2,13 @@ include = "signoff/efec.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/efec"
+
 [files]
-synth = "build/efec/synth/synth.v"
-def = "build/efec/6_final.def"
-gds = "build/efec/6_final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "otu3"
