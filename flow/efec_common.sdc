@@ -35,6 +35,8 @@ if {$efec_mode eq "shift"} {
     set_case_analysis 0 [mux_gate u_ring_mux.u_gate_a]
     # shift alone is timed here, because the capture pulse runs through the functional tree as in otu3 and otu2
     set_case_analysis 1 [get_ports scan_en]
+    # the tester holds both reset pins high through a pattern, so the bypassed resets carry no edge while shifting
+    set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 } else {
     # functional modes: scan_mode and scan_en are low, so the scan sides of both muxes are closed
     set_case_analysis 0 [get_ports scan_mode]

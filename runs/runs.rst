@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``005`` in this folder.
+sign-off run. Records: ``001`` to ``006`` in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +74,14 @@ sign-off run. Records: ``001`` to ``005`` in this folder.
      - 244,870
      - die 9.43
      - 004
+   * - 6 frozen RTL, 120 um channels (built again as ``build/efec2`` at ``f21053f``)
+     - ``ea4200e``, comments since
+     - final, GDS
+     - -0.014 flow; -0.0024 sign-off
+     - -0.014 flow
+     - +0.040 flow; -0.0052 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 244,870
+     - die 9.49, cells 59.0%
+     - 005, 006

@@ -1,0 +1,37 @@
+source flow/setup.tcl
+read_db $build/5_route.odb
+finish_setup
+set ::clock_tree_built 1
+read_sdc flow/efec_otu3.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# eco on the routed database
+# sign-off found ports that meet logic with no buffer, a few picoseconds of setup and hold in otu3, and hold
+# from scan_in in shift, which the flow does not time; each is repaired here and rerouted incrementally
+global_route -start_incremental
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# shift mode: hold from the scan inputs and along the chains
+read_sdc flow/efec_shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05
+
+read_sdc flow/efec_otu3.sdc
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
+repair_antennas -ratio_margin 30
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
+write_db $build/5_route_eco.odb
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_wns
+report_tns
+report_worst_slack -min
+puts "router violations [detailed_route_num_drvs]"
