@@ -63,6 +63,8 @@ place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/place_scripts
 	$(call run_stage,flow/place.tcl,$(BUILD)/logs/3_place.log)
 
+$(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
+
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts_scripts
 	$(call run_stage,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
@@ -70,6 +72,9 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts_scripts
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route_scripts
 	$(call run_stage,flow/route.tcl,$(BUILD)/logs/5_route.log)
+
+$(BUILD)/5_route_summary.txt: $(BUILD)/5_route.odb ;
+$(BUILD)/6_final.v: $(BUILD)/6_final.def ;
 
 final: $(BUILD)/6_final.def
 $(BUILD)/6_final.def: $(BUILD)/5_route.odb $(STAMPS)/final_scripts
@@ -106,7 +111,7 @@ scan-sim: scan-sim-four-state
 	tests/scan/run.sh $(SCAN_NETLIST)
 
 # continuous integration: the test command of the README
-ci: bench model-test sim-clocking sim-xprop check-floorplan early route check-route equivalence
+ci: bench model-test sim-clocking sim-xprop check-floorplan early final check-route equivalence scan-sim
 
 # full sign-off from a clean checkout
 signoff: final
