@@ -71,7 +71,7 @@ First review
      - The mux select registers stay off the chains and ``scan_mode`` forces them. Each reset
        synchronizer is bypassed to its pin in scan mode.
      - Four-state scan capture and clock switch runs, entering and leaving scan: passes. Scan shift
-       simulation through all sixteen chains of the placed netlist: not yet passing.
+       simulation through all sixteen chains of the routed netlist, four-state and two-state, with zeros, ones and alternating bits: passes.
    * - R7
      - After a reset in mid-traffic, open codewords were decoded with their missing symbols taken as
        zero, and a single wrong MFAS moved every open codeword.
@@ -98,13 +98,13 @@ First review
      - The store macros are clocked 0.2 ns ahead of the register leaves, which gives about +0.13 ns, and
        the specification states the two budget sums.
      - Slow-corner timing after clock tree synthesis in ``otu3`` and ``otu2`` with the largest latency,
-       the spread over every clock pin, and the paths through ``B_DOUT``: not yet run.
+       the spread over every clock pin, and the paths through ``B_DOUT``: run. The store read path meets at sign-off; the insertion delay reaches 3.22 ns by the tree builder, over the limit (``runs/005``, ``runs/006``).
    * - R10
      - The outline was sized before the scan swap, which adds about 0.25 mm2 and raises utilization from
        about 59% to 65.5%.
      - medium
      - The floorplan counts every register at the area of its scan twin.
-     - Floorplan stage with the scan swap, and utilization read by the floorplan check: not yet run.
+     - Floorplan stage with the scan swap, and utilization read by the floorplan check: passes at 59.0% outside the macros.
    * - R11
      - P moves only about 31,000 cells between 96 and 320, so a trial count above about 146,000 at
        P = 320 stays above 115,000 at P = 96, and at P = 320 the Chien matrix needs twice the south
@@ -114,7 +114,7 @@ First review
        150,000 synthesized cells. The Chien bank may extend into the south of the west and east
        regions.
      - Trial synthesis of the whole block at P = 320 gave more than twice the sign-off ceiling, which set
-       P = 40. Trial synthesis at P = 40 with counts by unit, and the sign-off size check: not yet run.
+       P = 40. Trial synthesis at P = 320 and P = 40 with counts by unit (``runs/001``) and the sign-off size check: run; the size check passes, the count stays over the plan.
    * - R12
      - Macro input hold of about 1.0 ns needs about 1,000 delay cells in channels that admitted only
        registers, and the store stack needed 1,431 x 1,339 um.
@@ -122,7 +122,7 @@ First review
      - The channels admit the hold delay cells, the store block is 1,431 x 1,340 um, and the fifth row's
        pins face the south strip.
      - Hold into ``A_DIN``, ``A_ADDR`` and ``B_ADDR`` at both corners before and after repair, check
-       of the placement, and the floorplan check's keep-outs: not yet run.
+       of the placement, and the floorplan check's keep-outs: run. Check_placement and the keep-outs pass; hold into ``A_DIN`` misses by 5 ps at one pin at the fast corner, and the ECO repairs it.
 
 Second review
 -------------
