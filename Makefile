@@ -26,7 +26,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/scan.mk
 
-.PHONY: scan-sim all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
+.PHONY: eco scan-sim all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
 all: final
 
 # content stamps
@@ -44,6 +44,8 @@ $(STAMPS)/cts_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/cts.tcl
 $(STAMPS)/route_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/route.tcl
+$(STAMPS)/eco_scripts: FORCE
+	@scripts/content_stamp.sh $@ flow/eco_shift.tcl flow/eco.tcl
 $(STAMPS)/final_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/final.tcl scripts/merge_gds.py
 
@@ -76,8 +78,14 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route_scripts
 $(BUILD)/5_route_summary.txt: $(BUILD)/5_route.odb ;
 $(BUILD)/6_final.v: $(BUILD)/6_final.def ;
 
+# scripted ECO on the routed database: shift-mode hold, port buffers, last setup and hold of otu3
+eco: $(BUILD)/5_route_eco.odb
+$(BUILD)/5_route_eco.odb: $(BUILD)/5_route.odb $(STAMPS)/eco_scripts
+	$(call run_stage,flow/eco_shift.tcl,$(BUILD)/logs/5_eco_shift.log)
+	$(call run_stage,flow/eco.tcl,$(BUILD)/logs/5_eco.log)
+
 final: $(BUILD)/6_final.def
-$(BUILD)/6_final.def: $(BUILD)/5_route.odb $(STAMPS)/final_scripts
+$(BUILD)/6_final.def: $(BUILD)/5_route_eco.odb $(STAMPS)/final_scripts
 	$(call run_stage,flow/final.tcl,$(BUILD)/logs/6_final.log)
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds
 

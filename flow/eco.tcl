@@ -1,27 +1,19 @@
 source flow/setup.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco_shift.odb
 finish_setup
 set ::clock_tree_built 1
 read_sdc flow/efec_otu3.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# eco on the routed database
-# sign-off found ports that meet logic with no buffer, a few picoseconds of setup and hold in otu3, and hold
-# from scan_in in shift, which the flow does not time; each is repaired here and rerouted incrementally
+# eco on the routed database, after the shift-mode hold repair of eco_shift.tcl
+# sign-off found ports that meet logic with no buffer and a few picoseconds of setup and hold in otu3;
+# each is repaired here and the changed nets are routed again
 global_route -start_incremental
 buffer_ports -inputs -buffer_cell sg13g2_buf_4
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
-
-# shift mode: hold from the scan inputs and along the chains
-read_sdc flow/efec_shift.sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 0.05
-
-read_sdc flow/efec_otu3.sdc
-set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/5_route.odb
+read_db $build/5_route_eco.odb
 finish_setup
 set ::clock_tree_built 1
 read_sdc flow/efec_otu3.sdc
