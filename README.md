@@ -25,7 +25,7 @@ the routed netlist, clock-domain crossings, structure, placement, routing, anten
 
 Open: the block is more than twice the planned size (244,870 cells against about 115,000, and
 `CHIEN_POSITIONS` is 40, below the range of 96 to 320, because the decoders' fixed part overran); the
-outline is 9.49 mm2 against about 5.9 mm2; the clock tree's insertion delay reaches 3.22 ns by the tree builder against 3.0 ns; sign-off slack misses
+outline is 9.49 mm2 against about 5.9 mm2; the clock tree's insertion delay reaches 3.73 ns (otu3) and 3.84 ns (otu2) against 3.0 ns, and its skew 0.621 ns against 0.6 ns; sign-off slack misses
 by 2 ps of setup and 5 ps of hold in the functional modes and by 3.9 ns of hold in shift, where the flow did
 not repair hold; 59 ports lack a buffer; the RTL comparison differs on the injector's clock-gated registers;
 gate-level simulation, mutants, the goals and the record were not judged because of memory. A scripted ECO
@@ -42,8 +42,8 @@ Figures from the layout of `f21053f` and its sign-off groups (`runs/006-signoff.
 | hold, otu3 and otu2, fast corner | 0 ns, 50 ps uncertainty | WNS -0.0052 ns, one end | no |
 | shift mode, hold and recovery | 0 ns | hold -3.89 ns (384 ends), recovery -2.23 ns | no |
 | otu2 setup, every corner | 28.84 ns | met | yes |
-| insertion delay, both functional modes | at most 3.0 ns | 2.89 to 3.22 ns (tree builder, run 6); project report in `build/efec2/reports/clock_report.txt` | no |
-| skew | at most 0.6 ns | 0.34 ns by the tree builder, 0.64 ns with derates; store macros lead by one tree buffer | no |
+| insertion delay, both functional modes | at most 3.0 ns | 3.725 ns otu3, 3.838 ns otu2 at the slow corner; 1.573 ns at the fast corner (`scripts/clock_report.tcl` on the sign-off parasitics) | no |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 0.621 ns at the slow corner in both modes, 0.249 ns at the fast corner | no |
 | through latency | fixed, at most 530 cycles | 512 cycles in otu3 and otu2 (testbench) | yes |
 | throughput | `bench_words_per_cycle` at least 1.0 | 1.0 | yes |
 | static IR drop per rail | at most 3% | 0.09% VDD, 0.07% VSS (typical corner, fed over every TopMetal1 strap) | yes, see note |
