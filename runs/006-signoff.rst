@@ -62,3 +62,25 @@ Not run: gate-level simulation and the activity of the workload on the final net
 (memory), the whole-run goals and record. The static drop is measured with the supply fed over every
 TopMetal1 strap, not at the chip's TopMetal2 crossings that the plan names, so it reads lower than the chip
 will see.
+
+ECO result
+----------
+
+``flow/eco_shift.tcl`` read the routed database with the ``shift`` constraints alone and added 4,327 hold
+buffers on the paths from ``scan_in`` and along the chains. ``flow/eco.tcl`` then buffered 119 input ports and the
+outputs, repaired setup (802 buffers, margin 0.05 ns) and hold (80 buffers) in ``otu3``, and rerouted: 3,873
+violations in the first pass of the incremental route, 0 after the sixth, 0 after antenna repair. The flow's
+own figures after extraction: setup WNS 0.00 ns, hold WNS +0.06 ns in ``otu3``. A first try read both modes'
+constraints into one session; the ``otu3`` false path on ``scan_in`` then hid the shift paths and no buffer was
+added, so each mode now has a session of its own.
+
+The clock report ran on the parasitics that sign-off extracted before the ECO (the tree is not changed by it):
+
+::
+
+    FIGURE otu3 slow_1p08V_125C rx3_clk tree 27625 3.725 0.621 u_reencoder.u_inner_encoder.sums_head[55]/CLK
+    FIGURE otu2 slow_1p08V_125C rx2_clk tree 27625 3.838 0.621 u_reencoder.u_inner_encoder.sums_head[55]/CLK
+    FIGURE otu3 fast_1p32V_m40C rx3_clk tree 27625 1.573 0.249 u_reencoder.u_inner_encoder.sums_word[36]/CLK
+
+The columns are mode, corner, clock, sink group, sinks, latest arrival (ns) and skew (ns). Both the 3.0 ns
+insertion limit and the 0.6 ns skew limit are missed at the slow corner.

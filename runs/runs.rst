@@ -85,3 +85,14 @@ sign-off run. Records: ``001`` to ``006`` in this folder.
      - 244,870
      - die 9.49, cells 59.0%
      - 005, 006
+   * - 7 ECO on run 6 (``flow/eco_shift.tcl``, ``flow/eco.tcl``)
+     - as run 6
+     - final, GDS
+     - 0.00 flow
+     - 0.00 flow
+     - +0.06 flow (otu3); shift repaired with 4,327 delay buffers
+     - 
+     - 0
+     - 244,870 plus about 5,300 buffers
+     - as run 6
+     - 006
