@@ -283,8 +283,8 @@ equation starts, so the inner deadlines are set by the fold, not by the query.
        dropped as overload. A row still being dispatched when the next row ends drops its remaining
        codewords the same way.
    * - ``INNER_BUDGET``
-     - 120
-     - A locator whose Chien pass cannot end before its row's last word plus 120 cycles is discarded as
+     - 150
+     - A locator whose Chien pass cannot end before its row's last word plus 150 cycles is discarded as
        overload. The pass takes ceil(2040/P) + 4 cycles (11 at P = 320, 55 at P = 40).
    * - locator queue
      - 4 entries
@@ -337,13 +337,13 @@ Inner and outer budgets together
 
 The last parity symbol of an outer codeword lies in word 95, 96 or 97 of its row, so its key equation
 starts at least 209 - 6 = 203 cycles after that row's last word. An inner list of that row is released
-within 120 cycles and decoded by the fold within 4 more. It is then at least 203 - 124 = 79 cycles ahead
-of the start, which clears the 64-cycle fold margin by 15 cycles for the handshake.
+within 150 cycles, and the fold answers it within 32 more. It is then at least 203 - 182 = 21 cycles ahead
+of the start. The outer fold, not this budget, makes the final decision on a late list.
 
 At P = 40 a load of one codeword in eight gives two correcting codewords a row, and their passes fill
 the bank's 102 cycles a row exactly, so the bank never idles and its lag behind the rows stays constant.
 The second list of a row then leaves the bank about 12 + 2 x 51 + 4 = 118 cycles after the row's last
-word (syndromes and key equation, two passes, pipeline), 2 cycles inside ``INNER_BUDGET``. This margin is
+word (syndromes and key equation, two passes, pipeline), 32 cycles inside ``INNER_BUDGET``. This margin is
 an estimate from the pipeline depths, and the ``workload`` run at P = 40 is its check.
 
 Codeword validity
@@ -786,6 +786,12 @@ inner codeword in eight needs correction, spread evenly.
 
 The counts by unit stand in ``runs/``. The testbench keeps its own copy of P, which must match the value
 that the block is built with.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ea4200e`` with ``CHIEN_POSITIONS`` = 40. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and is recorded in ``runs/``.
 
 Verification
 ------------

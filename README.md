@@ -32,6 +32,10 @@ gate-level simulation, mutants, the goals and the record were not judged because
 (`flow/eco.tcl`) for the slack and port items is written and run, but not yet judged by sign-off. Every open
 item stands in `signoff/pending` with its figure.
 
+RTL freeze: the RTL was frozen at `ea4200e` for the layout; the changes since (`1240831`) are comments, table
+constants that no logic reads, and the Chien segment rule for other values of P. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 ## Targets and results
 
 Figures from the layout of `f21053f` and its sign-off groups (`runs/006-signoff.rst`), unless noted.
