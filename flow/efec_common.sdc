@@ -93,8 +93,10 @@ if {$efec_mode eq "shift"} {
     set_max_delay -ignore_clock_latency 40.0 -to [get_ports {scan_out[*]}]
 
     # scan_in reaches only the scan data pins of the chains' first flops, which the flops take only while
-    # scan_en is high; scan_en is held low in these modes, so the crossing from scan_clk carries nothing
-    set_false_path -from [get_ports {scan_in[*]}]
+    # scan_en is high; scan_en is held low in these modes, so the crossing from scan_clk gets a loose bound of
+    # one scan_clk period and no hold check
+    set_max_delay -ignore_clock_latency 40.0 -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 
 # asynchronous inputs

@@ -70,7 +70,7 @@ the OpenROAD flow platform files under `$FLOW_HOME`, Python 3 with pytest, and t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants, model tests, four-state runs, the flow at full size through detailed routing with its checks, early sign-off of the placed design and equivalence of the last netlist |
+| `make ci` | the test command: lock, design and the eleven testbench runs, model tests, four-state runs, the flow at full size to the final views with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, and the scan shift simulation. Mutants are left out: their bench compile ran out of memory on this machine beside other work, and no run has given them a verdict |
 | `make route` | synthesis, floorplan, placement, clock tree and routing, each stage saving its database under `build/efec/` |
 | `make final` | fill, GDS, LEF, netlist and SPEF |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/efec.toml`, the scan shift simulation, equivalence and the clock latency report |
