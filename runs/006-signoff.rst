@@ -84,3 +84,12 @@ The clock report ran on the parasitics that sign-off extracted before the ECO (t
 
 The columns are mode, corner, clock, sink group, sinks, latest arrival (ns) and skew (ns). Both the 3.0 ns
 insertion limit and the 0.6 ns skew limit are missed at the slow corner.
+
+Equivalence of the ECO'd layout
+-------------------------------
+
+The equivalence checker proved the synthesized netlist of ``build/efec2`` equal to the RTL (3,850 points,
+2.5 min, with the synthesis stages as hints) and the final netlist after the ECO equal to the synthesized one
+(87,430 points, 0.1 min), both with ``scan_en`` and ``scan_mode`` at 0 and the scan outputs left out. Sign-off's
+``slack`` and ``electrical`` checks on the ECO'd layout were started but had not finished when this record
+was written, so the pending rows for those items still carry the figures from before the ECO.

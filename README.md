@@ -20,7 +20,8 @@ SIGNOFF FAIL, and no run has given SIGNOFF PASS. What is open, with its figure a
 `signoff/pending` and below.
 
 Closed: function of both codes against the model and the testbench (eleven runs, throughput 1.0 words a
-cycle), equivalence of the routed netlist with the synthesized one, scan shift through all sixteen chains on
+cycle), equivalence of the synthesized netlist with the RTL and of the final netlist after the ECO with the
+synthesized one, scan shift through all sixteen chains on
 the routed netlist, clock-domain crossings, structure, placement, routing, antennas and the power grid.
 
 Open: the block is more than twice the planned size (244,870 cells against about 115,000, and
@@ -53,7 +54,7 @@ Figures from the layout of `f21053f` and its sign-off groups (`runs/006-signoff.
 | static IR drop per rail | at most 3% | 0.09% VDD, 0.07% VSS (typical corner, fed over every TopMetal1 strap) | yes, see note |
 | router violations, unrouted nets | 0 | 0, 0 | yes |
 | antennas, placement, power grid, macros | clean | clean | yes |
-| DRC and LVS | clean | see `runs/006-signoff.rst` | |
+| DRC and LVS | clean | not judged: the deck run had not finished when this landed | open |
 | layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | cells | about 115,000 (plan), 150,000 that this machine signs off | 244,860 synthesized, `CHIEN_POSITIONS` = 40 | no |
 | starting utilization | 58% | 59.0% outside the macros after placement | yes |
