@@ -21,6 +21,8 @@ SYNTH_SDC := flow/efec_otu3.sdc
 SDC_FILES := $(wildcard flow/*.sdc)
 
 SCAN_NETLIST ?= $(BUILD)/6_final.v
+# the chip's feed points for sign-off's IR drop, generated from the final layout and committed
+POWER_SOURCES ?= signoff/efec_power.toml
 include tools/tools.mk
 include tools/sim.mk
 include tools/equivalence.mk
@@ -41,13 +43,13 @@ $(STAMPS)/floorplan_scripts: FORCE
 $(STAMPS)/place_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/place.tcl flow/scan_stitch.tcl
 $(STAMPS)/cts_scripts: FORCE
-	@scripts/content_stamp.sh $@ flow/cts.tcl
+	@scripts/content_stamp.sh $@ flow/cts.tcl flow/cts_balance.tcl flow/clock_tree.tcl
 $(STAMPS)/route_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/route.tcl
 $(STAMPS)/eco_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/eco_shift.tcl flow/eco.tcl
 $(STAMPS)/final_scripts: FORCE
-	@scripts/content_stamp.sh $@ flow/final.tcl scripts/merge_gds.py
+	@scripts/content_stamp.sh $@ flow/final.tcl scripts/merge_gds.py scripts/power_sources.py
 
 # synthesis
 synth: $(BUILD)/synth/synth.v
@@ -70,6 +72,7 @@ $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts_scripts
 	$(call run_stage,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
+	$(call run_stage,flow/cts_balance.tcl,$(BUILD)/logs/4_cts_balance.log)
 
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route_scripts
@@ -88,6 +91,7 @@ final: $(BUILD)/6_final.def
 $(BUILD)/6_final.def: $(BUILD)/5_route_eco.odb $(STAMPS)/final_scripts
 	$(call run_stage,flow/final.tcl,$(BUILD)/logs/6_final.log)
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	python3 scripts/power_sources.py $(BUILD)/6_final.def $(POWER_SOURCES)
 
 # checks
 lint:

@@ -2,43 +2,53 @@ source flow/setup.tcl
 read_db $build/3_place.odb
 finish_setup
 
-# clock tree
-# the liberty fanout limit of 8 binds the tree too, so leaves are clustered by eight;
-# skew is bounded to 5% of the period (0.37 ns) so that the leaves and the store macros' lead stay within 0.6 ns together
+# clock trees
+# the core tree is the project's own (flow/clock_tree.tcl): the tree builder's two-way splits gave 3.7 ns of
+# insertion against 3.0; the small trees around the muxes and the ring tree are the builder's.
+# the liberty fanout limit of 8 binds every tree, so leaves drive eight registers at most
+source flow/clock_tree.tcl
+set block [ord::get_db_block]
+proc mux_output {name} {
+    return [[[[ord::get_db_block] findInst u_clock_reset.$name.u_merge] findITerm X] getNet]
+}
+build_core_clock_tree [[mux_output u_core_mux] getName] $store_macro
+build_reset_trees *g_bypass.u_bypass
+global_connect
+detailed_placement
+
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -clk_nets [list rx2_clk scan_clk ring_clk [[mux_output u_ring_mux] getName] [[mux_output u_line_mux] getName]] \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 5%
 set_propagated_clock [all_clocks]
 
-# the gated branches come out of the builder unevenly (1.06 ns of register spread on the first pass),
-# so the tree is evened out for skew before the store's lead is made
-repair_clock_tree -max_skew 5% -judge_by skew -rounds 4
-
-# store macros lead the register leaves
-# the macro's read access of 6.62 ns leaves its capture path short with balanced clocks, so each store macro
-# clock pin moves from its leaf buffer to that buffer's input net, about one buffer (0.2 ns) earlier.
-# a tree latency on the pins would do the same, but the builder then pads every other branch and adds 0.6 ns
-set block [ord::get_db_block]
-set moved 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $store_macro} {
-        continue
-    }
-    foreach pin {A_CLK B_CLK} {
-        set iterm [$inst findITerm $pin]
-        set leaf_net [$iterm getNet]
-        set driver [lindex [lmap term [$leaf_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-        set leaf_buffer [$driver getInst]
-        if {![string match sg13g2_buf* [[$leaf_buffer getMaster] getName]]} {
-            error "cts: $pin of [$inst getName] is not behind a tree buffer"
-        }
-        set parent_net [[$leaf_buffer findITerm A] getNet]
-        $iterm disconnect
-        $iterm connect $parent_net
-        incr moved
-    }
+# the core mux's gate takes the line mux's output ahead of the buffer that the builder put there, and the
+# line mux's merge gate drives at the size of the core mux's
+set gate_clk [[$block findInst u_clock_reset.u_core_mux.u_gate_a] findITerm CLK]
+set gate_driver [lindex [lmap term [[$gate_clk getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+set gate_buffer [$gate_driver getInst]
+if {[string match sg13g2_buf* [[$gate_buffer getMaster] getName]]} {
+    set line_net [[$gate_buffer findITerm A] getNet]
+    $gate_clk disconnect
+    $gate_clk connect $line_net
+    puts "cts: the core mux's gate moved ahead of [$gate_buffer getName]"
 }
-puts "cts: $moved store macro clock pins moved one tree level up"
+replace_cell u_clock_reset.u_line_mux.u_merge sg13g2_or2_2
+
+# in shift the core tree takes scan_clk through the core mux's other gate: a buffer beside the scan_clk pin
+# drives that gate over one wire, rather than through the builder's tree of the mux registers
+set scan_gate_clk [[$block findInst u_clock_reset.u_core_mux.u_gate_b] findITerm CLK]
+set scan_pin [[$block findBTerm scan_clk] getBBox]
+set die [$block getDieArea]
+set scan_x [expr {min(max(([$scan_pin xMin] + [$scan_pin xMax]) / 2, [$die xMin] + 40000), [$die xMax] - 40000)}]
+set scan_y [expr {min(max(([$scan_pin yMin] + [$scan_pin yMax]) / 2, [$die yMin] + 40000), [$die yMax] - 40000)}]
+set scan_feed [ct_buffer sg13g2_buf_16 scan_feed $scan_x $scan_y]
+[[lindex $scan_feed 2] findITerm A] connect [[$block findBTerm scan_clk] getNet]
+$scan_gate_clk disconnect
+$scan_gate_clk connect [lindex $scan_feed 3]
+global_connect
+detailed_placement
+
 
 # port budgets count from the tree, so the constraints are read again behind it
 set ::clock_tree_built 1
@@ -52,15 +62,8 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 0.03
 detailed_placement
+
 check_placement
 
-write_db $build/4_cts.odb
-write_def $build/4_cts.def
-
-report_wns
-report_tns
-report_worst_slack -min
-report_clock_skew
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/4_cts_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/4_cts_hold.rpt
-report_checks -path_delay max -through [get_pins -hierarchical */B_DOUT*] -format full_clock_expanded > $build/reports/4_cts_store_read.rpt
+# the balance of gated branches and store macros follows in flow/cts_balance.tcl, in a session of its own
+write_db $build/4_cts_tree.odb

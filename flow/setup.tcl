@@ -21,11 +21,36 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_views/lef/$store_macro.lef
 read_lef $sram_views/lef/$log_macro.lef
 
+# the platform's wire models set every via to 2 ohm, where the technology LEF and sign-off's extraction give a
+# cut 20 ohm (4 and 2.2 for the top vias); the cut layers take the LEF's values again, so that extracted
+# clock and signal delays match sign-off's
+proc lef_cut_resistances {lef} {
+    set tech [ord::get_db_tech]
+    set handle [open $lef]
+    set layer ""
+    set type ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line all name]} {
+            set layer $name
+            set type ""
+        } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line all kind]} {
+            set type $kind
+        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line all ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line all name] && $name eq $layer} {
+            set layer ""
+            set type ""
+        }
+    }
+    close $handle
+}
+
 proc finish_setup {} {
     global platform
     read_sdc -echo flow/efec_otu3.sdc
     source $platform/setRC.tcl
     set_extraction_rules_file $platform/rcx_patterns.rules
+    lef_cut_resistances $platform/lef/sg13g2_tech.lef
 
     # TopMetal2 belongs to the chip
     if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {

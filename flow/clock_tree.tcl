@@ -1,0 +1,539 @@
+# core clock tree, built by this script rather than by the tree builder
+#
+# The tree builder splits the die in two at every level and put 14 buffers between the core mux and the
+# registers, which with the two muxes gave 3.7 ns of insertion at the slow corner against the 3.0 ns of the
+# Specification (section Clock insertion and skew). This tree follows the plan there: a trunk from the core
+# mux at the west edge to the middle of the sinks, a two-way and a four-way split over the die, then
+# eight-way ones down to leaf buffers of at most eight registers each. The sinks are split at the median of
+# their wider span at every level, so every branch of one level holds the same number of sinks and has the
+# same depth.
+#
+# Clock gates hang their own registers under a subtree of the same kind, with a buffer beside the gate. The
+# gates and the store macros do not load the main tree: each kind has a side root beside the trunk's driver,
+# whose feeders (at most eight pins each, grouped by place) reach them. balance_core_clock_gates then times
+# the tree and pads each gate, and each store macro feeder, with delay buffers, so that gated registers
+# arrive with the main tree's and the macros about 0.2 ns ahead of them (Specification, section Store read
+# path).
+#
+# Sourced by flow/cts.tcl after the placed database is read.
+
+set clock_tree_leaf_size 8
+set clock_tree_buffer sg13g2_buf_16
+set clock_tree_leaf_buffer sg13g2_buf_8
+# leaves whose registers span more than this (um, half perimeter) get the larger buffer
+set clock_tree_wide_leaf 60
+
+proc ct_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL" || $master eq ""} {
+        error "clock_tree: no cell $name"
+    }
+    return $master
+}
+
+proc ct_pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# a buffer at (x, y) with a new output net; returns {x y inst net}
+proc ct_buffer {master_name prefix x y} {
+    global ct_count ct_nets
+    if {![info exists ct_count]} {
+        set ct_count 0
+    }
+    set block [ord::get_db_block]
+    set master [ct_master $master_name]
+    set index [incr ct_count]
+    while {[$block findInst ${prefix}_$index] ne "NULL" && [$block findInst ${prefix}_$index] ne ""} {
+        set index [incr ct_count]
+    }
+    set inst [odb::dbInst_create $block $master ${prefix}_$index]
+    set half_w [expr {[$master getWidth] / 2}]
+    set half_h [expr {[$master getHeight] / 2}]
+    $inst setLocation [expr {int($x) - $half_w}] [expr {int($y) - $half_h}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_${prefix}_$index]
+    $net setSigType [expr {[info exists ::ct_net_type] ? $::ct_net_type : "CLOCK"}]
+    [$inst findITerm X] connect $net
+    lappend ct_nets $net
+    return [list $x $y $inst $net]
+}
+
+proc ct_centroid {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set n [llength $points]
+    return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# items: {x y iterm}; splits at the median of the wider span
+proc ct_split {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc ct_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# splits items into groups of at most `size` by place
+proc ct_groups {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    lassign [ct_split $items] low high
+    return [concat [ct_groups $low $size] [ct_groups $high $size]]
+}
+
+# grows the levels below bisection depth `depth`; returns the nodes of the next buffer level
+# (or the sinks themselves below the leaves); buffers sit at the depths in `levels`, the last being the leaves
+proc ct_grow {items depth levels prefix} {
+    global ct_nodes clock_tree_buffer clock_tree_leaf_buffer
+    if {[llength $items] == 0} {
+        return {}
+    }
+    set leaf_depth [lindex $levels end]
+    if {$depth == $leaf_depth} {
+        lassign [ct_centroid $items] x y
+        # a leaf whose registers lie far apart drives a long net: the larger buffer
+        set xs [lsort -real [lmap item $items {lindex $item 0}]]
+        set ys [lsort -real [lmap item $items {lindex $item 1}]]
+        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [[ord::get_db_block] getDefUnits]}]
+        set cell [expr {$span > $::clock_tree_wide_leaf ? $clock_tree_buffer : $clock_tree_leaf_buffer}]
+        set node [ct_buffer $cell ${prefix}_d$depth $x $y]
+        foreach item $items {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect [lindex $node 3]
+        }
+        lappend ct_nodes($prefix,$depth) $node
+        return [list $node]
+    }
+    lassign [ct_split $items] low high
+    set below [concat [ct_grow $low [expr {$depth + 1}] $levels $prefix] \
+        [ct_grow $high [expr {$depth + 1}] $levels $prefix]]
+    if {[lsearch -exact $levels $depth] < 0} {
+        return $below
+    }
+    lassign [ct_centroid $below] x y
+    set node [ct_buffer $clock_tree_buffer ${prefix}_d$depth $x $y]
+    foreach child $below {
+        [[lindex $child 2] findITerm A] connect [lindex $node 3]
+    }
+    lappend ct_nodes($prefix,$depth) $node
+    return [list $node]
+}
+
+# buffer depths for a tree whose leaves sit at bisection depth `leaf_depth`: `eight_way` eight-way steps up
+# from the leaves, four-way steps above them, and a root at 0 over what is left
+proc ct_levels {leaf_depth eight_way} {
+    set levels {}
+    set depth $leaf_depth
+    for {set step 0} {$step <= $eight_way && $depth >= 0} {incr step} {
+        lappend levels $depth
+        incr depth -3
+    }
+    incr depth 3
+    for {set depth [expr {$depth - 2}]} {$depth >= 0} {incr depth -2} {
+        lappend levels $depth
+    }
+    # the root
+    if {[lsearch -exact $levels 0] < 0} {
+        lappend levels 0
+    }
+    return [lsort -integer $levels]
+}
+
+proc ct_leaf_depth {count} {
+    global clock_tree_leaf_size
+    set depth 0
+    while {$count > $clock_tree_leaf_size * (1 << $depth)} {
+        incr depth
+    }
+    return $depth
+}
+
+# the node of a level nearest to (x, y)
+proc ct_nearest {nodes x y} {
+    set best {}
+    set best_distance {}
+    foreach node $nodes {
+        set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $node
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc build_core_clock_tree {root_net_name store_macro} {
+    global ct_nodes ct_nets ct_count
+    set ct_count 0
+    set ct_nets {}
+    array unset ct_nodes
+    set block [ord::get_db_block]
+    set root_net [$block findNet $root_net_name]
+    if {$root_net eq "NULL" || $root_net eq ""} {
+        error "clock_tree: no net $root_net_name"
+    }
+
+    array unset joins
+    set driver {}
+    set registers {}
+    set gates {}
+    set macros {}
+    foreach iterm [$root_net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set cell [$master getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match sg13g2_*lgcp* $cell]} {
+            lappend gates $iterm
+        } elseif {$cell eq $store_macro} {
+            lappend macros $iterm
+        } elseif {[$master isBlock]} {
+            error "clock_tree: macro pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no place in the tree"
+        } else {
+            lappend registers [concat [ct_pin_xy $iterm] [list $iterm]]
+        }
+    }
+    if {$driver eq ""} {
+        error "clock_tree: $root_net_name has no driver"
+    }
+
+    set ::ct_main_sinks [lmap item $registers {ct_pin_name [lindex $item 2]}]
+
+    # main tree
+    set leaf_depth [ct_leaf_depth [llength $registers]]
+    set levels [ct_levels $leaf_depth 3]
+    puts "clock_tree: [llength $registers] registers, leaves at depth $leaf_depth, buffers at depths $levels"
+    set top [ct_grow $registers 0 $levels core]
+    if {[llength $top] != 1} {
+        error "clock_tree: the main tree has [llength $top] roots"
+    }
+    set root [lindex $top 0]
+
+    # trunk: a driver beside the core mux, and the wire to the root
+    lassign [ct_pin_xy $driver] mux_x mux_y
+    set trunk [ct_buffer sg13g2_buf_16 trunk [expr {$mux_x + 20000}] $mux_y]
+    [[lindex $trunk 2] findITerm A] connect $root_net
+    [[lindex $root 2] findITerm A] connect [lindex $trunk 3]
+
+    # gated subtrees
+    foreach gate $gates {
+        set inst [$gate getInst]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend sinks [concat [ct_pin_xy $iterm] [list $iterm]]
+            }
+        }
+        set ::ct_gate_sinks([$inst getName]) [lmap item $sinks {ct_pin_name [lindex $item 2]}]
+        set gate_depth [ct_leaf_depth [llength $sinks]]
+        set below 0
+        if {$gate_depth > 0} {
+            set gate_levels [lsearch -all -inline -not -exact [ct_levels $gate_depth 8] 0]
+            set prefix gated[incr ::ct_gate_count]
+            set top_nodes [ct_grow $sinks 0 $gate_levels $prefix]
+            set below [llength $gate_levels]
+            # the gate cell is weak: a buffer beside it drives the subtree
+            lassign [ct_pin_xy [$inst findITerm GCLK]] x y
+            set drive [ct_buffer $::clock_tree_buffer ${prefix}_drive $x $y]
+            [[lindex $drive 2] findITerm A] connect $gated_net
+            set gated_net [lindex $drive 3]
+            incr below
+            foreach node $top_nodes {
+                [[lindex $node 2] findITerm A] connect $gated_net
+            }
+        }
+        # every gate joins through a feeder on a side branch of its own from the core mux, and
+        # balance_core_clock_gates pads it down to the registers of the main tree; feeders on the main tree
+        # would slow its registers around them
+        lappend joins(gate) [concat [ct_pin_xy $gate] [list $gate]]
+        puts "clock_tree: gate [$inst getName]: [llength $sinks] sinks, $below buffer levels below it"
+    }
+
+    # store macros join through feeders on another side branch, padded to lead the registers
+    foreach macro $macros {
+        lappend joins(macro) [concat [ct_pin_xy $macro] [list $macro]]
+    }
+    puts "clock_tree: [llength $macros] store macro clock pins join through feeders on a side branch"
+
+    # pins that join a level do so through feeders of that level, at most eight pins each, grouped by
+    # place; a feeder hangs on the nearest node of the level above, or on the trunk
+    set ::ct_macro_feeders {}
+    foreach key [lsort [array names joins]] {
+        # a side root beside the trunk's driver for each kind: the gates' on the core mux's output, since the
+        # gate cells and their subtrees are slower than the main tree's levels, the macros' behind the trunk
+        set side [ct_buffer $::clock_tree_buffer side_$key [expr {$mux_x + 20000}] [expr {$mux_y - 20000}]]
+        [[lindex $side 2] findITerm A] connect [expr {$key eq "gate" ? $root_net : [lindex $trunk 3]}]
+        set groups [ct_groups $joins($key) 8]
+        if {[llength $groups] > 8} {
+            error "clock_tree: [llength $groups] feeder groups of $key on one side root"
+        }
+        foreach group $groups {
+            lassign [ct_centroid $group] x y
+            set parent_net [lindex $side 3]
+            set feeder [ct_buffer $::clock_tree_buffer feed_$key $x $y]
+            [[lindex $feeder 2] findITerm A] connect $parent_net
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect [lindex $feeder 3]
+            }
+            if {$key eq "macro"} {
+                lappend ::ct_macro_feeders [list [[lindex $feeder 2] getName] [lmap item $group {ct_pin_name [lindex $item 2]}]]
+            }
+        }
+    }
+    puts "clock_tree: $ct_count buffers"
+
+    # the upper levels carry long wires
+    set upper {}
+    lappend upper [lindex $trunk 3]
+    foreach depth [lrange $levels 0 end-2] {
+        foreach node $ct_nodes(core,$depth) {
+            lappend upper [lindex $node 3]
+        }
+    }
+    return $upper
+}
+
+# latest rising arrival of a pin at the slow corner
+proc ct_arrival {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        return ""
+    }
+    sta::with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {[regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text all late]} {
+        return $late
+    }
+    return ""
+}
+
+proc ct_mean_arrival {pins samples} {
+    set step [expr {max(1, [llength $pins] / $samples)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        set arrival [ct_arrival [lindex $pins $index]]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "clock_tree: no arrival at [lindex $pins 0]"
+    }
+    return [expr {$sum / $count}]
+}
+
+# delay buffers in front of a pin
+proc ct_pad {iterm count pad_cell} {
+    set net [$iterm getNet]
+    lassign [ct_pin_xy $iterm] x y
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set pad [ct_buffer $pad_cell pad $x $y]
+        [[lindex $pad 2] findITerm A] connect $net
+        set net [lindex $pad 3]
+    }
+    $iterm connect $net
+}
+
+# the sink pins below a net, through buffers only
+proc ct_sinks_below {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# finds the tree's parts again in a database read afresh: the main tree's registers, each gate's registers
+# and the store macro feeders with their pins
+proc ct_collect {root_net_name} {
+    set block [ord::get_db_block]
+    set ::ct_main_sinks {}
+    array unset ::ct_gate_sinks
+    set ::ct_macro_feeders {}
+    foreach iterm [ct_sinks_below [$block findNet $root_net_name]] {
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $cell]} {
+            set ::ct_gate_sinks([$inst getName]) [lmap sink [ct_sinks_below [[$inst findITerm GCLK] getNet]] {ct_pin_name $sink}]
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend ::ct_main_sinks [ct_pin_name $iterm]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match feed_macro_* [$inst getName]]} {
+            lappend ::ct_macro_feeders [list [$inst getName] [lmap sink [ct_sinks_below [[$inst findITerm X] getNet]] {ct_pin_name $sink}]]
+        }
+    }
+    puts "clock_tree: [llength $::ct_main_sinks] registers on the main tree, [array size ::ct_gate_sinks] gates, [llength $::ct_macro_feeders] store macro feeders"
+}
+
+# removes up to `count` delay buffers of ct_pad in front of a pin; returns how many it removed
+proc ct_unpad {iterm count} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {$removed < $count} {
+        set net [$iterm getNet]
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "" || ![string match pad_* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} {
+            break
+        }
+        set pad [$driver getInst]
+        set upstream [[$pad findITerm A] getNet]
+        $iterm disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        $iterm connect $upstream
+        incr removed
+    }
+    return $removed
+}
+
+# moves a pin's arrival by `count` delay buffers: adds them, or for a negative count removes earlier ones
+proc ct_shift {iterm count pad_cell} {
+    if {$count > 0} {
+        ct_pad $iterm $count $pad_cell
+        return $count
+    } elseif {$count < 0} {
+        return [expr {-[ct_unpad $iterm [expr {-$count}]]}]
+    }
+    return 0
+}
+
+# gated branches get delay buffers in front of their gate, and store macro feeders in front of the feeder,
+# one for each `pad_delay` by which they lead the main tree's registers (the macros: `macro_lead` less);
+# buffers of an earlier round are removed where a branch comes out late. Rounds go on until no branch moves.
+# Needs placed buffers; estimates parasitics itself.
+proc balance_core_clock_gates {pad_cell pad_delay macro_lead {rounds 3}} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set target [ct_mean_arrival $::ct_main_sinks 400]
+        puts [format "clock_tree: round %d: main registers arrive at %.3f ns on average" $round $target]
+        set moved 0
+        foreach gate_name [lsort [array names ::ct_gate_sinks]] {
+            set gate [$block findInst $gate_name]
+            set mean [ct_mean_arrival $::ct_gate_sinks($gate_name) 40]
+            set count [expr {int(round(($target - $mean) / $pad_delay))}]
+            set done [ct_shift [$gate findITerm CLK] $count $pad_cell]
+            puts [format "clock_tree: gate %s arrives at %.3f ns, %+d delay buffers" $gate_name $mean $done]
+            incr moved [expr {abs($done)}]
+        }
+        foreach feeder $::ct_macro_feeders {
+            lassign $feeder name pins
+            set mean [ct_mean_arrival $pins 8]
+            set count [expr {int(round(($target - $macro_lead - $mean) / $pad_delay))}]
+            set done [ct_shift [[$block findInst $name] findITerm A] $count $pad_cell]
+            puts [format "clock_tree: store macro feeder %s arrives at %.3f ns, %+d delay buffers" $name $mean $done]
+            incr moved [expr {abs($done)}]
+        }
+        puts "clock_tree: round $round moved $moved delay buffers"
+        if {$moved == 0} {
+            break
+        }
+        global_connect
+        detailed_placement
+    }
+}
+
+# reset distribution: each reset synchronizer's output (after its scan bypass mux) reaches hundreds to
+# thousands of registers. The buffers that placement's repairs strung along these nets made chains of up to
+# 40 cells, which missed recovery by 0.42 ns at sign-off; each net gets a tree of the same kind as the clock's
+# instead, eight-way from the leaves up.
+proc build_reset_trees {pattern} {
+    set block [ord::get_db_block]
+    set ::ct_net_type SIGNAL
+    set roots {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend roots $inst
+        }
+    }
+    foreach inst $roots {
+        set root_net [[$inst findITerm X] getNet]
+        # the buffers below the net, and the pins that they reach
+        set sinks {}
+        set buffers {}
+        set nets [list $root_net]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets current]
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend buffers $load
+                    lappend nets [[$load findITerm X] getNet]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set items {}
+        foreach iterm $sinks {
+            lappend items [concat [ct_pin_xy $iterm] [list $iterm]]
+            $iterm disconnect
+        }
+        foreach buffer $buffers {
+            set net [[$buffer findITerm X] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        set depth [ct_leaf_depth [llength $items]]
+        if {$depth == 0} {
+            foreach item $items {
+                [lindex $item 2] connect $root_net
+            }
+            continue
+        }
+        set top [ct_grow $items 0 [ct_levels $depth 8] rst]
+        foreach node $top {
+            [[lindex $node 2] findITerm A] connect $root_net
+        }
+        puts "reset_tree: [$inst getName]: [llength $buffers] buffers removed, [llength $items] pins under [llength [ct_levels $depth 8]] levels"
+    }
+    unset ::ct_net_type
+}
