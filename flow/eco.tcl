@@ -4,7 +4,7 @@ finish_setup
 set ::clock_tree_built 1
 read_sdc flow/efec_otu3.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # eco on the routed database, after the shift-mode hold repair of eco_shift.tcl
 # sign-off found ports that meet logic with no buffer and a few picoseconds of setup and hold in otu3;
@@ -12,6 +12,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 buffer_ports -inputs -buffer_cell sg13g2_buf_4
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
+# sign-off's extraction found loads over the drivers' limits on a few long nets
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement

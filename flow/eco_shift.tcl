@@ -5,18 +5,25 @@ read_db $build/5_route.odb
 read_sdc -echo flow/efec_shift.sdc
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
+lef_cut_resistances $platform/lef/sg13g2_tech.lef
+# sign-off checks hold at the data pins of the scan flops in shift too, where scan_en high leaves them unread;
+# the enable is left free here so that those paths, from the functional inputs above all, get their delay
+unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# hold from scan_in, timed against the pin while scan_clk reaches the flops some 3 ns later, and along the chains
+# hold from scan_in and every other input, timed against the pin while scan_clk reaches the flops some 2 to
+# 3 ns later, and along the chains
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
+# the hold buffers are wired here, so that the next step starts from a routed database it can extract
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_shift_drc.rpt
 write_db $build/5_eco_shift.odb
 report_worst_slack -min

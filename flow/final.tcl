@@ -19,6 +19,8 @@ write_abstract_lef -bloat_occupied_layers $build/efec.lef
 # parasitics from the kit's extraction rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+# the timer sees the extracted wires only once they are read back
+read_spef $build/6_final.spef
 report_wns
 report_tns
 report_worst_slack -min
