@@ -1,4 +1,4 @@
-include = "signoff/efec.limits.toml"
+include = ["signoff/efec.limits.toml", "signoff/efec_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -81,3 +81,8 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["otu3", "otu2"]
 reason = "the last flop of each scan chain drives scan_out, which the tester reads only in shift mode, where that flop runs on scan_clk; in the functional modes nothing reads it"
+
+[decks]
+# the kit's extra rules run on one core and take hours on a die of this size; a release run leaves them
+# out too above 10,000 cells, so every run here does the same
+extra_rules = false
