@@ -224,17 +224,22 @@ proc build_core_clock_tree {root_net_name store_macro} {
     set leaf_depth [ct_leaf_depth [llength $registers]]
     set levels [ct_levels $leaf_depth 3]
     puts "clock_tree: [llength $registers] registers, leaves at depth $leaf_depth, buffers at depths $levels"
+    # no root at the middle of the die: the store macros fill it, and the trunk ran there from the mux and
+    # back out to the western half. The trunk drives both halves' nodes instead; the nearer half is padded
+    # to the farther one by balance_core_clock_gates
+    set levels [lsearch -all -inline -not -exact $levels 0]
     set top [ct_grow $registers 0 $levels core]
-    if {[llength $top] != 1} {
-        error "clock_tree: the main tree has [llength $top] roots"
+    if {[llength $top] != 2} {
+        error "clock_tree: the main tree has [llength $top] halves"
     }
-    set root [lindex $top 0]
 
-    # trunk: a driver beside the core mux, and the wire to the root
+    # trunk: a driver beside the core mux, and the wires to the halves
     lassign [ct_pin_xy $driver] mux_x mux_y
     set trunk [ct_buffer sg13g2_buf_16 trunk [expr {$mux_x + 20000}] $mux_y]
     [[lindex $trunk 2] findITerm A] connect $root_net
-    [[lindex $root 2] findITerm A] connect [lindex $trunk 3]
+    foreach half $top {
+        [[lindex $half 2] findITerm A] connect [lindex $trunk 3]
+    }
 
     # gated subtrees
     foreach gate $gates {
@@ -280,28 +285,42 @@ proc build_core_clock_tree {root_net_name store_macro} {
     # pins that join a level do so through feeders of that level, at most eight pins each, grouped by
     # place; a feeder hangs on the nearest node of the level above, or on the trunk
     set ::ct_macro_feeders {}
-    foreach key [lsort [array names joins]] {
-        # a side root beside the trunk's driver for each kind: the gates' on the core mux's output, since the
-        # gate cells and their subtrees are slower than the main tree's levels, the macros' behind the trunk
-        set side [ct_buffer $::clock_tree_buffer side_$key [expr {$mux_x + 20000}] [expr {$mux_y - 20000}]]
-        [[lindex $side 2] findITerm A] connect [expr {$key eq "gate" ? $root_net : [lindex $trunk 3]}]
-        set groups [ct_groups $joins($key) 8]
+    # gates: one side root on the core mux's output, since the gate cells and their subtrees are slower than
+    # the main tree's levels; its feeders sit by their gates, which are padded behind the feeders
+    if {[info exists joins(gate)]} {
+        set side [ct_buffer $::clock_tree_buffer side_gate [expr {$mux_x + 20000}] [expr {$mux_y - 20000}]]
+        [[lindex $side 2] findITerm A] connect $root_net
+        set groups [ct_groups $joins(gate) 8]
         if {[llength $groups] > 8} {
-            error "clock_tree: [llength $groups] feeder groups of $key on one side root"
+            error "clock_tree: [llength $groups] feeder groups of gates on one side root"
         }
         foreach group $groups {
             lassign [ct_centroid $group] x y
-            set parent_net [lindex $side 3]
-            set feeder [ct_buffer $::clock_tree_buffer feed_$key $x $y]
-            [[lindex $feeder 2] findITerm A] connect $parent_net
+            set feeder [ct_buffer $::clock_tree_buffer feed_gate $x $y]
+            [[lindex $feeder 2] findITerm A] connect [lindex $side 3]
             foreach item $group {
                 set iterm [lindex $item 2]
                 $iterm disconnect
                 $iterm connect [lindex $feeder 3]
             }
-            if {$key eq "macro"} {
-                lappend ::ct_macro_feeders [list [[lindex $feeder 2] getName] [lmap item $group {ct_pin_name [lindex $item 2]}]]
+        }
+    }
+    # store macros: a side root of its own for each group, beside the trunk's driver and behind it, so that
+    # the delay buffers go in front of the side root, by the mux, and the side root drives the long wire to
+    # the group's feeder
+    if {[info exists joins(macro)]} {
+        foreach group [ct_groups $joins(macro) 8] {
+            lassign [ct_centroid $group] x y
+            set side [ct_buffer $::clock_tree_buffer side_macro [expr {$mux_x + 20000}] [expr {$mux_y + 20000}]]
+            [[lindex $side 2] findITerm A] connect [lindex $trunk 3]
+            set feeder [ct_buffer $::clock_tree_buffer feed_macro $x $y]
+            [[lindex $feeder 2] findITerm A] connect [lindex $side 3]
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect [lindex $feeder 3]
             }
+            lappend ::ct_macro_feeders [list [[lindex $side 2] getName] [lmap item $group {ct_pin_name [lindex $item 2]}]]
         }
     }
     puts "clock_tree: $ct_count buffers"
@@ -398,11 +417,27 @@ proc ct_collect {root_net_name} {
         }
     }
     foreach inst [$block getInsts] {
-        if {[string match feed_macro_* [$inst getName]]} {
+        if {[string match side_macro_* [$inst getName]]} {
             lappend ::ct_macro_feeders [list [$inst getName] [lmap sink [ct_sinks_below [[$inst findITerm X] getNet]] {ct_pin_name $sink}]]
         }
     }
-    puts "clock_tree: [llength $::ct_main_sinks] registers on the main tree, [array size ::ct_gate_sinks] gates, [llength $::ct_macro_feeders] store macro feeders"
+    # the nodes of the main tree's upper levels, each with the registers below it: the two halves on the
+    # trunk, then the eight- and sixty-four-way branches
+    array unset ::ct_branches
+    foreach inst [$block getInsts] {
+        if {[regexp {^core_d(\d+)_} [$inst getName] all level] && $level in {1 3 6}} {
+            set pins {}
+            foreach sink [ct_sinks_below [[$inst findITerm X] getNet]] {
+                if {![[[$sink getInst] getMaster] isBlock] &&
+                    ![string match sg13g2_*lgcp* [[[$sink getInst] getMaster] getName]]} {
+                    lappend pins [ct_pin_name $sink]
+                }
+            }
+            lappend ::ct_branches($level) [list [$inst getName] $pins]
+        }
+    }
+    set ::ct_halves $::ct_branches(1)
+    puts "clock_tree: [llength $::ct_main_sinks] registers on the main tree in [llength $::ct_halves] halves, [array size ::ct_gate_sinks] gates, [llength $::ct_macro_feeders] store macro side roots"
 }
 
 # removes up to `count` delay buffers of ct_pad in front of a pin; returns how many it removed
@@ -442,7 +477,7 @@ proc ct_shift {iterm count pad_cell} {
     return 0
 }
 
-# gated branches get delay buffers in front of their gate, and store macro feeders in front of the feeder,
+# gated branches get delay buffers in front of their gate, and store macro groups in front of their side root,
 # one for each `pad_delay` by which they lead the main tree's registers (the macros: `macro_lead` less);
 # buffers of an earlier round are removed where a branch comes out late. Rounds go on until no branch moves.
 # Needs placed buffers; estimates parasitics itself.
@@ -450,9 +485,33 @@ proc balance_core_clock_gates {pad_cell pad_delay macro_lead {rounds 3}} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
+        set moved 0
+        # the main tree's branches wait for the latest of their level: the nearer half for the farther one,
+        # then each eight- and sixty-four-way branch, so that the registers' spread shrinks and the latest
+        # arrival stays where it was
+        foreach level {1 3 6} {
+            set means {}
+            foreach branch $::ct_branches($level) {
+                lappend means [ct_mean_arrival [lindex $branch 1] 60]
+            }
+            set latest [lindex [lsort -real $means] end]
+            set level_moved 0
+            foreach branch $::ct_branches($level) mean $means {
+                set count [expr {int(round(($latest - $mean) / $pad_delay))}]
+                set done [ct_shift [[$block findInst [lindex $branch 0]] findITerm A] $count $pad_cell]
+                incr level_moved [expr {abs($done)}]
+            }
+            puts [format "clock_tree: level %d: %d branches from %.3f to %.3f ns, %d delay buffers moved" \
+                $level [llength $means] [lindex [lsort -real $means] 0] $latest $level_moved]
+            if {$level_moved > 0} {
+                incr moved $level_moved
+                global_connect
+                detailed_placement
+                estimate_parasitics -placement
+            }
+        }
         set target [ct_mean_arrival $::ct_main_sinks 400]
         puts [format "clock_tree: round %d: main registers arrive at %.3f ns on average" $round $target]
-        set moved 0
         foreach gate_name [lsort [array names ::ct_gate_sinks]] {
             set gate [$block findInst $gate_name]
             set mean [ct_mean_arrival $::ct_gate_sinks($gate_name) 40]
@@ -466,7 +525,7 @@ proc balance_core_clock_gates {pad_cell pad_delay macro_lead {rounds 3}} {
             set mean [ct_mean_arrival $pins 8]
             set count [expr {int(round(($target - $macro_lead - $mean) / $pad_delay))}]
             set done [ct_shift [[$block findInst $name] findITerm A] $count $pad_cell]
-            puts [format "clock_tree: store macro feeder %s arrives at %.3f ns, %+d delay buffers" $name $mean $done]
+            puts [format "clock_tree: store macro side root %s arrives at %.3f ns, %+d delay buffers" $name $mean $done]
             incr moved [expr {abs($done)}]
         }
         puts "clock_tree: round $round moved $moved delay buffers"

@@ -22,6 +22,21 @@ clock_tree_synthesis -clk_nets [list rx2_clk scan_clk ring_clk [[mux_output u_ri
     -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 5%
 set_propagated_clock [all_clocks]
 
+# the long nets at the top of the core tree (trunk, root, the two- and four-way levels, the side roots)
+# are routed twice as wide and apart, which halves their wire resistance: at sign-off the root's stage
+# alone took 0.62 ns
+create_ndr -name core_clock_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+set wide 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match clknet_trunk_* $name] || [string match clknet_side_* $name] ||
+        [regexp {^clknet_core_d[013]_} $name]} {
+        assign_ndr -ndr core_clock_wide -net $name
+        incr wide
+    }
+}
+puts "cts: $wide core clock nets routed wide"
+
 # the core mux's gate takes the line mux's output ahead of the buffer that the builder put there, and the
 # line mux's merge gate drives at the size of the core mux's
 set gate_clk [[$block findInst u_clock_reset.u_core_mux.u_gate_a] findITerm CLK]
