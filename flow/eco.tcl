@@ -1,12 +1,12 @@
 source flow/setup.tcl
-read_db $build/5_eco_shift.odb
+read_db $build/5_route.odb
 finish_setup
 set ::clock_tree_built 1
 read_sdc flow/efec_otu3.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# eco on the routed database, after the shift-mode hold repair of eco_shift.tcl
+# eco on the routed database; the shift-mode hold repair of eco_shift.tcl follows it
 # sign-off found ports that meet logic with no buffer and a few picoseconds of setup and hold in otu3;
 # each is repaired here and the changed nets are routed again
 global_route -start_incremental
@@ -14,7 +14,7 @@ buffer_ports -inputs -buffer_cell sg13g2_buf_4
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 # sign-off's extraction found loads over the drivers' limits on a few long nets
 repair_design -cap_margin 20 -slew_margin 20
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
@@ -22,7 +22,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_eco_conge
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
 repair_antennas -ratio_margin 30
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
-write_db $build/5_route_eco.odb
+write_db $build/5_eco_otu3.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_wns

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco_otu3.odb
 
 # shift mode alone in this session, because constraints of two modes cannot be read into one
 read_sdc -echo flow/efec_shift.sdc
@@ -23,7 +23,8 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
-# the hold buffers are wired here, so that the next step starts from a routed database it can extract
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_shift_drc.rpt
-write_db $build/5_eco_shift.odb
+repair_antennas -ratio_margin 30
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_shift_drc.rpt
+write_db $build/5_route_eco.odb
 report_worst_slack -min

@@ -1,14 +1,15 @@
 set max_insertion 3.0
 set max_skew 0.6
-set modes {otu3 otu2}
-set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
-
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
     }
     return $default
 }
+
+# every functional mode and corner; a quick look may name fewer, but then the report is no verdict
+set modes [setting CLOCK_REPORT_MODES {otu3 otu2}]
+set corners [setting CLOCK_REPORT_CORNERS {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}]
 
 set def [setting CLOCK_REPORT_DEF build/efec/6_final.def]
 set spef_dir [setting CLOCK_REPORT_SPEF build/signoff/efec/parasitics]
@@ -131,6 +132,10 @@ close $handle
 
 if {$failures} {
     puts "clock report: $failures figures over $max_insertion ns insertion or $max_skew ns skew, or not read"
+    exit 1
+}
+if {$modes ne {otu3 otu2} || $corners ne {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}} {
+    puts "clock report: only $modes at $corners were read, so this is no verdict"
     exit 1
 }
 puts "clock report: insertion within $max_insertion ns and skew within $max_skew ns in every mode and corner"
