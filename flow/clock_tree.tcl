@@ -305,14 +305,30 @@ proc build_core_clock_tree {root_net_name store_macro} {
             }
         }
     }
-    # store macros: a side root of its own for each group, beside the trunk's driver and behind it, so that
-    # the delay buffers go in front of the side root, by the mux, and the side root drives the long wire to
-    # the group's feeder
+    # store macros: each macro has a side root of its own, beside the trunk's driver and behind it, so that
+    # its delay buffers go in front of the side root, by the mux, and the side root drives the long wire to
+    # the macro's feeder, so that each macro is padded on its own. Hubs on the trunk keep every driver within
+    # eight loads
     if {[info exists joins(macro)]} {
-        foreach group [ct_groups $joins(macro) 8] {
+        array unset by_macro
+        foreach item $joins(macro) {
+            lappend by_macro([[[lindex $item 2] getInst] getName]) $item
+        }
+        set macro_names [lsort [array names by_macro]]
+        set hubs {}
+        for {set first 0} {$first < [llength $macro_names]} {incr first 8} {
+            set hub [ct_buffer $::clock_tree_buffer hub_macro [expr {$mux_x + 20000}] [expr {$mux_y + 20000}]]
+            [[lindex $hub 2] findITerm A] connect [lindex $trunk 3]
+            lappend hubs $hub
+        }
+        set index 0
+        foreach name $macro_names {
+            set group $by_macro($name)
+            set hub [lindex $hubs [expr {$index / 8}]]
+            incr index
             lassign [ct_centroid $group] x y
             set side [ct_buffer $::clock_tree_buffer side_macro [expr {$mux_x + 20000}] [expr {$mux_y + 20000}]]
-            [[lindex $side 2] findITerm A] connect [lindex $trunk 3]
+            [[lindex $side 2] findITerm A] connect [lindex $hub 3]
             set feeder [ct_buffer $::clock_tree_buffer feed_macro $x $y]
             [[lindex $feeder 2] findITerm A] connect [lindex $side 3]
             foreach item $group {
@@ -481,7 +497,7 @@ proc ct_shift {iterm count pad_cell} {
 # one for each `pad_delay` by which they lead the main tree's registers (the macros: `macro_lead` less);
 # buffers of an earlier round are removed where a branch comes out late. Rounds go on until no branch moves.
 # Needs placed buffers; estimates parasitics itself.
-proc balance_core_clock_gates {pad_cell pad_delay macro_lead {rounds 3}} {
+proc balance_core_clock_gates {pad_cell pad_delay macro_lead {levels {1 3 6}} {rounds 3}} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
@@ -489,7 +505,7 @@ proc balance_core_clock_gates {pad_cell pad_delay macro_lead {rounds 3}} {
         # the main tree's branches wait for the latest of their level: the nearer half for the farther one,
         # then each eight- and sixty-four-way branch, so that the registers' spread shrinks and the latest
         # arrival stays where it was
-        foreach level {1 3 6} {
+        foreach level $levels {
             set means {}
             foreach branch $::ct_branches($level) {
                 lappend means [ct_mean_arrival [lindex $branch 1] 60]

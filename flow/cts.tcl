@@ -8,6 +8,7 @@ finish_setup
 # the liberty fanout limit of 8 binds every tree, so leaves drive eight registers at most
 source flow/clock_tree.tcl
 set block [ord::get_db_block]
+set die [$block getDieArea]
 proc mux_output {name} {
     return [[[[ord::get_db_block] findInst u_clock_reset.$name.u_merge] findITerm X] getNet]
 }
@@ -17,7 +18,7 @@ global_connect
 detailed_placement
 
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -clk_nets [list rx2_clk scan_clk ring_clk [[mux_output u_ring_mux] getName] [[mux_output u_line_mux] getName]] \
+clock_tree_synthesis -clk_nets [list scan_clk ring_clk [[mux_output u_ring_mux] getName] [[mux_output u_line_mux] getName]] \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 5%
 set_propagated_clock [all_clocks]
@@ -49,6 +50,26 @@ if {[string match sg13g2_buf* [[$gate_buffer getMaster] getName]]} {
     puts "cts: the core mux's gate moved ahead of [$gate_buffer getName]"
 }
 replace_cell u_clock_reset.u_line_mux.u_merge sg13g2_or2_2
+
+# each line clock pin drives its gate of the line mux over its own wire, and a buffer beside the pin drives
+# that side's registers of the mux, so that no pin drives more than the Liberty fanout limit of eight and no
+# tree of the builder stands in front of the gate
+foreach {port gate} {rx3_clk u_line_mux.u_gate_a rx2_clk u_line_mux.u_gate_b} {
+    set port_net [[$block findBTerm $port] getNet]
+    set gate_clk [[$block findInst u_clock_reset.$gate] findITerm CLK]
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 40000), [$die xMax] - 40000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 40000), [$die yMax] - 40000)}]
+    set side [ct_buffer sg13g2_buf_8 line_side $x $y]
+    foreach term [$port_net getITerms] {
+        if {[$term getInst] ne [$gate_clk getInst]} {
+            $term disconnect
+            $term connect [lindex $side 3]
+        }
+    }
+    [[lindex $side 2] findITerm A] connect $port_net
+    puts "cts: $port drives [llength [$port_net getITerms]] pins, its side buffer [llength [[lindex $side 3] getITerms]]"
+}
 
 # in shift the core tree takes scan_clk through the core mux's other gate: a buffer beside the scan_clk pin
 # drives that gate over one wire, rather than through the builder's tree of the mux registers

@@ -3,9 +3,9 @@
 # Read afresh from the tree stage's database: in that stage's own session, after the tree builder has run,
 # the timer reads the main tree 0.35 ns later than a fresh session does, and a fresh session's estimate came
 # within 0.01 ns of the routed extraction at the store capture registers. Gated branches are padded to the
-# registers of the main tree, and the store macros to 0.35 ns ahead of them by this estimate: the routed
-# macro branch, a long wire to each group's feeder, comes out about 0.1 ns later than estimated, and the
-# store's read path needs a lead of at least 0.2 ns (Specification, section Store read path).
+# registers of the main tree, and each store macro to 0.35 ns ahead of their mean by this estimate: the
+# routed macro branch, a long wire to the macro's feeder, comes out about 0.1 ns later than estimated, and
+# the store's read path needs a lead of at least 0.2 ns (Specification, section Store read path).
 
 source flow/setup.tcl
 read_db $build/4_cts_tree.odb
@@ -17,7 +17,9 @@ set_propagated_clock [all_clocks]
 source flow/clock_tree.tcl
 set block [ord::get_db_block]
 ct_collect [[[[$block findInst u_clock_reset.u_core_mux.u_merge] findITerm X] getNet] getName]
-balance_core_clock_gates sg13g2_buf_4 0.13 0.35
+# no branch of the main tree is padded: padding the earlier halves and branches by this estimate made the
+# routed tree 0.4 ns later at its latest register (3.27 ns against 2.85 by the flow's extraction)
+balance_core_clock_gates sg13g2_buf_4 0.13 0.35 {}
 check_placement
 
 write_db $build/4_cts.odb

@@ -27,6 +27,8 @@ read_spef $build/5_eco_shift_1.spef
 # 3 ns later, and along the chains
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
+# sign-off's slow corner takes 1.12 times the extracted capacitance: loads are kept a quarter below the limits
+repair_design -cap_margin 25 -slew_margin 25
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_shift_drc.rpt

@@ -40,12 +40,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the core clock tree to the ring clock tree"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n"]
-reason = "in shift the reset pins drive both domains directly, so that a zero shifted into a reset synchronizer resets nothing"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets of the core and ring domains, released through reset synchronizers"
