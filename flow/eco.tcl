@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc flow/efec_otu3.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# the timer sees the extracted wires only once they are read back
+write_spef $build/5_eco_1.spef
+read_spef $build/5_eco_1.spef
 
 # eco on the routed database; the shift-mode hold repair of eco_shift.tcl follows it
 # sign-off found ports that meet logic with no buffer and a few picoseconds of setup and hold in otu3;
@@ -25,6 +28,9 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_dr
 write_db $build/5_eco_otu3.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# the timer sees the extracted wires only once they are read back
+write_spef $build/5_eco_2.spef
+read_spef $build/5_eco_2.spef
 report_wns
 report_tns
 report_worst_slack -min
