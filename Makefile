@@ -115,8 +115,9 @@ bench:
 early: $(BUILD)/3_place.def
 	signoff run signoff/efec.toml --early $(BUILD)/3_place.def
 
-check-route: $(BUILD)/5_route.odb
-	python3 scripts/check_route.py $(BUILD)/reports/5_route_summary.txt signoff/pending
+check-route: $(BUILD)/6_final.def
+	python3 scripts/check_route.py $(BUILD)/reports/5_route_summary.txt signoff/pending \
+	    $(BUILD)/reports/6_final_setup.rpt $(BUILD)/reports/6_final_hold.rpt
 
 # scan shift through every chain, four-state and two-state
 scan-sim: scan-sim-four-state

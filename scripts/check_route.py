@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Fail a routed layout on router violations, unrouted nets or negative slack that signoff/pending does not list."""
+"""Fail a routed layout on router violations, unrouted nets or negative slack that signoff/pending does not list.
+
+Usage: check_route.py ROUTE_SUMMARY PENDING [FINAL_SETUP_REPORT FINAL_HOLD_REPORT]
+Router violations and unrouted nets come from the route stage's summary. Slack comes from the final
+stage's setup and hold reports where they are given (the layout after the ECO), else from the summary.
+"""
 import re
 import sys
 
@@ -21,7 +26,18 @@ def listed(keys, check):
     return any(re.fullmatch(key.replace("*", ".*"), check) for key in keys)
 
 
-def main(summary_path, pending_path):
+def worst_slack(path):
+    """The lowest slack in a timing report, or None if the report holds no slack line."""
+    slacks = []
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", line)
+            if match:
+                slacks.append(float(match.group(1)))
+    return min(slacks) if slacks else None
+
+
+def main(summary_path, pending_path, setup_report=None, hold_report=None):
     try:
         figures = dict(line.split()[:2] for line in open(summary_path) if line.strip())
     except (FileNotFoundError, ValueError) as error:
@@ -32,6 +48,17 @@ def main(summary_path, pending_path):
     if missing:
         print("check_route: summary lacks " + ", ".join(missing))
         return 1
+    if setup_report and hold_report:
+        for name, path in (("setup_wns", setup_report), ("hold_wns", hold_report)):
+            try:
+                value = worst_slack(path)
+            except FileNotFoundError as error:
+                print(f"check_route: cannot read {path}: {error}")
+                return 1
+            if value is None:
+                print(f"check_route: no slack in {path}")
+                return 1
+            figures[name] = str(value)
     keys = pending_keys(pending_path)
     misses = []
     if int(float(figures["router_violations"])) > 0 and not listed(keys, "efec:routing"):
@@ -51,4 +78,4 @@ def main(summary_path, pending_path):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    sys.exit(main(*sys.argv[1:5]))
