@@ -9,8 +9,7 @@ change of the architecture is reviewed the same way and added here.
 Each row names the test or run that covers the fault and its present state. "Passes" means that the check
 passes on the present RTL and model. "Not yet passing" means that the check exists and fails or stops
 before it reaches the case. "Not yet run" means that the check exists but has no recorded result. The
-testbench results were taken with the block at its default of P = 320, and the runs at the chosen P = 40
-are not yet run.
+testbench and sign-off results are those of the block at its default of P = 40.
 
 First review
 ------------
@@ -98,7 +97,10 @@ First review
      - The store macros are clocked 0.2 ns ahead of the register leaves, which gives about +0.13 ns, and
        the specification states the two budget sums.
      - Slow-corner timing after clock tree synthesis in ``otu3`` and ``otu2`` with the largest latency,
-       the spread over every clock pin, and the paths through ``B_DOUT``: run. The store read path meets at sign-off; the insertion delay reaches 3.22 ns by the tree builder, over the limit (``runs/005``, ``runs/006``).
+       the spread over every clock pin, and the paths through ``B_DOUT``: run on the final layout
+       (``runs/007``). The store read path meets at sign-off with the macros padded to lead by about 0.2 ns;
+       the insertion delay is 2.916 ns in ``otu3`` and 2.904 ns in ``otu2`` at the slow corner, within the
+       limit, but the spread over every clock pin, macros included, is 0.714 ns, over the 0.6 ns limit.
    * - R10
      - The outline was sized before the scan swap, which adds about 0.25 mm2 and raises utilization from
        about 59% to 65.5%.
@@ -122,7 +124,9 @@ First review
      - The channels admit the hold delay cells, the store block is 1,431 x 1,340 um, and the fifth row's
        pins face the south strip.
      - Hold into ``A_DIN``, ``A_ADDR`` and ``B_ADDR`` at both corners before and after repair, check
-       of the placement, and the floorplan check's keep-outs: run. Check_placement and the keep-outs pass; hold into ``A_DIN`` misses by 5 ps at one pin at the fast corner, and the ECO repairs it.
+       of the placement, and the floorplan check's keep-outs: run. Check_placement and the keep-outs pass;
+       on the final layout hold is met at every corner of ``otu3`` and ``otu2``, the macro inputs included
+       (worst +0.021 ns at the fast corner, ``runs/007``).
 
 Second review
 -------------
@@ -216,9 +220,10 @@ schedule rebuilt in a short script of the review's own.
      - The tree's skew bound of 0.5 ns plus the store macros' lead of about 0.25 ns can reach 0.75 ns, over
        the 0.6 ns limit.
      - high
-     - The bound is now 5% of the period (0.37 ns) and the tree is evened out for skew before the lead is
-       made. The fence strip lies 20 to 40 um from the pins, outside the halo.
-     - Clock latency and skew report on the routed layout (``scripts/clock_report.tcl``).
+     - The core tree is now the flow's own, with each store macro on a side root of its own, padded to
+       lead the registers' mean by about 0.2 ns after routing. The fence strip lies 20 to 40 um from the
+       pins, outside the halo. Still open: the spread over every clock pin is 0.714 ns at the slow corner.
+     - Clock latency and skew report on the routed layout (``scripts/clock_report.tcl``, ``runs/007``).
    * - C6
      - With static ``scan_mode`` the plan's forced selects leave no path for the capture pulse. Separately,
        ``rst_n`` clearing a mux enable while the clock is high could cut a pulse short.

@@ -77,7 +77,11 @@ The supply pins are the block's own TopMetal1 straps, ``VDD`` and ``VSS``, 3.0 u
 south at a pitch of 50.16 um. The chip must feed them from TopMetal2 straps that run east to west across the
 block, with vias at every crossing. Static IR drop inside the block is measured from those crossings
 against 3% of the supply per rail, so the drop of the chip's own grid down to the crossings comes on top of
-it. The block routes no signal on TopMetal2, which stays free for the chip.
+it. The figure assumes a chip grid with one ``VDD`` and one ``VSS`` strap of TopMetal2 in every 100 um,
+``VDD`` 25 um and ``VSS`` 75 um above each multiple of 100 um from the block's south edge; the feed points
+(``signoff/efec_power.toml``, generated from the final layout by ``scripts/power_sources.py``) are the
+crossings of those straps with the block's straps of the same net. A coarser chip grid gives more drop.
+The block routes no signal on TopMetal2, which stays free for the chip.
 
 Reset and clock switching
 -------------------------

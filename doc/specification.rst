@@ -699,9 +699,11 @@ The macro gives its read data 6.62 ns after its clock at the slow corner (0.15 n
 load), 6.95 ns with the 5% derate. With the scan flop's setup of about 0.32 ns and 0.223 ns of uncertainty
 the path needs 7.49 ns against 7.44 ns, so it fails by 0.05 ns with balanced clocks. The clock tree must
 therefore clock the ten store macros 0.2 ns ahead of the register leaves, which leaves +0.15 ns before
-derating the clock paths and about +0.13 ns after. The clock tree stage moves each store macro's clock
-pins from their leaf buffer to that buffer's input, one buffer (about 0.2 ns) earlier. No logic may sit between a macro's read data and its
-capture register. Clocking the macros early improves the hold of the read path and costs setup only on the write and
+derating the clock paths and about +0.13 ns after. The store macros' clock pins hang on feeders of their
+own, off a side root of the core tree, and the clock tree stage pads each macro's side root with delay
+buffers until the macro arrives about 0.2 ns before the mean of the register leaves after routing (section
+Clock insertion and skew). No
+logic may sit between a macro's read data and its capture register. Clocking the macros early improves the hold of the read path and costs setup only on the write and
 address paths, which are register to macro with no logic.
 
 The read address and write data are registered at the macro. Hold into the macro is about 1.0 ns at the
@@ -725,6 +727,23 @@ leaves, two sums must hold at every corner of both functional modes:
 With s = 0.4 ns the insertion is 2.8 ns, 0.2 ns inside the limit. The log macros are balanced to the
 register leaves, not advanced. The clock muxes' own select registers sit on short local nets at the pins,
 ahead of the muxes, and are not balanced to the core tree.
+
+The core tree is built by the flow's own script, not by the tree builder, whose two-way splits put
+fourteen buffers below the core mux and reached 3.73 ns. A trunk buffer beside the core mux drives the
+wires to the nodes of the two halves of the registers; there is no root at the middle of the die, which
+the store macros fill. The registers are split at the median of their wider span at every level, so each
+branch of a level holds as many registers as the others: each half splits four ways, then three levels of
+eight-way splits end in leaf buffers of at most eight registers (the Liberty fanout limit). That is six
+buffers below the core mux, trunk included. Clock gates hang their registers under a subtree of the same
+kind with a buffer beside the gate; the gates reach the core clock through feeders on a side root at the
+core mux's output, and each store macro through a side root of its own behind the trunk buffer and a
+feeder beside the macro, so that neither loads a net of the main tree. A last step, timed in a session of
+its own after the tree stage's repairs, pads each gate and each store macro's side root with delay
+buffers until the gated registers arrive with the mean of the main tree's registers and the store macros
+0.35 ns before it by that step's estimate, which comes to about 0.2 ns after routing. The branches of the
+main tree are not padded to each other: padded by the estimate, the routed tree came out 0.4 ns later at
+its latest register. The reset synchronizers' outputs get trees of the same kind, eight-way from the
+leaves up.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``006`` in this folder.
+sign-off run. Records: ``001`` to ``007`` in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,26 @@ sign-off run. Records: ``001`` to ``006`` in this folder.
      - 244,870 plus about 5,300 buffers
      - as run 6
      - 006
+   * - 8 the flow's own clock tree, reset trees, ECO with extracted wires; builds ``efec3`` to ``efec11``
+     - ``ea4200e``
+     - final, GDS
+     - -0.30 to -1.15 sign-off (``efec3``), -0.090 sign-off (``efec8``)
+     -
+     - met in otu3 and otu2 (``efec8``)
+     - none
+     - 0
+     - 244,870
+     - as run 6
+     - 007
+   * - 9 this commit's flow from scratch (``build/efec``), judged in groups
+     - ``ea4200e``
+     - final, GDS
+     - -0.102 sign-off (18 ends)
+     - -0.381 sign-off
+     - +0.021 sign-off (fast); shift -2.41 at 340 functional data pins
+     - none
+     - 0
+     - 244,860 synthesized
+     - die 9.49
+     - 007
+
