@@ -10,57 +10,61 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 ![layout](doc/layout.png)
 
 ## Status
+## Status
 
-The block is **not signed off**. The whole RTL, its testbench, the reference model, the constraints and the
-flow exist at full size, and the layout routes with no router violation. The figures below come from the
-layout of commit `f21053f` (RTL frozen at `ea4200e`, with comment-only changes since), built by `make final
-BUILD=build/efec2` and judged by `signoff run` in groups (`runs/006-signoff.rst`), because the whole run at
-once ran out of memory on this machine. The only whole-run verdict is therefore none: the groups give
-SIGNOFF FAIL, and no run has given SIGNOFF PASS. What is open, with its figure and cause, is listed in
-`signoff/pending` and below.
+The block is **not signed off**: no `signoff run` has given SIGNOFF PASS. The layout of this commit's flow
+(`build/efec`, built from scratch by `make final`, RTL frozen at `ea4200e`) was judged by `signoff run` in
+groups, each with its own output folder, because a whole run at once runs out of memory on this machine
+(`runs/007-clock-tree.rst`). Every open item stands in `signoff/pending` with its figure and cause.
 
-Closed: function of both codes against the model and the testbench (eleven runs, throughput 1.0 words a
-cycle), equivalence of the synthesized netlist with the RTL and of the final netlist after the ECO with the
-synthesized one, scan shift through all sixteen chains on
-the routed netlist, clock-domain crossings, structure, placement, routing, antennas and the power grid.
+Closed on this layout: function against the model and the testbench (eleven runs, 1.0 words a cycle),
+coverage, equivalence (the final netlist with the synthesized one, and by the equivalence checker the
+synthesized netlist with the RTL), structure, clock-domain crossings, size against the locked ceiling,
+placement, macros, the power grid, antennas, routing, DRC and LVS, power, static IR drop, electrical limits,
+parasitics and corners, constraints, exceptions and clocks, hold in
+`otu3` and `otu2` at every corner, the store read path, the scan shift simulation through all sixteen
+chains of the final netlist, and the clock insertion delay: 2.916 ns in `otu3` and 2.904 ns in `otu2` at
+the slow corner against 3.0 ns, with the flow's own clock tree (`flow/clock_tree.tcl`).
 
-Open: the block is more than twice the planned size (244,870 cells against about 115,000, and
-`CHIEN_POSITIONS` is 40, below the range of 96 to 320, because the decoders' fixed part overran); the
-outline is 9.49 mm2 against about 5.9 mm2; the clock tree's insertion delay reaches 3.73 ns (otu3) and 3.84 ns (otu2) against 3.0 ns, and its skew 0.621 ns against 0.6 ns; sign-off slack misses
-by 2 ps of setup and 5 ps of hold in the functional modes and by 3.9 ns of hold in shift, where the flow did
-not repair hold; 59 ports lack a buffer; the RTL comparison differs on the injector's clock-gated registers;
-gate-level simulation, mutants, the goals and the record were not judged because of memory. A scripted ECO
-(`flow/eco.tcl`) for the slack and port items is written and run, but not yet judged by sign-off. Every open
-item stands in `signoff/pending` with its figure.
+Open:
+- setup at the slow corner in `otu3`: -0.102 ns at 18 of 56,228 ends;
+- clock skew: 0.714 ns at the slow corner against 0.6 ns, from a 0.45 ns spread of the register leaves
+  and the store macros' lead for their read path;
+- shift-mode hold at 340 functional data pins of the scan flops, which the flops do not read while
+  shifting; padding them would break `otu3` input setup (`runs/007`);
+- the RTL comparison differs on the error injector's 324 registers, which the equivalence checker proves;
+- not judged: mutants and gate-level simulation (their compiles need 28 to 34 GB), the whole-run goals
+  and record;
+- size: 244,860 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), and an outline of 9.49 mm2
+  against about 5.9 mm2 (design review C1 and C9).
 
-RTL freeze: the RTL was frozen at `ea4200e` for the layout; the changes since (`1240831`) are comments, table
-constants that no logic reads, and the Chien segment rule for other values of P. Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at `ea4200e`; the changes since (`1240831`) are comments, table constants
+that no logic reads, and the Chien segment rule for other values of P. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from the layout of `f21053f` and its sign-off groups (`runs/006-signoff.rst`), unless noted.
+Sign-off figures of the layout built by this commit's flow (`build/efec`), from `signoff run` in groups
+and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/007-clock-tree.rst`).
 
 | target | limit | measured | met |
 |---|---|---|---|
-| clock, slow corner, otu3 (setup) | 7.4388 ns, 3% uncertainty, 5% OCV | WNS -0.0024 ns, one end of 56,207 | no |
-| hold, otu3 and otu2, fast corner | 0 ns, 50 ps uncertainty | WNS -0.0052 ns, one end | no |
-| shift mode, hold and recovery | 0 ns | hold -3.89 ns (384 ends), recovery -2.23 ns | no |
-| otu2 setup, every corner | 28.84 ns | met | yes |
-| insertion delay, both functional modes | at most 3.0 ns | 3.725 ns otu3, 3.838 ns otu2 at the slow corner; 1.573 ns at the fast corner (`scripts/clock_report.tcl` on the sign-off parasitics) | no |
-| skew over every register and SRAM clock pin | at most 0.6 ns | 0.621 ns at the slow corner in both modes, 0.249 ns at the fast corner | no |
+| setup, slow corner, otu3 | 7.4388 ns, 3% uncertainty, 5% OCV | WNS -0.102 ns, TNS -0.381 ns, 18 of 56,228 ends | no |
+| setup, otu2 and other corners | as above | met (otu2 slow +2.26 ns, otu3 typical +2.72 ns) | yes |
+| hold, otu3 and otu2, every corner | 0 ns, 50 ps uncertainty | met, worst +0.021 ns (fast) | yes |
+| shift mode | 0 ns | setup met; hold -2.41 ns at 340 functional data pins of scan flops, unread while shifting | no |
+| insertion delay, both functional modes | at most 3.0 ns | 2.916 ns otu3, 2.904 ns otu2 (slow); 1.981 (typical); 1.430 (fast) | yes |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 0.714 ns (slow), 0.549 ns (typical), 0.446 ns (fast) | no |
 | through latency | fixed, at most 530 cycles | 512 cycles in otu3 and otu2 (testbench) | yes |
 | throughput | `bench_words_per_cycle` at least 1.0 | 1.0 | yes |
-| static IR drop per rail | at most 3% | 0.09% VDD, 0.07% VSS (typical corner, fed over every TopMetal1 strap) | yes, see note |
-| router violations, unrouted nets | 0 | 0, 0 | yes |
-| antennas, placement, power grid, macros | clean | clean | yes |
-| DRC and LVS | clean | not judged: the deck run had not finished when this landed | open |
+| static IR drop per rail | at most 3% | 0.106% VDD, 0.099% VSS at 446 mW (typical corner, fed at the 1,782 and 1,794 TopMetal2 crossings of the assumed chip grid) | yes |
+| DRC and LVS | clean | clean (the kit's deck without its extra rules, as a release run of this size; density not checked) | yes |
+| router violations, unrouted nets | 0 | 0, 0 (flow); sign-off routing check: clean | yes |
+| antennas, placement, power grid, macros, electrical | clean | clean | yes |
 | layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5, supply pins on TopMetal1 | yes |
-| cells | about 115,000 (plan), 150,000 that this machine signs off | 244,860 synthesized, `CHIEN_POSITIONS` = 40 | no |
-| starting utilization | 58% | 59.0% outside the macros after placement | yes |
+| cells | about 115,000 (plan) | 244,860 synthesized, `CHIEN_POSITIONS` = 40 | no |
 | outline | about 5.9 mm2, 1.3:1 | 3503 x 2710 um, 9.49 mm2, 1.29:1 | no |
-| pin sides | line west, transmit east, ring, scan and mode north | as required (CI floorplan check) | yes |
-| scan | 16 chains | 16 chains of 1,737 flops, shift simulation passes on the routed netlist | yes |
+| scan | 16 chains | 16 chains of 1,737 flops, shift simulation passes on the final netlist | yes |
 
 ## Building and testing
 
