@@ -12,8 +12,8 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 ## Status
 ## Status
 
-The block is **not signed off**: no `signoff run` has given SIGNOFF PASS. The layout of this commit's flow
-(`build/efec`, built from scratch by `make final`, RTL frozen at `ea4200e`) was judged by `signoff run` in
+The block is **not signed off**: no `signoff run` has given SIGNOFF PASS. The layout built from scratch by `make final`
+with the flow scripts of `7d4269b` (`build/efec`, RTL frozen at `ea4200e`; later commits change no layout step) was judged by `signoff run` in
 groups, each with its own output folder, because a whole run at once runs out of memory on this machine
 (`runs/007-clock-tree.rst`). Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -44,7 +44,7 @@ from a report, a review or a failing test.
 
 ## Targets and results
 
-Sign-off figures of the layout built by this commit's flow (`build/efec`), from `signoff run` in groups
+Sign-off figures of the layout built by the flow of `7d4269b` (`build/efec`), from `signoff run` in groups
 and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/007-clock-tree.rst`).
 
 | target | limit | measured | met |
