@@ -72,12 +72,13 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
     foreach key [lsort [array names arrivals]] {
         lassign [split $key ,] clock group
         set latest [lindex [lsort -real -index 1 $arrivals($key)] end]
-        set middles [lsort -real [lmap arrival $arrivals($key) { expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2} }]]
-        set skew [expr {$group eq "tree" ? [lindex $middles end] - [lindex $middles 0] : 0.0}]
-        # the sink whose mean arrival is earliest, which sets the skew against the latest
-        set earliest [lindex [lsort -real -index 0 [lmap arrival $arrivals($key) { list [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}] [lindex $arrival 2] }]] 0]
+        # each sink's mean arrival with its name; the earliest sets the skew against the latest
+        set middles [lsort -real -index 0 [lmap arrival $arrivals($key) {
+            list [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}] [lindex $arrival 2]
+        }]]
+        set skew [expr {$group eq "tree" ? [lindex $middles end 0] - [lindex $middles 0 0] : 0.0}]
         puts [format "FIGURE %s %s %s %s %d %.3f %.3f %s %s" $mode $corner $clock $group [llength $arrivals($key)] \
-            [lindex $latest 1] $skew [lindex $latest 2] [lindex $earliest 1]]
+            [lindex $latest 1] $skew [lindex $latest 2] [lindex $middles 0 1]]
     }
     puts "UNREAD_COUNT $unread"
     exit 0
