@@ -130,6 +130,21 @@ module efec #(
       .rst_n_sync (rst_n_output)
   );
 
+  // input pins, held at 0 while scan_en is high. The registers that take them shift on scan_clk through the
+  // whole core or ring tree, about 2.9 ns after the scan_clk pin at the slow corner, while the tester may change
+  // the pins at that pin's edge; a scan flop ignores its data pin while shifting, but the gate makes the pins
+  // constant there, so shifting never races them (sign-off's shift-mode hold, 340 data pins at -2.41 ns).
+  // scan_en is low in both functional modes and in capture, so the pins pass unchanged there.
+  logic [WORD_BITS-1:0] rx_data_pin;
+  logic                 rx_sof_pin;
+  logic [15:0]          ring_in_data_pin;
+  logic                 ring_in_valid_pin;
+
+  assign rx_data_pin = rx_data & {WORD_BITS{~scan_en}};
+  assign rx_sof_pin = rx_sof & ~scan_en;
+  assign ring_in_data_pin = ring_in_data & {16{~scan_en}};
+  assign ring_in_valid_pin = ring_in_valid & ~scan_en;
+
   // line input and flywheel
   logic [WORD_BITS-1:0] in_word;
   pos_t                 in_pos;
@@ -140,8 +155,8 @@ module efec #(
   line_input u_line_input (
       .clk           (core_clk),
       .rst_n         (rst_n_line_input),
-      .rx_data       (rx_data),
-      .rx_sof        (rx_sof),
+      .rx_data       (rx_data_pin),
+      .rx_sof        (rx_sof_pin),
       .in_word       (in_word),
       .in_pos        (in_pos),
       .out_pos       (out_pos),
@@ -181,8 +196,8 @@ module efec #(
   ring_node u_ring_node (
       .clk              (ring_domain_clk),
       .rst_n            (rst_n_ring),
-      .ring_in_data     (ring_in_data),
-      .ring_in_valid    (ring_in_valid),
+      .ring_in_data     (ring_in_data_pin),
+      .ring_in_valid    (ring_in_valid_pin),
       .ring_out_data    (ring_out_data),
       .ring_out_valid   (ring_out_valid),
       .core_request     (core_request),
