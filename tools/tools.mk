@@ -6,6 +6,8 @@ PNR_THREADS ?= 8
 
 SYNTH = gatesyn
 PNR = laypnr
+# the layout tool's own settings, step by step (see the file)
+PNR_SETTINGS = tools/layout_settings.tcl
 SIM = poppy
 EQUIV = eqcheck
 
@@ -19,5 +21,5 @@ endef
 
 # one layout stage: a Tcl script of OpenROAD commands run in the place-and-route tool
 define run_stage
-	cd $(CURDIR) && FLOW_BUILD=$(BUILD) FLOW_THREADS=$(PNR_THREADS) $(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
+	cd $(CURDIR) && FLOW_BUILD=$(BUILD) FLOW_THREADS=$(PNR_THREADS) FLOW_TOOL_SETTINGS=$(PNR_SETTINGS) $(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
 endef
