@@ -47,7 +47,7 @@ $(STAMPS)/cts_scripts: FORCE
 $(STAMPS)/route_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/route.tcl
 $(STAMPS)/eco_scripts: FORCE
-	@scripts/content_stamp.sh $@ flow/eco_shift.tcl flow/eco.tcl
+	@scripts/content_stamp.sh $@ flow/eco_shift.tcl flow/eco.tcl $(PNR_SETTINGS)
 $(STAMPS)/final_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/final.tcl scripts/merge_gds.py scripts/power_sources.py
 

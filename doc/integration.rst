@@ -115,7 +115,9 @@ select registers and capture controllers are not on the chains.
 #. With every clock running, raise ``scan_mode`` and hold it for the whole test. Hold ``rst_n`` and
    ``ring_rst_n`` high. Set ``mode_otu3`` high to capture into the core or low to capture into the ring
    domain, one domain for each pattern.
-#. Raise ``scan_en`` and shift on ``scan_clk`` (25 MHz).
+#. Raise ``scan_en`` and shift on ``scan_clk`` (25 MHz). The block reads the line and ring inputs as 0
+   while ``scan_en`` is high, so the tester may change them at any time during the shift; a pattern's
+   values on them count from the fall of ``scan_en``.
 #. Lower ``scan_en`` for at least 16 cycles of the capture clock, 120 ns for the core and 640 ns for the
    ring domain. The block gives itself one capture pulse, the 11th rising edge of ``rx3_clk`` or
    ``ring_clk`` after ``scan_en`` falls. ``scan_clk`` should be held low around every change of

@@ -121,7 +121,8 @@ as by ``sg13g2_buf_4`` and every output sees 20 fF.
      - 1
      - ``scan_clk``
      - north
-     - scan shift enable, held low in functional operation
+     - scan shift enable, held low in functional operation; while it is high the block reads ``rx_data``,
+       ``rx_sof``, ``ring_in_data`` and ``ring_in_valid`` as 0
    * - ``scan_clk``
      - in
      - 1

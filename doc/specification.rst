@@ -551,6 +551,11 @@ after the first global placement, in a serpentine over 60 um bands. Chain length
 * ``scan_en`` drives the shift enable of every scan flop and the test enable of every clock gate, through
   its own buffer tree.
 * ``scan_out`` is tied low in the RTL and driven by the chains after stitching.
+* The line and ring inputs (``rx_data``, ``rx_sof``, ``ring_in_data``, ``ring_in_valid``) pass an AND
+  with the inverse of ``scan_en`` before any register. While shifting they are 0 inside the block, so the
+  registers that take them shift on ``scan_clk`` through the whole tree, about 2.9 ns after the
+  ``scan_clk`` pin against which the tester changes the pins, with no race between pin and shift edge. In
+  both functional modes and in capture ``scan_en`` is low and the pins pass unchanged.
 
 Floorplan
 ---------
@@ -740,7 +745,11 @@ core mux's output, and each store macro through a side root of its own behind th
 feeder beside the macro, so that neither loads a net of the main tree. A last step, timed in a session of
 its own after the tree stage's repairs, pads each gate and each store macro's side root with delay
 buffers until the gated registers arrive with the mean of the main tree's registers and the store macros
-0.35 ns before it by that step's estimate, which comes to about 0.2 ns after routing. The branches of the
+0.35 ns before it by that step's estimate, which comes to about 0.2 ns after routing. Each store macro's 32
+capture registers then wait, by delay buffers in front of their leaf buffers, until the earliest of them
+comes 0.5 ns after the macro by the same estimate, so that the read path keeps its lead where the capture
+registers sit early in the main tree. The gates' feeders and every net of a gated subtree above its leaves
+are routed wide, as the main tree's upper levels are: a gate's registers may span half the die. The branches of the
 main tree are not padded to each other: padded by the estimate, the routed tree came out 0.4 ns later at
 its latest register. The reset synchronizers' outputs get trees of the same kind, eight-way from the
 leaves up.
@@ -811,6 +820,12 @@ RTL freeze
 
 The RTL is frozen at commit ``ea4200e`` with ``CHIEN_POSITIONS`` = 40. A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and is recorded in ``runs/``.
+
+Changes since the freeze:
+
+* ``a93d744``: the line and ring inputs are held at 0 while ``scan_en`` is high (section Scan). Sign-off's
+  shift-mode hold check failed at the 340 data pins that these inputs reach, by 2.41 ns at the slow corner.
+
 
 Verification
 ------------

@@ -539,7 +539,8 @@ proc balance_core_clock_gates {pad_cell pad_delay macro_lead {levels {1 3 6}} {r
         foreach feeder $::ct_macro_feeders {
             lassign $feeder name pins
             set mean [ct_mean_arrival $pins 8]
-            set count [expr {int(round(($target - $macro_lead - $mean) / $pad_delay))}]
+            set aim [expr {$target - $macro_lead}]
+            set count [expr {int(round(($aim - $mean) / $pad_delay))}]
             set done [ct_shift [[$block findInst $name] findITerm A] $count $pad_cell]
             puts [format "clock_tree: store macro side root %s arrives at %.3f ns, %+d delay buffers" $name $mean $done]
             incr moved [expr {abs($done)}]
@@ -548,6 +549,59 @@ proc balance_core_clock_gates {pad_cell pad_delay macro_lead {levels {1 3 6}} {r
         if {$moved == 0} {
             break
         }
+        global_connect
+        detailed_placement
+    }
+}
+
+# the store's capture registers wait for their macro: each leaf buffer that clocks capture registers of a
+# macro gets delay buffers until its earliest capture register comes `capture_lead` after the macro, so
+# that the read path keeps its lead where the capture registers sit early in the main tree. The leaf's
+# other registers come later with them, within the main tree's spread. Needs placed buffers.
+proc delay_store_capture_leaves {pad_cell pad_delay capture_lead} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set padded 0
+    foreach feeder $::ct_macro_feeders {
+        lassign $feeder name pins
+        set macro_arrival [ct_mean_arrival $pins 8]
+        set stores [lsort -unique [lmap pin $pins {regsub {\.u_ram\.u_macro/.*$} $pin {}}]]
+        array unset leaf_earliest
+        set count 0
+        foreach store $stores {
+            foreach capture [get_pins -quiet "$store.capture*/CLK"] {
+                sta::with_output_to_variable text [list report_arrival -scene slow -digits 4 $capture]
+                if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text all late]} {
+                    error "clock_tree: no arrival at [get_full_name $capture]"
+                }
+                set iterm [sta::sta_to_db_pin $capture]
+                set leaf ""
+                foreach term [[$iterm getNet] getITerms] {
+                    if {[$term isOutputSignal]} {
+                        set leaf [[$term getInst] getName]
+                    }
+                }
+                if {![info exists leaf_earliest($leaf)] || $late < $leaf_earliest($leaf)} {
+                    set leaf_earliest($leaf) $late
+                }
+                incr count
+            }
+        }
+        if {$count != 32 * [llength $stores]} {
+            error "clock_tree: $count capture registers for the store macros behind $name"
+        }
+        foreach leaf [lsort [array names leaf_earliest]] {
+            set pads [expr {int(ceil(($macro_arrival + $capture_lead - $leaf_earliest($leaf)) / $pad_delay))}]
+            if {$pads > 0} {
+                ct_pad [[$block findInst $leaf] findITerm A] $pads $pad_cell
+                incr padded $pads
+            }
+            puts [format "clock_tree: capture leaf %s of %s at %.3f ns, macro at %.3f, +%d delay buffers" \
+                $leaf [join $stores] $leaf_earliest($leaf) $macro_arrival [expr {max(0, $pads)}]]
+        }
+    }
+    puts "clock_tree: $padded delay buffers in front of capture leaves"
+    if {$padded > 0} {
         global_connect
         detailed_placement
     }

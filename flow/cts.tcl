@@ -6,6 +6,8 @@ finish_setup
 # the core tree is the project's own (flow/clock_tree.tcl): the tree builder's two-way splits gave 3.7 ns of
 # insertion against 3.0; the small trees around the muxes and the ring tree are the builder's.
 # the liberty fanout limit of 8 binds every tree, so leaves drive eight registers at most
+# the builder's trees are not balanced against what lies behind the muxes' gates: balanced so, the muxes' own
+# select registers waited for the core tree and came 3.17 ns after the clock pin
 source flow/clock_tree.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -20,30 +22,47 @@ detailed_placement
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -clk_nets [list scan_clk ring_clk [[mux_output u_ring_mux] getName] [[mux_output u_line_mux] getName]] \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 5%
+    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 5% -no_insertion_delay
 set_propagated_clock [all_clocks]
 
 # the long nets at the top of the core tree (trunk, root, the two- and four-way levels, the side roots)
 # are routed twice as wide and apart, which halves their wire resistance: at sign-off the root's stage
-# alone took 0.62 ns
+# alone took 0.62 ns. So are the gates' feeders and every net of a gated subtree above its leaves: a gate's
+# registers may span half the die, and with these nets at the least width the key equation's registers
+# came 0.75 ns later than the estimate by which the gate had been balanced (3.39 ns against a mean of 2.38)
+proc drives_buffers {net} {
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 create_ndr -name core_clock_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
 set wide 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[string match clknet_trunk_* $name] || [string match clknet_side_* $name] ||
-        [regexp {^clknet_core_d[013]_} $name]} {
+        [regexp {^clknet_core_d[013]_} $name] || [string match clknet_feed_gate_* $name] ||
+        ([string match clknet_gated* $name] && [drives_buffers $net])} {
         assign_ndr -ndr core_clock_wide -net $name
         incr wide
     }
 }
 puts "cts: $wide core clock nets routed wide"
 
-# the core mux's gate takes the line mux's output ahead of the buffer that the builder put there, and the
+# the core mux's gate takes the line mux's output ahead of the buffers that the builder put there, and the
 # line mux's merge gate drives at the size of the core mux's
 set gate_clk [[$block findInst u_clock_reset.u_core_mux.u_gate_a] findITerm CLK]
-set gate_driver [lindex [lmap term [[$gate_clk getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-set gate_buffer [$gate_driver getInst]
-if {[string match sg13g2_buf* [[$gate_buffer getMaster] getName]]} {
+while 1 {
+    set gate_driver [lindex [lmap term [[$gate_clk getNet] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {$gate_driver eq ""} {
+        break
+    }
+    set gate_buffer [$gate_driver getInst]
+    if {![string match sg13g2_buf* [[$gate_buffer getMaster] getName]]} {
+        break
+    }
     set line_net [[$gate_buffer findITerm A] getNet]
     $gate_clk disconnect
     $gate_clk connect $line_net

@@ -17,6 +17,7 @@ buffer_ports -inputs -buffer_cell sg13g2_buf_4
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 # sign-off's extraction found loads over the drivers' limits on a few long nets
 repair_design -cap_margin 20 -slew_margin 20
+tool_step eco_setup
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -6,12 +6,6 @@ read_sdc -echo flow/efec_shift.sdc
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 lef_cut_resistances $platform/lef/sg13g2_tech.lef
-# the repair pads the scan paths (scan_in and the chains), not the paths from the functional inputs into the
-# scan flops' data pins, which the flops do not read while shifting. Sign-off checks hold on those too: they
-# need about 3.6 ns of delay at the slow corner to meet shift hold at the fast corner, against at most about
-# 3.5 ns that the otu3 input budget leaves, so padding them trades an inert shift-mode check for a
-# functional setup miss. This exception lives in this repair session only, not in the constraints
-set_false_path -hold -from [get_ports {rx_data[*] rx_sof ring_in_data[*] ring_in_valid}]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 set_timing_derate -early 0.95

@@ -6,6 +6,17 @@ set store_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set log_macro RM_IHPSG13_1P_256x32_c2_bm_bist
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/efec"}]
 
+# the layout tool's own settings for some steps, in a file that its make include names; a stage calls
+# tool_step NAME where such a step may take them, and with no file named every step runs as written here
+if {[info exists ::env(FLOW_TOOL_SETTINGS)] && $::env(FLOW_TOOL_SETTINGS) ne ""} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}
+proc tool_step {name} {
+    if {[info commands ::tool_step_$name] ne ""} {
+        ::tool_step_$name
+    }
+}
+
 # corners
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
