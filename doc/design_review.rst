@@ -101,6 +101,9 @@ First review
        (``runs/007``). The store read path meets at sign-off with the macros padded to lead by about 0.2 ns;
        the insertion delay is 2.916 ns in ``otu3`` and 2.904 ns in ``otu2`` at the slow corner, within the
        limit, but the spread over every clock pin, macros included, is 0.714 ns, over the 0.6 ns limit.
+       On the layout of ``27f3221`` (``runs/008``) the capture registers of each macro wait 0.5 ns behind
+       it by the estimate; the flow's own timing meets every read path there, with 1.178 ns of spread
+       and 3.282 ns of insertion by the flow's extraction at the slow corner. Not yet judged by sign-off.
    * - R10
      - The outline was sized before the scan swap, which adds about 0.25 mm2 and raises utilization from
        about 59% to 65.5%.

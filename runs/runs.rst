@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``007`` in this folder.
+sign-off run. Records: ``001`` to ``008`` in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -118,4 +118,15 @@ sign-off run. Records: ``001`` to ``007`` in this folder.
      - 244,860 synthesized
      - die 9.49
      - 007
-
+   * - 10 inputs held while shifting; wide gated subtrees, capture leaves behind their macro; builds
+       ``efec12`` to ``efec16``, the last now ``build/efec`` (flow of ``27f3221``)
+     - ``a93d744``
+     - final, GDS
+     - 0.00 flow (``efec16``); not judged by sign-off
+     - 0.00 flow
+     - +0.04 flow
+     - none beyond raw tracks
+     - 0
+     - 245,763 synthesized
+     - die 9.52
+     - 008

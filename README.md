@@ -10,42 +10,66 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 ![layout](doc/layout.png)
 
 ## Status
-## Status
 
-The block is **not signed off**: no `signoff run` has given SIGNOFF PASS. The layout built from scratch by `make final`
-with the flow scripts of `7d4269b` (`build/efec`, RTL frozen at `ea4200e`; later commits change no layout step) was judged by `signoff run` in
-groups, each with its own output folder, because a whole run at once runs out of memory on this machine
-(`runs/007-clock-tree.rst`). Every open item stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**: no `signoff run` has given SIGNOFF PASS.
 
-Closed on this layout: function against the model and the testbench (eleven runs, 1.0 words a cycle),
-coverage, equivalence (the final netlist with the synthesized one, and by the equivalence checker the
-synthesized netlist with the RTL), structure, clock-domain crossings, size against the locked ceiling,
-placement, macros, the power grid, antennas, routing, DRC and LVS, power, static IR drop, electrical limits,
-parasitics and corners, constraints, exceptions and clocks, hold in
-`otu3` and `otu2` at every corner, the store read path, the scan shift simulation through all sixteen
-chains of the final netlist, and the clock insertion delay: 2.916 ns in `otu3` and 2.904 ns in `otu2` at
-the slow corner against 3.0 ns, with the flow's own clock tree (`flow/clock_tree.tcl`).
+The layout under `build/efec` is built by the flow of `27f3221` from the RTL of `a93d744`
+(`runs/008-scan-inputs-and-capture-lead.rst`). By the flow's own timing (extracted wires read back, slow
+corner, `otu3`) it meets setup (worst 0.00 ns) and hold (+0.04 ns) after the ECO, with no router
+violation and no unrouted net. Sign-off of this layout had not finished when this commit was made: the
+groups timing, logic and layout were running, and the routing check and the decks were to follow. No
+sign-off figure below is of this layout.
 
-Open:
-- setup at the slow corner in `otu3`: -0.102 ns at 18 of 56,228 ends;
-- clock skew: 0.714 ns at the slow corner against 0.6 ns, from a 0.45 ns spread of the register leaves
-  and the store macros' lead for their read path;
-- shift-mode hold at 340 functional data pins of the scan flops, which the flops do not read while
-  shifting; padding them would break `otu3` input setup (`runs/007`);
-- the RTL comparison differs on the error injector's 324 registers, which the equivalence checker proves;
-- not judged: mutants and gate-level simulation (their compiles need 28 to 34 GB), the whole-run goals
-  and record;
-- size: 244,860 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), and an outline of 9.49 mm2
+The last layout judged by `signoff run` is that of the flow of `7d4269b` from the RTL frozen at `ea4200e`
+(`runs/007-clock-tree.rst`), judged in groups, each with its own output folder, because a whole run at
+once runs out of memory on this machine. Closed there: function against the model and the testbench (eleven
+runs, 1.0 words a cycle), coverage, equivalence (the final netlist with the synthesized one, and by the
+equivalence checker the synthesized netlist with the RTL), structure, clock-domain crossings, size against
+the locked ceiling, placement, macros, the power grid, antennas, routing, DRC and LVS, power, static IR
+drop, electrical limits, parasitics and corners, constraints, exceptions and clocks, hold in `otu3` and
+`otu2` at every corner, the scan shift simulation through all sixteen chains of the final netlist, and the
+clock insertion delay (2.916 ns against 3.0 ns). Lock, design, bench and coverage pass again on the RTL of
+`a93d744`.
+
+Open (`signoff/pending` holds each with its figure from the last sign-off):
+- setup at the slow corner in `otu3`: -0.102 ns at 18 ends on the layout of `7d4269b`; the layout of
+  `27f3221` meets it by the flow's own timing, whose slow corner read about 0.06 ns better than sign-off's;
+- shift-mode hold at the 340 data pins that the functional inputs reach (-2.41 ns on the layout of
+  `7d4269b`): the RTL of `a93d744` holds those inputs at 0 while `scan_en` is high, which leaves them no
+  timed path in shift mode; not yet confirmed by sign-off;
+- clock insertion and skew on the layout of `27f3221`, by the flow's own extraction: 3.282 ns and 1.178 ns
+  at the slow corner against 3.0 and 0.6 ns (0.714 ns skew at sign-off on the layout of `7d4269b`). The
+  key equation's clock gate drives registers over half the die and comes latest; the store macros lead
+  for their read path and come earliest;
+- the RTL comparison differed on the error injector's 324 registers, which the equivalence checker proves
+  equal; the module is now listed under `[[retimed]]` with that reason, not yet judged;
+- not judged: mutants (their bench compile held 42 GB of the machine's 47 in one process and was stopped)
+  and gate-level simulation (about 34 GB for each netlist), the whole-run goals and record;
+- size: 245,763 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), and an outline of 9.52 mm2
   against about 5.9 mm2 (design review C1 and C9).
 
-RTL freeze: the RTL was frozen at `ea4200e`; the changes since (`1240831`) are comments, table constants
-that no logic reads, and the Chien segment rule for other values of P. Later RTL changes need a reason
-from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at `ea4200e`. Since then `1240831` changed comments, table constants that no
+logic reads and the Chien segment rule for other values of P, and `a93d744` holds the line and ring
+inputs at 0 while shifting, for sign-off's shift-mode hold report (specification, section RTL freeze).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Sign-off figures of the layout built by the flow of `7d4269b` (`build/efec`), from `signoff run` in groups
-and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/007-clock-tree.rst`).
+Figures of the layout of `27f3221` (`build/efec`), by the flow's own timing and by
+`scripts/clock_report.tcl` on the flow's extraction at the slow corner in `otu3` alone (a quick look, which
+the script itself gives no verdict on):
+
+| target | limit | measured (flow) | met |
+|---|---|---|---|
+| setup, slow corner, otu3 | 7.4388 ns, 3% uncertainty, 5% OCV | WNS 0.00 ns, TNS 0.00 ns | by the flow |
+| hold, otu3, after the ECO | 0 ns | +0.04 ns | by the flow |
+| insertion delay | at most 3.0 ns | 3.282 ns (slow, otu3) | no |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 1.178 ns (slow, otu3) | no |
+| router violations, unrouted nets | 0 | 0, 0 | yes |
+| cells | about 115,000 (plan) | 245,763 synthesized | no |
+
+Sign-off figures of the layout of `7d4269b` (RTL `ea4200e`), from `signoff run` in groups and from
+`scripts/clock_report.tcl` on sign-off's parasitics (`runs/007-clock-tree.rst`):
 
 | target | limit | measured | met |
 |---|---|---|---|
