@@ -85,8 +85,15 @@ Open after these builds
   at the depth of the main tree's leaves. The macros lead the main tree's mean by 0.35 ns by design (the
   store read path), so the skew over every sink cannot come under 0.6 ns until the registers' spread is
   under about 0.3 ns.
-* Sign-off of this layout: the groups timing, logic and layout were started on it at landing time, each
-  with its own output folder; the routing check and the decks need the machine nearly alone and follow
-  them. No sign-off figure of this layout stands in this record.
+* Sign-off of this layout, in groups with their own output folders, as far as it had come at this
+  record: size, structure, equiv and crossings pass (``--only logic``; its rtl check was still running);
+  placement (285,579 placed cells, 66.6% of the core), macros, grid, antenna, power (448 mW at the
+  typical corner, 98 mW of it in the clock) and static IR drop (0.119% on ``VDD``, 0.102% on ``VSS``)
+  pass (``--only placement,macros,grid,antenna,power,ir,...``). The timing group (slack, clocks,
+  electrical, constraints) and the routing check were still running; the decks had not been started.
+  Setup, hold and shift-mode hold of this layout are therefore not yet judged.
+* The project's own checks on this layout: the equivalence checker proves the synthesized netlist equal to
+  the RTL and the final netlist equal to the synthesized one, and the scan shift simulation passes through
+  all sixteen chains (1,737 flops each) of the final netlist.
 * The mutant bench's compile was tried alone beside one layout run: one compiler process held 42 GB of the
   machine's 47 after 43 minutes and was stopped.

@@ -16,9 +16,13 @@ The block is **not signed off**: no `signoff run` has given SIGNOFF PASS.
 The layout under `build/efec` is built by the flow of `27f3221` from the RTL of `a93d744`
 (`runs/008-scan-inputs-and-capture-lead.rst`). By the flow's own timing (extracted wires read back, slow
 corner, `otu3`) it meets setup (worst 0.00 ns) and hold (+0.04 ns) after the ECO, with no router
-violation and no unrouted net. Sign-off of this layout had not finished when this commit was made: the
-groups timing, logic and layout were running, and the routing check and the decks were to follow. No
-sign-off figure below is of this layout.
+violation and no unrouted net. Sign-off of this layout had not finished when this commit was made. Passed
+so far, by `signoff run --only` in groups: size, structure, equiv, crossings, placement (285,579 cells,
+66.6%), macros, grid, antenna, power (448 mW) and static IR drop (0.119% on `VDD`, 0.102% on `VSS`). Still
+running or not started: the rtl comparison, the timing group (slack in every mode, clocks, electrical,
+constraints), the routing check and the decks (DRC, LVS). The equivalence checker proves this layout's
+synthesized netlist equal to the RTL and its final netlist equal to that, and the scan shift simulation
+passes on its final netlist. The tables below say which layout each figure is of.
 
 The last layout judged by `signoff run` is that of the flow of `7d4269b` from the RTL frozen at `ea4200e`
 (`runs/007-clock-tree.rst`), judged in groups, each with its own output folder, because a whole run at
