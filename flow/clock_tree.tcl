@@ -358,6 +358,11 @@ proc ct_arrival {pin_name} {
     if {$pin eq ""} {
         return ""
     }
+    return [ct_pin_arrival $pin]
+}
+
+# the same for a pin found already
+proc ct_pin_arrival {pin} {
     sta::with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
     if {[regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text all late]} {
         return $late
@@ -539,8 +544,7 @@ proc balance_core_clock_gates {pad_cell pad_delay macro_lead {levels {1 3 6}} {r
         foreach feeder $::ct_macro_feeders {
             lassign $feeder name pins
             set mean [ct_mean_arrival $pins 8]
-            set aim [expr {$target - $macro_lead}]
-            set count [expr {int(round(($aim - $mean) / $pad_delay))}]
+            set count [expr {int(round(($target - $macro_lead - $mean) / $pad_delay))}]
             set done [ct_shift [[$block findInst $name] findITerm A] $count $pad_cell]
             puts [format "clock_tree: store macro side root %s arrives at %.3f ns, %+d delay buffers" $name $mean $done]
             incr moved [expr {abs($done)}]
@@ -570,8 +574,8 @@ proc delay_store_capture_leaves {pad_cell pad_delay capture_lead} {
         set count 0
         foreach store $stores {
             foreach capture [get_pins -quiet "$store.capture*/CLK"] {
-                sta::with_output_to_variable text [list report_arrival -scene slow -digits 4 $capture]
-                if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text all late]} {
+                set late [ct_pin_arrival $capture]
+                if {$late eq ""} {
                     error "clock_tree: no arrival at [get_full_name $capture]"
                 }
                 set iterm [sta::sta_to_db_pin $capture]
