@@ -70,6 +70,14 @@ Builds
      - +0.04
      - 3.282, 1.178
 
+Trials that decided nothing kept: the layout tool's own routed clock tree repair, run on ``efec12``'s
+routed database, changed 32 clock cells and left the core skew as it was, since it counts the mux select
+registers with the core tree; its routed timing repair on ``efec13`` (three rounds, undoing the last) moved
+the worst setup from -0.111 to -0.104 ns and no further, the read path having no logic to rebuild. A build
+``efec15`` with the builder's trees unbalanced behind the gates put three buffers in front of the core
+mux's gate (core registers 0.33 ns later by the estimate) and was stopped at routing; ``efec16`` moves the
+gate ahead of all of them.
+
 ``efec16`` is the flow of ``27f3221`` built from the placement of ``efec14`` (same RTL, synthesis and
 placement scripts), and is the layout now under ``build/efec``: 245,763 synthesized cells, die 3508.8 x
 2713.6 um, no router violation, no unrouted net; global route exceeds the adjusted capacity (Metal2 held
@@ -97,3 +105,18 @@ Open after these builds
   all sixteen chains (1,737 flops each) of the final netlist.
 * The mutant bench's compile was tried alone beside one layout run: one compiler process held 42 GB of the
   machine's 47 after 43 minutes and was stopped.
+
+Excerpts of the sign-off groups on this layout (``signoff run signoff/efec.toml --only ...``)::
+
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  crossings    11 of 11 items passed, 180 s
+    PASS  antenna      1 of 1 items passed, 269 s
+    PASS  placement    3 of 3 items passed, 277 s
+    PASS  grid         7 of 7 items passed, 401 s
+    PASS  macros       11 of 11 items passed, 411 s
+    PASS  power        5 of 5 items passed, 753 s
+    PASS  ir           2 of 2 items passed, 1656 s
+    drop/VDD 0.1185 % (at most 3), 1.42 mV at rebuffer80314 (2190.31, 600.742)
+    drop/VSS 0.10217 % (at most 3), 1.23 mV at side_macro_5703 (118.32, 1330.95)

@@ -22,7 +22,8 @@ so far, by `signoff run --only` in groups: size, structure, equiv, crossings, pl
 running or not started: the rtl comparison, the timing group (slack in every mode, clocks, electrical,
 constraints), the routing check and the decks (DRC, LVS). The equivalence checker proves this layout's
 synthesized netlist equal to the RTL and its final netlist equal to that, and the scan shift simulation
-passes on its final netlist. The tables below say which layout each figure is of.
+passes on its final netlist. The tables below say which layout each figure is of. Continuous integration
+(`.ci/run`) was not run end to end on these commits; it last passed on the landing before them.
 
 The last layout judged by `signoff run` is that of the flow of `7d4269b` from the RTL frozen at `ea4200e`
 (`runs/007-clock-tree.rst`), judged in groups, each with its own output folder, because a whole run at
