@@ -84,8 +84,8 @@ $(BUILD)/6_final.v: $(BUILD)/6_final.def ;
 # scripted ECO on the routed database: shift-mode hold, port buffers, last setup and hold of otu3
 eco: $(BUILD)/5_route_eco.odb
 $(BUILD)/5_route_eco.odb: $(BUILD)/5_route.odb $(STAMPS)/eco_scripts
-	$(call run_stage,flow/eco.tcl,$(BUILD)/logs/5_eco.log)
 	$(call run_stage,flow/eco_shift.tcl,$(BUILD)/logs/5_eco_shift.log)
+	$(call run_stage,flow/eco.tcl,$(BUILD)/logs/5_eco.log)
 
 final: $(BUILD)/6_final.def
 $(BUILD)/6_final.def: $(BUILD)/5_route_eco.odb $(STAMPS)/final_scripts

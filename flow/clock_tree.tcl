@@ -22,6 +22,12 @@ set clock_tree_buffer sg13g2_buf_16
 set clock_tree_leaf_buffer sg13g2_buf_8
 # leaves whose registers span more than this (um, half perimeter) get the larger buffer
 set clock_tree_wide_leaf 60
+# most registers under one clock gate: a gate with more gets copies, each beside its share of the registers
+# (ct_copy_gates), so that its subtree is a buffer and one leaf level. The key equation's 515 gated registers
+# lie over half the die under one gate, whose subtree of four levels of long nets made them the latest of
+# the tree: 3.56 ns at the slow corner without copies and 3.48 ns with them (flow's extraction at sign-off's
+# capacitance, builds efec19 and efec18); what is left is a few of its registers placed far from the rest
+set clock_tree_gate_group 64
 
 proc ct_master {name} {
     set master [[ord::get_db] findMaster $name]
@@ -183,6 +189,88 @@ proc ct_nearest {nodes x y} {
     return $best
 }
 
+# a gate with more than `size` registers keeps the nearest group of at most `size` of them, split by place as
+# ct_groups does, and each other group gets a copy of the gate at its centroid, on the gate's enable, scan
+# enable and clock nets. Moving the gate itself to its group's centroid made the tree later (3.70 against
+# 3.48 ns at the latest register). Returns the clock pins of the gates and their copies
+proc ct_copy_gates {gates size} {
+    set block [ord::get_db_block]
+    set result {}
+    foreach gate $gates {
+        lappend result $gate
+        set inst [$gate getInst]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend sinks [concat [ct_pin_xy $iterm] [list $iterm]]
+            }
+        }
+        if {[llength $sinks] <= $size} {
+            continue
+        }
+        set groups [ct_groups $sinks $size]
+        # the group nearest the gate stays with it
+        lassign [ct_pin_xy $gate] gate_x gate_y
+        set distances [lmap group $groups {
+            lassign [ct_centroid $group] x y
+            expr {abs($x - $gate_x) + abs($y - $gate_y)}
+        }]
+        set keep [lsearch -exact $distances [lindex [lsort -real $distances] 0]]
+        set master [$inst getMaster]
+        set index -1
+        foreach group $groups {
+            incr index
+            lassign [ct_centroid $group] x y
+            set x [expr {int($x) - [$master getWidth] / 2}]
+            set y [expr {int($y) - [$master getHeight] / 2}]
+            if {$index == $keep} {
+                continue
+            }
+            set name "[$inst getName]_copy$index"
+            set copy [odb::dbInst_create $block $master $name]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && $net ne "" && ![$term isOutputSignal] && [$term getSigType] eq "SIGNAL"} {
+                    [$copy findITerm [[$term getMTerm] getName]] connect $net
+                }
+            }
+            set copy_net [odb::dbNet_create $block ${name}_gclk]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            lappend result [$copy findITerm CLK]
+        }
+        puts "clock_tree: gate [$inst getName]: [llength $sinks] sinks in [llength $groups] groups, [expr {[llength $groups] - 1}] copies"
+    }
+    return $result
+}
+
+# pins {x y iterm} move onto feeders, at most eight pins each, grouped by place; returns {x y input} of the
+# feeders, whose inputs are not yet connected
+proc ct_feed {items prefix} {
+    set nodes {}
+    foreach group [ct_groups $items 8] {
+        lassign [ct_centroid $group] x y
+        set feeder [ct_buffer $::clock_tree_buffer $prefix $x $y]
+        foreach item $group {
+            set iterm [lindex $item 2]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect [lindex $feeder 3]
+        }
+        lappend nodes [list $x $y [[lindex $feeder 2] findITerm A]]
+    }
+    return $nodes
+}
+
 proc build_core_clock_tree {root_net_name store_macro} {
     global ct_nodes ct_nets ct_count
     set ct_count 0
@@ -219,6 +307,7 @@ proc build_core_clock_tree {root_net_name store_macro} {
     }
 
     set ::ct_main_sinks [lmap item $registers {ct_pin_name [lindex $item 2]}]
+    set gates [ct_copy_gates $gates $::clock_tree_gate_group]
 
     # main tree
     set leaf_depth [ct_leaf_depth [llength $registers]]
@@ -286,23 +375,17 @@ proc build_core_clock_tree {root_net_name store_macro} {
     # place; a feeder hangs on the nearest node of the level above, or on the trunk
     set ::ct_macro_feeders {}
     # gates: one side root on the core mux's output, since the gate cells and their subtrees are slower than
-    # the main tree's levels; its feeders sit by their gates, which are padded behind the feeders
+    # the main tree's levels; its feeders sit by their gates, which are padded behind the feeders. With
+    # more than eight feeders, hubs between them and the side root keep every driver within eight loads
     if {[info exists joins(gate)]} {
         set side [ct_buffer $::clock_tree_buffer side_gate [expr {$mux_x + 20000}] [expr {$mux_y - 20000}]]
         [[lindex $side 2] findITerm A] connect $root_net
-        set groups [ct_groups $joins(gate) 8]
-        if {[llength $groups] > 8} {
-            error "clock_tree: [llength $groups] feeder groups of gates on one side root"
+        set nodes [ct_feed $joins(gate) feed_gate]
+        while {[llength $nodes] > 8} {
+            set nodes [ct_feed $nodes hub_gate]
         }
-        foreach group $groups {
-            lassign [ct_centroid $group] x y
-            set feeder [ct_buffer $::clock_tree_buffer feed_gate $x $y]
-            [[lindex $feeder 2] findITerm A] connect [lindex $side 3]
-            foreach item $group {
-                set iterm [lindex $item 2]
-                $iterm disconnect
-                $iterm connect [lindex $feeder 3]
-            }
+        foreach node $nodes {
+            [lindex $node 2] connect [lindex $side 3]
         }
     }
     # store macros: each macro has a side root of its own, beside the trunk's driver and behind it, so that

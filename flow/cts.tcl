@@ -25,11 +25,12 @@ clock_tree_synthesis -clk_nets [list scan_clk ring_clk [[mux_output u_ring_mux] 
     -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 5% -no_insertion_delay
 set_propagated_clock [all_clocks]
 
-# the long nets at the top of the core tree (trunk, root, the two- and four-way levels, the side roots)
-# are routed twice as wide and apart, which halves their wire resistance: at sign-off the root's stage
-# alone took 0.62 ns. So are the gates' feeders and every net of a gated subtree above its leaves: a gate's
-# registers may span half the die, and with these nets at the least width the key equation's registers
-# came 0.75 ns later than the estimate by which the gate had been balanced (3.39 ns against a mean of 2.38)
+# the long nets at the top of the core tree (trunk, root, the two- and four-way levels, the side roots), the
+# gates' feeders and every net of a gated subtree above its leaves are routed twice as far apart, which
+# lowers their capacitance: at sign-off the root's stage alone took 0.62 ns at the least spacing. They keep
+# the least width: sign-off's extraction reads a wide net at the least width (1.5 times the flow's
+# resistance on the wide trunk and feeders of the layout of 27f3221, where a gate's registers then
+# launched 0.3 ns later than in the flow's timing), so the flow times them as sign-off does
 proc drives_buffers {net} {
     foreach term [$net getITerms] {
         if {![$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
@@ -38,18 +39,19 @@ proc drives_buffers {net} {
     }
     return 0
 }
-create_ndr -name core_clock_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
-set wide 0
+create_ndr -name core_clock_spaced -spacing {Metal2:Metal5 *2}
+set spaced 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[string match clknet_trunk_* $name] || [string match clknet_side_* $name] ||
         [regexp {^clknet_core_d[013]_} $name] || [string match clknet_feed_gate_* $name] ||
+        [string match clknet_hub_gate_* $name] ||
         ([string match clknet_gated* $name] && [drives_buffers $net])} {
-        assign_ndr -ndr core_clock_wide -net $name
-        incr wide
+        assign_ndr -ndr core_clock_spaced -net $name
+        incr spaced
     }
 }
-puts "cts: $wide core clock nets routed wide"
+puts "cts: $spaced core clock nets routed apart"
 
 # the core mux's gate takes the line mux's output ahead of the buffers that the builder put there, and the
 # line mux's merge gate drives at the size of the core mux's

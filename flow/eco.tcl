@@ -1,15 +1,16 @@
 source flow/setup.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco_shift.odb
 finish_setup
 set ::clock_tree_built 1
 read_sdc flow/efec_otu3.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-# the timer sees the extracted wires only once they are read back
-write_spef $build/5_eco_1.spef
-read_spef $build/5_eco_1.spef
+extract_corner_parasitics $build/5_eco_1.spef
 
-# eco on the routed database; the shift-mode hold repair of eco_shift.tcl follows it
+# eco on the routed database, after the shift-mode hold repair of eco_shift.tcl: that repair sees no
+# functional timing, and when it followed this one it lengthened delay cells on otu3 paths and lost 0.3 ns
+# of setup (layout of the flow of 27f3221 with the extraction read as sign-off's corners). The hold repair
+# here follows the setup repair and mends the functional paths that it shortened; shift-mode paths that it
+# shortened are seen only by sign-off
 # sign-off found ports that meet logic with no buffer and a few picoseconds of setup and hold in otu3;
 # each is repaired here and the changed nets are routed again
 global_route -start_incremental
@@ -26,12 +27,9 @@ global_route -end_incremental -congestion_report_file $build/reports/5_eco_conge
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
 repair_antennas -ratio_margin 30
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
-write_db $build/5_eco_otu3.odb
+write_db $build/5_route_eco.odb
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-# the timer sees the extracted wires only once they are read back
-write_spef $build/5_eco_2.spef
-read_spef $build/5_eco_2.spef
+extract_corner_parasitics $build/5_eco_2.spef
 report_wns
 report_tns
 report_worst_slack -min

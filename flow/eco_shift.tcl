@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/5_eco_otu3.odb
+read_db $build/5_route.odb
 
 # shift mode alone in this session, because constraints of two modes cannot be read into one
 read_sdc -echo flow/efec_shift.sdc
@@ -12,10 +12,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-# the timer sees the extracted wires only once they are read back
-write_spef $build/5_eco_shift_1.spef
-read_spef $build/5_eco_shift_1.spef
+extract_corner_parasitics $build/5_eco_shift_1.spef
 
 # hold from scan_in and every other input, timed against the pin while scan_clk reaches the flops some 2 to
 # 3 ns later, and along the chains
@@ -28,5 +25,5 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_shift_drc.rpt
 repair_antennas -ratio_margin 30
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_shift_drc.rpt
-write_db $build/5_route_eco.odb
+write_db $build/5_eco_shift.odb
 report_worst_slack -min

@@ -17,10 +17,7 @@ write_verilog -include_pwr_gnd $build/6_final_power.v
 write_abstract_lef -bloat_occupied_layers $build/efec.lef
 
 # parasitics from the kit's extraction rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-# the timer sees the extracted wires only once they are read back
-read_spef $build/6_final.spef
+extract_corner_parasitics $build/6_final.spef
 report_wns
 report_tns
 report_worst_slack -min

@@ -28,10 +28,7 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
 write_db $build/5_route.odb
 
 # routed timing from extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-# the timer sees the extracted wires only once they are read back
-write_spef $build/5_route_1.spef
-read_spef $build/5_route_1.spef
+extract_corner_parasitics $build/5_route_1.spef
 set summary [open $build/reports/5_route_summary.txt w]
 # slacks in ns
 puts $summary "setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]"

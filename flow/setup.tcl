@@ -56,6 +56,39 @@ proc lef_cut_resistances {lef} {
     close $handle
 }
 
+# sign-off times its extraction with 1.12 times the capacitance at the slow corner and 0.88 times at the fast
+# one (the kit's rules are nominal only); each stage reads its own extraction so too, through a copy whose
+# capacitance unit is scaled
+proc read_corner_parasitics {spef} {
+    set handle [open $spef]
+    set unit ""
+    while {[gets $handle line] >= 0 && ![string match {\*NAME_MAP*} $line]} {
+        if {[string match {\*C_UNIT *} $line]} {
+            set unit $line
+            break
+        }
+    }
+    close $handle
+    if {$unit ne "*C_UNIT 1 PF"} {
+        error "read_corner_parasitics: $spef has '$unit', not '*C_UNIT 1 PF'"
+    }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set copy [file rootname $spef].$corner.spef
+        exec sed -e "0,/^\\*C_UNIT /s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+        read_spef -corner $corner $copy
+        file delete $copy
+    }
+}
+
+# extracts the routed wires, writes them to `spef` and hands them to the timer, which sees them only once read
+# back
+proc extract_corner_parasitics {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_corner_parasitics $spef
+}
+
 proc finish_setup {} {
     global platform
     read_sdc -echo flow/efec_otu3.sdc
