@@ -22,12 +22,11 @@ set clock_tree_buffer sg13g2_buf_16
 set clock_tree_leaf_buffer sg13g2_buf_8
 # leaves whose registers span more than this (um, half perimeter) get the larger buffer
 set clock_tree_wide_leaf 60
-# most registers under one clock gate: a gate with more gets copies, each beside its share of the registers
-# (ct_copy_gates), so that its subtree is a buffer and one leaf level. The key equation's 515 gated registers
-# lie over half the die under one gate, whose subtree of four levels of long nets made them the latest of
-# the tree: 3.56 ns at the slow corner without copies and 3.48 ns with them (flow's extraction at sign-off's
-# capacitance, builds efec19 and efec18); what is left is a few of its registers placed far from the rest
-set clock_tree_gate_group 64
+# farthest that a register, gate or macro clock pin may lie from its driver before repeaters go in (um,
+# Manhattan). Sign-off's clock check found 8 register clock pins over the 150 ps slew limit at the typical
+# corner (333 ps at the key equation's window[89], 2.2 mm from its leaf buffer), and 34 sinks lay over
+# 400 um from their drivers (layout of d318b63)
+set clock_tree_sink_reach 400
 
 proc ct_master {name} {
     set master [[ord::get_db] findMaster $name]
@@ -189,69 +188,6 @@ proc ct_nearest {nodes x y} {
     return $best
 }
 
-# a gate with more than `size` registers keeps the nearest group of at most `size` of them, split by place as
-# ct_groups does, and each other group gets a copy of the gate at its centroid, on the gate's enable, scan
-# enable and clock nets. Moving the gate itself to its group's centroid made the tree later (3.70 against
-# 3.48 ns at the latest register). Returns the clock pins of the gates and their copies
-proc ct_copy_gates {gates size} {
-    set block [ord::get_db_block]
-    set result {}
-    foreach gate $gates {
-        lappend result $gate
-        set inst [$gate getInst]
-        set gated_net [[$inst findITerm GCLK] getNet]
-        set sinks {}
-        foreach iterm [$gated_net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend sinks [concat [ct_pin_xy $iterm] [list $iterm]]
-            }
-        }
-        if {[llength $sinks] <= $size} {
-            continue
-        }
-        set groups [ct_groups $sinks $size]
-        # the group nearest the gate stays with it
-        lassign [ct_pin_xy $gate] gate_x gate_y
-        set distances [lmap group $groups {
-            lassign [ct_centroid $group] x y
-            expr {abs($x - $gate_x) + abs($y - $gate_y)}
-        }]
-        set keep [lsearch -exact $distances [lindex [lsort -real $distances] 0]]
-        set master [$inst getMaster]
-        set index -1
-        foreach group $groups {
-            incr index
-            lassign [ct_centroid $group] x y
-            set x [expr {int($x) - [$master getWidth] / 2}]
-            set y [expr {int($y) - [$master getHeight] / 2}]
-            if {$index == $keep} {
-                continue
-            }
-            set name "[$inst getName]_copy$index"
-            set copy [odb::dbInst_create $block $master $name]
-            $copy setLocation $x $y
-            $copy setPlacementStatus PLACED
-            foreach term [$inst getITerms] {
-                set net [$term getNet]
-                if {$net ne "NULL" && $net ne "" && ![$term isOutputSignal] && [$term getSigType] eq "SIGNAL"} {
-                    [$copy findITerm [[$term getMTerm] getName]] connect $net
-                }
-            }
-            set copy_net [odb::dbNet_create $block ${name}_gclk]
-            $copy_net setSigType CLOCK
-            [$copy findITerm GCLK] connect $copy_net
-            foreach item $group {
-                set iterm [lindex $item 2]
-                $iterm disconnect
-                $iterm connect $copy_net
-            }
-            lappend result [$copy findITerm CLK]
-        }
-        puts "clock_tree: gate [$inst getName]: [llength $sinks] sinks in [llength $groups] groups, [expr {[llength $groups] - 1}] copies"
-    }
-    return $result
-}
-
 # pins {x y iterm} move onto feeders, at most eight pins each, grouped by place; returns {x y input} of the
 # feeders, whose inputs are not yet connected
 proc ct_feed {items prefix} {
@@ -307,7 +243,6 @@ proc build_core_clock_tree {root_net_name store_macro} {
     }
 
     set ::ct_main_sinks [lmap item $registers {ct_pin_name [lindex $item 2]}]
-    set gates [ct_copy_gates $gates $::clock_tree_gate_group]
 
     # main tree
     set leaf_depth [ct_leaf_depth [llength $registers]]
@@ -422,6 +357,7 @@ proc build_core_clock_tree {root_net_name store_macro} {
             lappend ::ct_macro_feeders [list [[lindex $side 2] getName] [lmap item $group {ct_pin_name [lindex $item 2]}]]
         }
     }
+    ct_reach_far_sinks $ct_nets $::clock_tree_sink_reach
     puts "clock_tree: $ct_count buffers"
 
     # the upper levels carry long wires
@@ -433,6 +369,47 @@ proc build_core_clock_tree {root_net_name store_macro} {
         }
     }
     return $upper
+}
+
+# a sink other than a buffer that lies farther than `reach` um from its driver gets repeaters, one for each
+# `reach`, evenly along the line between them; the driver keeps its count of loads
+proc ct_reach_far_sinks {nets reach} {
+    set units [[ord::get_db_block] getDefUnits]
+    set added 0
+    foreach net $nets {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [ct_pin_xy $driver] x0 y0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] || [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [ct_pin_xy $term] x1 y1
+            set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / double($units) / $reach)}]
+            if {$count == 0} {
+                continue
+            }
+            $term disconnect
+            set from $net
+            for {set index 1} {$index <= $count} {incr index} {
+                set share [expr {double($index) / ($count + 1)}]
+                set repeater [ct_buffer $::clock_tree_leaf_buffer reach [expr {$x0 + ($x1 - $x0) * $share}] \
+                    [expr {$y0 + ($y1 - $y0) * $share}]]
+                [[lindex $repeater 2] findITerm A] connect $from
+                set from [lindex $repeater 3]
+            }
+            $term connect $from
+            incr added $count
+        }
+    }
+    puts "clock_tree: $added repeaters towards far sinks"
 }
 
 # latest rising arrival of a pin at the slow corner
