@@ -70,7 +70,8 @@ First review
      - The mux select registers stay off the chains and ``scan_mode`` forces them. Each reset
        synchronizer is bypassed to its pin in scan mode.
      - Four-state scan capture and clock switch runs, entering and leaving scan: passes. Scan shift
-       simulation through all sixteen chains of the routed netlist, four-state and two-state, with zeros, ones and alternating bits: passes.
+       simulation through all sixteen chains of the routed netlist, four-state and two-state, with zeros, ones and alternating bits: passes,
+       last on the layout of ``4b5b58f`` (``runs/009``).
    * - R7
      - After a reset in mid-traffic, open codewords were decoded with their missing symbols taken as
        zero, and a single wrong MFAS moved every open codeword.
@@ -101,9 +102,12 @@ First review
        (``runs/007``). The store read path meets at sign-off with the macros padded to lead by about 0.2 ns;
        the insertion delay is 2.916 ns in ``otu3`` and 2.904 ns in ``otu2`` at the slow corner, within the
        limit, but the spread over every clock pin, macros included, is 0.714 ns, over the 0.6 ns limit.
-       On the layout of ``27f3221`` (``runs/008``) the capture registers of each macro wait 0.5 ns behind
-       it by the estimate; the flow's own timing meets every read path there, with 1.178 ns of spread
-       and 3.282 ns of insertion by the flow's extraction at the slow corner. Not yet judged by sign-off.
+       On the layout of ``4b5b58f`` (``runs/009``), with the capture registers of each macro 0.5 ns
+       behind it by the estimate, sign-off meets every read path (worst +0.147 ns through ``B_DOUT`` at
+       the slow corner in ``otu3``); by ``scripts/clock_report.tcl`` on sign-off's parasitics the largest
+       latency is 3.977 ns in ``otu3`` and 3.970 ns in ``otu2`` and the spread 1.769 ns in both at the
+       slow corner, over the 3.0 and 0.6 ns limits: one register of the key equation 2.2 mm from its
+       leaf comes latest, and the macros, ahead for their read path, earliest. Open.
    * - R10
      - The outline was sized before the scan swap, which adds about 0.25 mm2 and raises utilization from
        about 59% to 65.5%.
@@ -129,7 +133,10 @@ First review
      - Hold into ``A_DIN``, ``A_ADDR`` and ``B_ADDR`` at both corners before and after repair, check
        of the placement, and the floorplan check's keep-outs: run. Check_placement and the keep-outs pass;
        on the final layout hold is met at every corner of ``otu3`` and ``otu2``, the macro inputs included
-       (worst +0.021 ns at the fast corner, ``runs/007``).
+       (worst +0.021 ns at the fast corner, ``runs/007``). On the layout of ``4b5b58f`` (``runs/009``)
+       sign-off's hold at the macro inputs is +0.110 ns at the slow corner and +0.054 ns at the fast one
+       (``A_ADDR``), after the flow's repair; before the ECO's repair the flow's route stage read
+       +0.011 ns at the worst hold end of the whole block.
 
 Second review
 -------------

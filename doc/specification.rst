@@ -741,15 +741,18 @@ branch of a level holds as many registers as the others: each half splits four w
 eight-way splits end in leaf buffers of at most eight registers (the Liberty fanout limit). That is six
 buffers below the core mux, trunk included. Clock gates hang their registers under a subtree of the same
 kind with a buffer beside the gate; the gates reach the core clock through feeders on a side root at the
-core mux's output, and each store macro through a side root of its own behind the trunk buffer and a
-feeder beside the macro, so that neither loads a net of the main tree. A last step, timed in a session of
+core mux's output (with hubs between, were there more than eight feeders), and each store macro through a
+side root of its own behind the trunk buffer and a feeder beside the macro, so that neither loads a net of
+the main tree. A register, gate or macro clock pin more than 400 um from the buffer that drives it gets a
+repeater for each 400 um between them, which keeps its clock edge within the 150 ps slew limit. A last step, timed in a session of
 its own after the tree stage's repairs, pads each gate and each store macro's side root with delay
 buffers until the gated registers arrive with the mean of the main tree's registers and the store macros
 0.35 ns before it by that step's estimate, which comes to about 0.2 ns after routing. Each store macro's 32
 capture registers then wait, by delay buffers in front of their leaf buffers, until the earliest of them
 comes 0.5 ns after the macro by the same estimate, so that the read path keeps its lead where the capture
-registers sit early in the main tree. The gates' feeders and every net of a gated subtree above its leaves
-are routed wide, as the main tree's upper levels are: a gate's registers may span half the die. The branches of the
+registers sit early in the main tree. The main tree's upper levels, the side roots, the gates' feeders and
+hubs and every net of a gated subtree above its leaves are routed at twice the least spacing and the least
+width: sign-off's extraction reads a wider net at the least width. The branches of the
 main tree are not padded to each other: padded by the estimate, the routed tree came out 0.4 ns later at
 its latest register. The reset synchronizers' outputs get trees of the same kind, eight-way from the
 leaves up.

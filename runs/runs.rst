@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``008`` in this folder.
+sign-off run. Records: ``001`` to ``009`` in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -119,14 +119,27 @@ sign-off run. Records: ``001`` to ``008`` in this folder.
      - die 9.49
      - 007
    * - 10 inputs held while shifting; wide gated subtrees, capture leaves behind their macro; builds
-       ``efec12`` to ``efec16``, the last now ``build/efec`` (flow of ``27f3221``)
+       ``efec12`` to ``efec16`` (flow of ``27f3221``)
      - ``a93d744``
      - final, GDS
-     - 0.00 flow (``efec16``); not judged by sign-off
-     - 0.00 flow
-     - +0.04 flow
+     - 0.00 flow (``efec16``); -0.310 sign-off (17 ends)
+     - 0.00 flow; -1.541 sign-off
+     - +0.04 flow; -0.007 sign-off (fast, 16 inputs)
      - none beyond raw tracks
      - 0
      - 245,763 synthesized
      - die 9.52
      - 008
+   * - 11 sign-off's corners in the flow, clock nets at the least width, shift hold repair first,
+       repeaters to far clock pins; builds ``efec17`` to ``efec24``, ``efec23`` now ``build/efec`` (flow of
+       ``4b5b58f``)
+     - ``a93d744``
+     - final, GDS, sign-off by group
+     - +0.044 sign-off (-0.01 flow)
+     - 0 sign-off (-0.02 flow)
+     - +0.054 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 245,750 synthesized, 285,713 placed
+     - die 9.52
+     - 009

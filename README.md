@@ -11,47 +11,39 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The block is **not signed off**: no `signoff run` has given SIGNOFF PASS.
+The block is **not signed off**: no `signoff run` has given SIGNOFF PASS. A whole run at once does not fit
+this machine's memory (the mutant bench's compile alone held 42 GB of 47), so the sign-off runs in groups,
+`signoff run --only GROUP` with an output folder each.
 
-The layout under `build/efec` is built by the flow of `27f3221` from the RTL of `a93d744`
-(`runs/008-scan-inputs-and-capture-lead.rst`). By the flow's own timing (extracted wires read back, slow
-corner, `otu3`) it meets setup (worst 0.00 ns) and hold (+0.04 ns) after the ECO, with no router
-violation and no unrouted net. Sign-off of this layout had not finished when this commit was made. Passed
-so far, by `signoff run --only` in groups: size, structure, equiv, crossings, placement (285,579 cells,
-66.6%), macros, grid, antenna, power (448 mW) and static IR drop (0.119% on `VDD`, 0.102% on `VSS`). Still
-running or not started: the rtl comparison, the timing group (slack in every mode, clocks, electrical,
-constraints), the routing check and the decks (DRC, LVS). The equivalence checker proves this layout's
-synthesized netlist equal to the RTL and its final netlist equal to that, and the scan shift simulation
-passes on its final netlist. The tables below say which layout each figure is of. Continuous integration
-(`.ci/run`) was not run end to end on these commits; it last passed on the landing before them.
+The layout under `build/efec` is built by the flow of `4b5b58f` from the RTL of `a93d744`
+(`runs/009-signoff-corners-and-gate-copies.rst`). The figures below are of that layout, from the sign-off
+groups run on it at `f55dbeb`, unless a row says otherwise.
 
-The last layout judged by `signoff run` is that of the flow of `7d4269b` from the RTL frozen at `ea4200e`
-(`runs/007-clock-tree.rst`), judged in groups, each with its own output folder, because a whole run at
-once runs out of memory on this machine. Closed there: function against the model and the testbench (eleven
-runs, 1.0 words a cycle), coverage, equivalence (the final netlist with the synthesized one, and by the
-equivalence checker the synthesized netlist with the RTL), structure, clock-domain crossings, size against
-the locked ceiling, placement, macros, the power grid, antennas, routing, DRC and LVS, power, static IR
-drop, electrical limits, parasitics and corners, constraints, exceptions and clocks, hold in `otu3` and
-`otu2` at every corner, the scan shift simulation through all sixteen chains of the final netlist, and the
-clock insertion delay (2.916 ns against 3.0 ns). Lock, design, bench and coverage pass again on the RTL of
-`a93d744`.
+Closed on this layout by sign-off: slack in every mode (`otu3`, `otu2`, `shift`) at every corner, clocks,
+electrical limits, parasitics and corners, constraints, exceptions and the SDC check; placement, macros, the
+power grid, antennas, routing, power and static IR drop; size, structure, equivalence with the synthesized
+netlist and clock-domain crossings; lock and design on this commit. Still running when this commit was made: the
+RTL comparison (rtl) and the decks (DRC, LVS; a first run of the decks was stopped by the machine running
+out of memory beside the other groups).
 
-Open (`signoff/pending` holds each with its figure from the last sign-off):
-- setup at the slow corner in `otu3`: -0.102 ns at 18 ends on the layout of `7d4269b`; the layout of
-  `27f3221` meets it by the flow's own timing, whose slow corner read about 0.06 ns better than sign-off's;
-- shift-mode hold at the 340 data pins that the functional inputs reach (-2.41 ns on the layout of
-  `7d4269b`): the RTL of `a93d744` holds those inputs at 0 while `scan_en` is high, which leaves them no
-  timed path in shift mode; not yet confirmed by sign-off;
-- clock insertion and skew on the layout of `27f3221`, by the flow's own extraction: 3.282 ns and 1.178 ns
-  at the slow corner against 3.0 and 0.6 ns (0.714 ns skew at sign-off on the layout of `7d4269b`). The
-  key equation's clock gate drives registers over half the die and comes latest; the store macros lead
-  for their read path and come earliest;
-- the RTL comparison differed on the error injector's 324 registers, which the equivalence checker proves
-  equal; the module is now listed under `[[retimed]]` with that reason, not yet judged;
+Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
+(87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
+netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes through all sixteen chains of its final netlist, four-state and two-state. Function (bench, eleven runs at 1.0 words a cycle) and coverage
+passed on the RTL of `a93d744` (`runs/008`), which is unchanged.
+
+Open (`signoff/pending` holds each with its figure):
+- clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.977 ns and 1.769 ns
+  at the slow corner in `otu3` (3.970 and 1.769 in `otu2`), against 3.0 and 0.6 ns; skew 1.230 ns
+  typical and 0.911 ns fast. The latest sink is one of the key equation's registers placed 2.2 mm from
+  the rest of its leaf, reached through repeaters that keep its edge within the slew limit; the store
+  macros lead for their read path and come earliest; the main tree's registers spread over about 0.5 ns.
+  A tree with matched wire lengths and the key equation's registers placed together are the next changes;
+- the flow's own timing misses setup by 0.01 ns on a path that sign-off meets by 0.062 ns (a row of the
+  project's own, which the route check in continuous integration reads and sign-off does not);
 - not judged: mutants (their bench compile held 42 GB of the machine's 47 in one process and was stopped)
-  and gate-level simulation (about 34 GB for each netlist), the whole-run goals and record;
-- size: 245,763 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), and an outline of 9.52 mm2
-  against about 5.9 mm2 (design review C1 and C9).
+  and gate-level simulation (about 34 GB for each netlist), and with them the whole-run goals and record;
+- size: 245,750 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's size check
+  passes, and an outline of 9.52 mm2 against about 5.9 mm2 (design review C1 and C9).
 
 RTL freeze: the RTL was frozen at `ea4200e`. Since then `1240831` changed comments, table constants that no
 logic reads and the Chien segment rule for other values of P, and `a93d744` holds the line and ring
@@ -60,40 +52,29 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of the layout of `27f3221` (`build/efec`), by the flow's own timing and by
-`scripts/clock_report.tcl` on the flow's extraction at the slow corner in `otu3` alone (a quick look, which
-the script itself gives no verdict on):
-
-| target | limit | measured (flow) | met |
-|---|---|---|---|
-| setup, slow corner, otu3 | 7.4388 ns, 3% uncertainty, 5% OCV | WNS 0.00 ns, TNS 0.00 ns | by the flow |
-| hold, otu3, after the ECO | 0 ns | +0.04 ns | by the flow |
-| insertion delay | at most 3.0 ns | 3.282 ns (slow, otu3) | no |
-| skew over every register and SRAM clock pin | at most 0.6 ns | 1.178 ns (slow, otu3) | no |
-| router violations, unrouted nets | 0 | 0, 0 | yes |
-| cells | about 115,000 (plan) | 245,763 synthesized | no |
-
-Sign-off figures of the layout of `7d4269b` (RTL `ea4200e`), from `signoff run` in groups and from
-`scripts/clock_report.tcl` on sign-off's parasitics (`runs/007-clock-tree.rst`):
+Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by group and from
+`scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`):
 
 | target | limit | measured | met |
 |---|---|---|---|
-| setup, slow corner, otu3 | 7.4388 ns, 3% uncertainty, 5% OCV | WNS -0.102 ns, TNS -0.381 ns, 18 of 56,228 ends | no |
-| setup, otu2 and other corners | as above | met (otu2 slow +2.26 ns, otu3 typical +2.72 ns) | yes |
-| hold, otu3 and otu2, every corner | 0 ns, 50 ps uncertainty | met, worst +0.021 ns (fast) | yes |
-| shift mode | 0 ns | setup met; hold -2.41 ns at 340 functional data pins of scan flops, unread while shifting | no |
-| insertion delay, both functional modes | at most 3.0 ns | 2.916 ns otu3, 2.904 ns otu2 (slow); 1.981 (typical); 1.430 (fast) | yes |
-| skew over every register and SRAM clock pin | at most 0.6 ns | 0.714 ns (slow), 0.549 ns (typical), 0.446 ns (fast) | no |
-| through latency | fixed, at most 530 cycles | 512 cycles in otu3 and otu2 (testbench) | yes |
-| throughput | `bench_words_per_cycle` at least 1.0 | 1.0 | yes |
-| static IR drop per rail | at most 3% | 0.106% VDD, 0.099% VSS at 446 mW (typical corner, fed at the 1,782 and 1,794 TopMetal2 crossings of the assumed chip grid) | yes |
-| DRC and LVS | clean | clean (the kit's deck without its extra rules, as a release run of this size; density not checked) | yes |
-| router violations, unrouted nets | 0 | 0, 0 (flow); sign-off routing check: clean | yes |
-| antennas, placement, power grid, macros, electrical | clean | clean | yes |
+| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.044 ns `otu3`, +4.089 ns `otu2`, +5.159 ns `shift`; TNS 0 | yes |
+| setup, typical and fast | as above | worst +2.627 ns (typical) and +3.073 ns (fast) in `otu3` | yes |
+| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.110 ns slow, +0.081 ns typical, +0.054 ns fast; TNS 0 | yes |
+| store read path (`B_DOUT` to capture) | met with the macros ahead | +0.147 ns at the slow corner | yes |
+| insertion delay, functional modes | at most 3.0 ns | 3.977 ns `otu3`, 3.970 ns `otu2` (slow); 2.660 (typical); 1.886 (fast) | no |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 1.769 ns (slow), 1.230 ns (typical), 0.911 ns (fast) | no |
+| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 82.5 ps against 150 ps); electrical passes | yes |
+| through latency | fixed, at most 530 cycles | 512 cycles in `otu3` and `otu2` (testbench, `runs/008`) | yes |
+| throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (`runs/008`) | yes |
+| power | | 448.2 mW (typical corner, workload activity) | |
+| static IR drop per rail | at most 3% | 0.116% `VDD`, 0.135% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
+| DRC and LVS | clean | running at this commit | not yet |
+| router violations, unrouted nets | 0 | 0, 0 (flow); sign-off routing check passes | yes |
+| overflow | 0 | none beyond the raw tracks; 6,785 global-route edges over the adjusted capacity by 11,975 tracks, all with free tracks (flow) | yes |
+| utilization, cells | | 66.6% of the core, 285,713 placed cells; 245,750 synthesized | |
 | layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5, supply pins on TopMetal1 | yes |
-| cells | about 115,000 (plan) | 244,860 synthesized, `CHIEN_POSITIONS` = 40 | no |
-| outline | about 5.9 mm2, 1.3:1 | 3503 x 2710 um, 9.49 mm2, 1.29:1 | no |
-| scan | 16 chains | 16 chains of 1,737 flops, shift simulation passes on the final netlist | yes |
+| outline | about 5.9 mm2, 1.3:1 | 3508.8 x 2713.6 um, 9.52 mm2, 1.29:1 | no |
+| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist | yes |
 
 ## Building and testing
 
