@@ -129,7 +129,8 @@ corner in ``otu3`` alone.
 Sign-off of the layout of ``4b5b58f``
 -------------------------------------
 
-``signoff run --only GROUP``, each with its own output folder, at ``f55dbeb`` on ``build/efec``:
+``signoff run --only GROUP``, each with its own output folder, on ``build/efec`` at commits ``4b5b58f`` to
+``c57dd2c``:
 
 * timing: slack passes in every mode at every corner, 63 of 63 items, TNS 0 everywhere. Worst setup,
   slow corner: +0.044 ns in ``otu3`` (``u_rs_decoder.u_lists.outer_mask[12]`` from ``slot_record[7]``),
@@ -142,9 +143,13 @@ Sign-off of the layout of ``4b5b58f``
 * layout: placement (285,713 cells, 66.6% of the core), macros, grid, antenna, routing (18.31 m of wire,
   2,234,125 vias), power (448.2 mW at the typical corner: 330.1 internal, 118.1 switching, 98.0 in the
   clock network) and static IR drop (0.116% on ``VDD``, 0.135% on ``VSS``) pass.
-* logic: size (245,750 synthesized cells), structure, equiv and crossings pass; the RTL comparison was still running at this commit.
-* decks: a first run was stopped by the machine running out of memory beside the layout, timing and
-  routing groups (the routing check ran twice, in the layout group and on its own); run again alone.
+* logic: size (245,750 synthesized cells), structure, equiv and crossings pass, and so does the RTL comparison (rtl, 2,668 s),
+  with the error injector under ``[[retimed]]`` and 5,533 of 87,342 compare points resting on 20,000
+  random cycles rather than a proof.
+* decks: DRC and LVS pass (the kit's deck without its extra rules, as sign-off runs a design of this size;
+  density not checked; the SRAM macros are black boxes). A first run was stopped by the machine running
+  out of memory beside the layout, timing and routing groups (the routing check ran twice, in the layout
+  group and on its own); the second ran beside the logic group alone.
 * lock and design pass on this commit. Bench and coverage passed on the RTL of ``a93d744`` (``runs/008``)
   and were not run again; mutants and gate-level simulation were not run (``signoff/pending``).
 * By ``scripts/clock_report.tcl`` on sign-off's parasitics: insertion 3.977 ns (``otu3``) and 3.970 ns
@@ -162,3 +167,42 @@ final netlist, four-state and two-state. The flow's own timing reads -0.01 ns of
 Next: a core tree with matched wire lengths to every leaf, and placement that keeps the key equation's
 registers together, for insertion and skew; the mutants and gate-level simulation need a machine with
 more memory, or a smaller block.
+
+Excerpts of the sign-off groups on this layout (``signoff run signoff/efec.toml --only ...``)::
+
+    PASS  electrical   28 of 28 items passed, 1590 s
+    PASS  parasitics   3 of 3 items passed, 1593 s
+    PASS  corners      15 of 15 items passed, 1598 s
+    PASS  slack        63 of 63 items passed, 1599 s
+    PASS  exceptions   3 of 3 items passed, 3563 s
+    PASS  constrained  26 of 26 items passed, 3564 s
+    PASS  clocks       21 of 21 items passed, 3564 s
+    PASS  sdc          32 of 32 items passed, 3564 s
+    PASS  placement    3 of 3 items passed, 85 s
+    PASS  antenna      1 of 1 items passed, 405 s
+    PASS  grid         7 of 7 items passed, 680 s
+    PASS  macros       11 of 11 items passed, 688 s
+    PASS  power        5 of 5 items passed, 764 s
+    PASS  ir           2 of 2 items passed, 2023 s
+    PASS  routing      6 of 6 items passed, 2733 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  crossings    11 of 11 items passed, 157 s
+    PASS  rtl          7 of 7 items passed, 2668 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 12 s
+    figures: period_ns=7.4388 setup_slack_ns=0.043765 hold_slack_ns=0.054342 timed_endpoints=1.936e+05
+    drop/VDD 0.11633 % (at most 3), 1.4 mV at _241979_ (2186.25, 600.74)
+    drop/VSS 0.13517 % (at most 3), 1.62 mV at side_macro_5693 (118.32, 1338.51)
+    PASS  lvs          11 of 11 items passed, 3497 s
+    PASS  drc          3 of 3 items passed, 3632 s
+
+Clock report (``scripts/clock_report.tcl`` on sign-off's parasitics), slow corner: mode, corner, clock, group,
+sinks, insertion (ns), skew (ns), latest sink, earliest sink::
+
+    FIGURE otu2 slow_1p08V_125C ring_clk tree 190 1.707 0.014 u_ring_node.response_data[11]$_DFFE_PN0P_/CLK u_ring_node.ring_out_data[8]$_DFF_PN0_/CLK
+    FIGURE otu2 slow_1p08V_125C rx2_clk tree 27625 3.970 1.769 u_rs_decoder.u_key_equation.window[89]$_DFF_PN0_/CLK u_line_store.g_macro[0].u_ram.u_macro/B_CLK
+    FIGURE otu3 slow_1p08V_125C ring_clk tree 190 1.707 0.014 u_ring_node.response_data[11]$_DFFE_PN0P_/CLK u_ring_node.ring_out_data[8]$_DFF_PN0_/CLK
+    FIGURE otu3 slow_1p08V_125C rx3_clk tree 27625 3.977 1.769 u_rs_decoder.u_key_equation.window[89]$_DFF_PN0_/CLK u_line_store.g_macro[0].u_ram.u_macro/B_CLK

@@ -12,24 +12,30 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 ## Status
 
 The block is **not signed off**: no `signoff run` has given SIGNOFF PASS. A whole run at once does not fit
-this machine's memory (the mutant bench's compile alone held 42 GB of 47), so the sign-off runs in groups,
+this machine's memory (the mutant bench's compile held 42 GB of 47 beside one layout run), so the sign-off runs in groups,
 `signoff run --only GROUP` with an output folder each.
 
 The layout under `build/efec` is built by the flow of `4b5b58f` from the RTL of `a93d744`
 (`runs/009-signoff-corners-and-gate-copies.rst`). The figures below are of that layout, from the sign-off
-groups run on it at `f55dbeb`, unless a row says otherwise.
+groups run on it at commits `4b5b58f` to `c57dd2c` (flow and RTL unchanged between them), unless a row
+says otherwise.
 
 Closed on this layout by sign-off: slack in every mode (`otu3`, `otu2`, `shift`) at every corner, clocks,
 electrical limits, parasitics and corners, constraints, exceptions and the SDC check; placement, macros, the
 power grid, antennas, routing, power and static IR drop; size, structure, equivalence with the synthesized
-netlist and clock-domain crossings; lock and design on this commit. Still running when this commit was made: the
-RTL comparison (rtl) and the decks (DRC, LVS; a first run of the decks was stopped by the machine running
-out of memory beside the other groups).
+netlist and clock-domain crossings, and the comparison of the final netlist with the RTL (by proof, with
+5,533 of 87,342 compare points resting on 20,000 random cycles and the error injector under
+`[[retimed]]`); DRC and LVS (the kit's deck without its extra rules, as
+sign-off runs it at this size; density not checked; the SRAM macros are the kit's black boxes); lock and
+design on this commit. Every sign-off group but function was run on this layout; no item of those runs
+failed.
 
 Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
 (87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
 netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes through all sixteen chains of its final netlist, four-state and two-state. Function (bench, eleven runs at 1.0 words a cycle) and coverage
-passed on the RTL of `a93d744` (`runs/008`), which is unchanged.
+passed on the RTL of `a93d744` (`runs/008`), which is unchanged. Continuous integration (`.ci/run`)
+passed on the landing of `b02db2b`; on these commits its steps were run by hand (the flow, `make early`,
+`make check-route`, the layout equivalence and `make scan-sim`), not the script end to end.
 
 Open (`signoff/pending` holds each with its figure):
 - clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.977 ns and 1.769 ns
@@ -68,7 +74,7 @@ Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by 
 | throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (`runs/008`) | yes |
 | power | | 448.2 mW (typical corner, workload activity) | |
 | static IR drop per rail | at most 3% | 0.116% `VDD`, 0.135% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
-| DRC and LVS | clean | running at this commit | not yet |
+| DRC and LVS | clean | clean (the kit's deck without its extra rules; density not checked) | yes |
 | router violations, unrouted nets | 0 | 0, 0 (flow); sign-off routing check passes | yes |
 | overflow | 0 | none beyond the raw tracks; 6,785 global-route edges over the adjusted capacity by 11,975 tracks, all with free tracks (flow) | yes |
 | utilization, cells | | 66.6% of the core, 285,713 placed cells; 245,750 synthesized | |
