@@ -33,9 +33,10 @@ failed.
 Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
 (87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
 netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes through all sixteen chains of its final netlist, four-state and two-state. Function (bench, eleven runs at 1.0 words a cycle) and coverage
-passed on the RTL of `a93d744` (`runs/008`), which is unchanged. Continuous integration (`.ci/run`)
-passed on the landing of `b02db2b`; on these commits its steps were run by hand (the flow, `make early`,
-`make check-route`, the layout equivalence and `make scan-sim`), not the script end to end.
+passed on the RTL of `a93d744` (`runs/008`), which is unchanged. Continuous integration (`.ci/run`,
+`make ci`) passed end to end at `eec6b2f` from a clean checkout with no HOME in 29 minutes; its flow built
+a final DEF byte for byte equal to that of `build/efec`, and the equivalence checker proved the synthesized
+netlist equal to the RTL (3,850 points) and the final netlist equal to the synthesized one.
 
 Open (`signoff/pending` holds each with its figure):
 - clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.977 ns and 1.769 ns
