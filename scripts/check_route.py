@@ -27,8 +27,12 @@ def pending_keys(path):
 
 
 def listed(keys, check):
-    checks = [check, check.replace("efec:", "flow:", 1)]
-    return any(re.fullmatch(key.replace("*", ".*"), name) for key in keys for name in checks)
+    return any(re.fullmatch(key.replace("*", ".*"), check) for key in keys)
+
+
+def slack_listed(keys, check):
+    """A slack miss: sign-off's own row, or the project's flow:slack row of the same name."""
+    return listed(keys, check) or listed(keys, check.replace("efec:", "flow:", 1))
 
 
 def worst_slack(path):
@@ -70,9 +74,9 @@ def main(summary_path, pending_path, setup_report=None, hold_report=None):
         misses.append(f"{figures['router_violations']} router violations")
     if int(float(figures["unrouted_nets"])) > 0:
         misses.append(f"{figures['unrouted_nets']} unrouted nets")
-    if float(figures["setup_wns"]) < 0 and not listed(keys, "efec:slack:setup/otu3/slow_1p08V_125C"):
+    if float(figures["setup_wns"]) < 0 and not slack_listed(keys, "efec:slack:setup/otu3/slow_1p08V_125C"):
         misses.append(f"setup slack {figures['setup_wns']} ns")
-    if float(figures["hold_wns"]) < 0 and not listed(keys, "efec:slack:hold/otu3/fast_1p32V_m40C"):
+    if float(figures["hold_wns"]) < 0 and not slack_listed(keys, "efec:slack:hold/otu3/fast_1p32V_m40C"):
         misses.append(f"hold slack {figures['hold_wns']} ns")
     for name, value in figures.items():
         print(f"check_route: {name} {value}")
