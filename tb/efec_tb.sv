@@ -1071,7 +1071,10 @@ module efec_tb;
           end
       end
     burst_codewords = INNER_CODEWORDS * (burst_to + budget_rows - burst_from);
-    tolerate_from = row_word(burst_from);
+    // An outer codeword takes its symbols from four blocks of 960 lanes, up to 1.25 rows (codes, section Outer
+    // code), so one that the burst leaves uncorrectable can start up to two rows ahead of the burst, and its
+    // symbols there keep the load's errors that the inner code does not correct.
+    tolerate_from = row_word(burst_from - 2);
     tolerate_to = row_word(burst_to + budget_rows);
     bring_up(1'b1, 30);
     expect_lock();
