@@ -28,7 +28,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/scan.mk
 
-.PHONY: ci-bench ci-equivalence eco scan-sim all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
+.PHONY: ci-bench ci-equivalence eco scan-sim views all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
 all: final
 
 # content stamps
@@ -50,6 +50,8 @@ $(STAMPS)/eco_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/eco_shift.tcl flow/eco.tcl $(PNR_SETTINGS)
 $(STAMPS)/final_scripts: FORCE
 	@scripts/content_stamp.sh $@ flow/final.tcl scripts/merge_gds.py scripts/power_sources.py
+$(STAMPS)/view_scripts: FORCE
+	@scripts/content_stamp.sh $@ flow/views.tcl
 
 # synthesis
 synth: $(BUILD)/synth/synth.v
@@ -93,6 +95,20 @@ $(BUILD)/6_final.def: $(BUILD)/5_route_eco.odb $(STAMPS)/final_scripts
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	python3 scripts/power_sources.py $(BUILD)/6_final.def $(POWER_SOURCES)
 
+# Liberty timing views of the routed block, one session for each mode and corner
+VIEW_MODES := otu3 otu2 shift
+VIEW_CORNERS := slow typ fast
+VIEW_CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+view_file = $(BUILD)/views/efec_$(1)_$(patsubst $(2):%,%,$(filter $(2):%,$(VIEW_CORNER_NAMES))).lib
+VIEW_FILES := $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(call view_file,$(m),$(c))))
+views: $(VIEW_FILES)
+define view_rule
+$(call view_file,$(1),$(2)): $(BUILD)/6_final.def $(STAMPS)/view_scripts $(STAMPS)/sdc
+	mkdir -p $(BUILD)/views
+	export VIEW_MODE=$(1) VIEW_CORNER=$(2); $$(call run_stage,flow/views.tcl,$(BUILD)/logs/7_view_$(1)_$(2).log)
+endef
+$(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(eval $(call view_rule,$(m),$(c)))))
+
 # checks
 lint:
 	tests/lint.sh
@@ -124,7 +140,7 @@ scan-sim: scan-sim-four-state
 	tests/scan/run.sh $(SCAN_NETLIST)
 
 # continuous integration: the test command of the README
-ci: ci-bench model-test sim-clocking sim-xprop check-floorplan early final check-route ci-equivalence scan-sim
+ci: ci-bench model-test sim-clocking sim-xprop check-floorplan early final views check-route ci-equivalence scan-sim
 
 # mutants stay out of continuous integration: their bench compile did not finish within this machine's memory
 ci-bench:
@@ -136,7 +152,7 @@ ci-equivalence: final
 	$(MAKE) equivalence-layout EQUIV_NETLIST=$(BUILD)/6_final.v
 
 # full sign-off from a clean checkout
-signoff: final
+signoff: final views
 	signoff run signoff/efec.toml
 	$(MAKE) scan-sim equivalence
 	openroad -no_init -exit scripts/clock_report.tcl

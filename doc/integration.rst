@@ -28,8 +28,9 @@ constraints are kept in ``flow``.
      - ``build/efec/6_final.v``, with supply pins ``build/efec/6_final_power.v``
      - built by ``make final``
    * - SPEF
-     - ``build/efec/6_final_slow.spef``, ``build/efec/6_final_fast.spef``
-     - built by ``make final``
+     - ``build/efec/6_final.spef``
+     - built by ``make final``, from the kit's extraction rules, which are nominal: the timing views and
+       sign-off take 1.12 times its capacitance at the slow corner and 0.88 times at the fast one
    * - SDC by mode
      - ``flow/efec_otu3.sdc``, ``flow/efec_otu2.sdc``, ``flow/efec_shift.sdc``
      - kept in the repository. They take ``at_mean_arrival`` from the sign-off installation
@@ -38,14 +39,25 @@ constraints are kept in ``flow``.
      - ``build/efec/6_final.sdc``
      - built by ``make final``, ``otu3`` only
    * - Liberty by mode and corner
-     -
-     - not yet built by the Makefile
+     - ``build/efec/views/efec_<mode>_<corner>.lib`` for ``otu3``, ``otu2`` and ``shift`` at
+       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - built by ``make views`` from the final layout by ``flow/views.tcl``, each in a session with only its
+       own corner loaded, so that no view takes another corner's delays. The mode's constraints are read
+       without their ``set_driving_cell`` line, so no arc counts the block's assumed input driver; the
+       chip's own drivers and loads take its place. The constraints that each view was written with lie
+       beside it (``.sdc``)
    * - register map
      - :doc:`interface`
      -
 
-No view has been built from a routed database yet, so none is signed off. Every figure below that
-depends on the layout is recorded in ``runs/`` once it has been measured.
+Every view is built from the routed database of the flow; the block is not signed off (README, section
+Status), so no view is a signed-off view yet. Every figure below that depends on the layout names the run
+in ``runs/`` that measured it.
+
+The timing views show the block's long clock tree: on the layout of ``4b5b58f`` the ``otu3`` view at the
+slow corner gives ``tx_data`` 3.49 to 4.78 ns after a rising edge at ``rx3_clk`` over its load range, and a
+hold requirement of up to 1.79 ns on ``rx_data`` after that edge (1.58 ns and 0.83 ns at the fast corner).
+The chip balances its neighbors' trees to the block's insertion delay (section Clocks).
 
 Pins
 ----
