@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``009`` in this folder.
+sign-off run. Records: ``001`` to ``010`` in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,15 @@ sign-off run. Records: ``001`` to ``009`` in this folder.
      - 245,750 synthesized, 285,713 placed
      - die 9.52
      - 009
+   * - 12 gate-level simulation and the other function groups on the layout of run 11, with the burst
+       test's window of ``b02e417``; Liberty timing views (``3f4f183``)
+     - ``a93d744``
+     - sign-off function groups but mutants, timing views
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - 010

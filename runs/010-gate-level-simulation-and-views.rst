@@ -1,0 +1,81 @@
+Gate-level simulation, the burst test's tolerance window, timing views and the mutant bench
+===========================================================================================
+
+The layout is unchanged: build ``efec23`` under ``build/efec``, the flow of ``4b5b58f`` on the RTL of
+``a93d744`` (``runs/009``). This record covers the sign-off groups that had not been judged on it, the
+bench change that the first of them asked for, and the Liberty timing views.
+
+Gate-level simulation
+---------------------
+
+``signoff run signoff/efec.toml --only gatesim -j 8`` at ``d02d77a`` took 366 s; the machine's memory in
+use peaked at 7.8 GB. The earlier figure of about 34 GB for each netlist was read in a whole run, where
+the power check's activity build and both gate-level builds compiled side by side; alone, the group fits
+easily, and the pending row that kept it open was wrong.
+
+20 of 22 items passed. The burst test failed on both netlists, the synthesized and the final one, from
+the starts ``seed2`` and ``seed3`` (three and four mismatched words), and passed from ``seed1`` and all
+ones. Sign-off reseeds the bench's ``$urandom`` with each start, so these starts also draw other error
+positions. The RTL bench, started from zeros with the same seeds, fails the same way (three and four
+words), so the netlists behave as the RTL does and the difference lay in the stimulus.
+
+The first failure of ``seed2``::
+
+    BENCH FAIL tx word row 27 word 43 (row bit 13811) is 0, expected 1 (time 19214000, word 2494)
+    BENCH FAIL tx word row 27 word 45 (row bit 14456) is 1, expected 0 (time 19229000, word 2496)
+    BENCH FAIL tx word row 27 word 99 (row bit 31833) is 0, expected 1 (time 19630000, word 2550)
+
+Row 27 is the row before the burst (rows 28 to 31). Bits 13,811 and 14,456 are data bits of inner
+codeword 7 of that row, and bit 31,833 is one of its parity bits, which the re-encoder rewrites from the
+wrong data. Bit 13,811 lies in outer lane 1,381 of multiframe row 11, data symbol 35,041, block 36,
+group 1, so it belongs to outer codeword 35 (codes, section Outer code). That codeword takes its group 3
+symbols from block 38, symbols 36,480 to 37,439, which end in multiframe row 12, the burst's first row.
+An outer codeword spans four blocks of 960 lanes, up to 1.25 rows, so one that the burst leaves
+uncorrectable can start up to two rows ahead of the burst, and its symbols there keep the load's errors
+that the inner code does not correct. This is the codes' behavior that the specification describes; the
+bench's tolerance window started at the burst's first row and was too short.
+
+``b02e417`` starts the window two rows ahead of the burst. Before committing it, the bench built by
+Verilator as sign-off builds it passed burst at seeds 1 to 12 and all eleven runs at seeds 2 to 8, from
+zeros.
+
+``signoff run --only lock,design,bench,coverage,gatesim -j 8`` at ``b02e417`` (folder ``so-func25``):
+
+* lock, design: pass.
+* bench: eleven runs pass (152 s); ``bench_words_per_cycle`` 1.0.
+* coverage: lines 98.102% (2,429 of 2,476), branches 95.394% (787 of 825), against 90%.
+* gatesim: every run passes on both netlists from ``seed1``, ``seed2``, ``seed3`` and all ones (421 s).
+  The only failed item was the pending row ``efec:gatesim``, under which nothing failed any more; the row
+  was removed.
+
+A probe: the RTL from random starts
+-----------------------------------
+
+Sign-off's gate-level check starts the netlists from random states; its bench check runs the RTL from
+zeros. The RTL bench built as above, run with ``+verilator+rand+reset+2`` at seeds 2 to 7 for
+``registers``, ``lock``, ``workload`` and ``burst``, failed 12 of 24 runs: no ring response within 150
+ring cycles (seeds 2 and 7), ``ring_out_valid`` not low during the ring reset at 48 ns (seed 5), and an
+assertion in ``rs_chien_forney`` at 198 ns, inside the core reset (seed 4). The netlists passed all 88
+runs from random and all-ones starts, and the four-state run of the whole block (``make sim-xprop``) passes. The likely
+cause lies in how the simulator runs the RTL's asynchronous resets: a register whose reset input is
+already low at time zero sees no falling edge, and keeps its random value until a clock edge under reset,
+while the library's cells in the netlists take the reset as a level. This was not traced to the register
+that holds the ring; it stays listed as a weakness (README, section Status): the block's behavior from a
+random start is judged on the netlists alone, and the assertion in ``rs_chien_forney`` is not held off
+during reset.
+
+Timing views
+------------
+
+``make views`` (``3f4f183``, ``flow/views.tcl``) writes a Liberty view of the routed block for each mode
+and corner, nine in all, each in a session with only its own corner loaded and with the mode's
+constraints read without their input driver. Each took about 30 s and 2.2 GB. In the ``otu3`` views,
+``tx_data[0]`` follows a rising edge at ``rx3_clk`` by 3.49 ns at the slow corner, 2.28 ns typical and
+1.58 ns fast (least load), and ``rx_data[0]`` must hold 1.79, 1.19 and 0.83 ns after that edge: the block's
+clock insertion delay shows in both. Each view reads back into OpenSTA's ``sta`` as one cell; no chip-level
+timing has read them yet.
+
+Mutants
+-------
+
+See the row ``efec:mutants`` in ``signoff/pending`` and the README for the attempt of this record.

@@ -28,12 +28,18 @@ netlist and clock-domain crossings, and the comparison of the final netlist with
 `[[retimed]]`); DRC and LVS (the kit's deck without its extra rules, as
 sign-off runs it at this size; density not checked; the SRAM macros are the kit's black boxes); lock and
 design on this commit. Every sign-off group but function was run on this layout; no item of those runs
-failed.
+failed. Of function, lock, design, bench (eleven runs at 1.0 words a cycle), coverage (lines 98.1%,
+branches 95.4%) and gate-level simulation (every run on the synthesized and the final netlist, from three
+random starts and from all ones) pass at `b02e417` (`runs/010`); gate-level simulation first failed the
+burst test from two of its starts, which the bench's tolerance window, too short for outer codewords
+that reach into the burst, had caused.
 
 Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
 (87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
 netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes through all sixteen chains of its final netlist, four-state and two-state. Function (bench, eleven runs at 1.0 words a cycle) and coverage
-passed on the RTL of `a93d744` (`runs/008`), which is unchanged. Continuous integration (`.ci/run`,
+passed on the RTL of `a93d744` (`runs/008`, and again with the bench of `b02e417`), which is unchanged.
+Liberty timing views of this layout, one for each mode and corner, are built by `make views` (`runs/010`).
+Continuous integration (`.ci/run`,
 `make ci`) passed end to end at `eec6b2f` from a clean checkout with no HOME in 29 minutes; its flow built
 a final DEF byte for byte equal to that of `build/efec`, and the equivalence checker proved the synthesized
 netlist equal to the RTL (3,850 points) and the final netlist equal to the synthesized one.
@@ -47,8 +53,13 @@ Open (`signoff/pending` holds each with its figure):
   A tree with matched wire lengths and the key equation's registers placed together are the next changes;
 - the flow's own timing misses setup by 0.01 ns on a path that sign-off meets by 0.062 ns (a row of the
   project's own, which the route check in continuous integration reads and sign-off does not);
-- not judged: mutants (their bench compile held 42 GB of the machine's 47 in one process and was stopped)
-  and gate-level simulation (about 34 GB for each netlist), and with them the whole-run goals and record;
+- not judged: mutants (their bench compile held 42 GB of the machine's 47 in one process and was stopped),
+  and with them the whole-run goals and record;
+- a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
+  instead of zeros) fails about half its runs, with ring accesses that get no answer, a ring output not
+  low in reset and an assertion inside the core reset, while both netlists pass every run from random
+  starts; the likely cause is the simulation of asynchronous resets that are low from time zero, which
+  was not traced to a register (`runs/010`);
 - size: 245,750 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's size check
   passes, and an outline of 9.52 mm2 against about 5.9 mm2 (design review C1 and C9).
 
@@ -92,10 +103,11 @@ the OpenROAD flow platform files under `$FLOW_HOME`, Python 3 with pytest, and t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and the eleven testbench runs, model tests, four-state runs, the flow at full size to the final views with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, and the scan shift simulation. Mutants are left out: their bench compile ran out of memory on this machine beside other work, and no run has given them a verdict |
+| `make ci` | the test command: lock, design and the eleven testbench runs, model tests, four-state runs, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, and the scan shift simulation. Mutants are left out: their bench compile ran out of memory on this machine beside other work, and no run has given them a verdict |
 | `make route` | synthesis, floorplan, placement, clock tree and routing, each stage saving its database under `build/efec/` |
 | `make final` | fill, GDS, LEF, netlist and SPEF |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/efec.toml`, the scan shift simulation, equivalence and the clock latency report |
+| `make views` | Liberty timing views of the final layout for each mode and corner, under `build/efec/views` |
+| `make signoff` | everything from a clean checkout to GDS and the timing views, then `signoff run signoff/efec.toml`, the scan shift simulation, equivalence and the clock latency report |
 | `make model-test`, `make unit-test`, `make sim-clocking` | the model's tests, the unit benches and the clock and reset simulations |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`); every result is
