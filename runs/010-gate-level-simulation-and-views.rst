@@ -53,16 +53,23 @@ A probe: the RTL from random starts
 
 Sign-off's gate-level check starts the netlists from random states; its bench check runs the RTL from
 zeros. The RTL bench built as above, run with ``+verilator+rand+reset+2`` at seeds 2 to 7 for
-``registers``, ``lock``, ``workload`` and ``burst``, failed 12 of 24 runs: no ring response within 150
-ring cycles (seeds 2 and 7), ``ring_out_valid`` not low during the ring reset at 48 ns (seed 5), and an
-assertion in ``rs_chien_forney`` at 198 ns, inside the core reset (seed 4). The netlists passed all 88
-runs from random and all-ones starts, and the four-state run of the whole block (``make sim-xprop``) passes. The likely
-cause lies in how the simulator runs the RTL's asynchronous resets: a register whose reset input is
-already low at time zero sees no falling edge, and keeps its random value until a clock edge under reset,
-while the library's cells in the netlists take the reset as a level. This was not traced to the register
-that holds the ring; it stays listed as a weakness (README, section Status): the block's behavior from a
-random start is judged on the netlists alone, and the assertion in ``rs_chien_forney`` is not held off
-during reset.
+``registers``, ``lock``, ``workload`` and ``burst``, failed 17 of 24 runs: no ring response within 150
+ring cycles (seeds 2 and 7), ``ring_out_valid`` not low during the ring reset at 48 ns (seed 5), an
+assertion in ``rs_chien_forney`` at 198 ns, inside the core reset (seed 4), and the burst test's window
+(seed 3, before ``b02e417``). The netlists passed all 88
+runs from random and all-ones starts, and the four-state run of the whole block (``make sim-xprop``)
+passes.
+
+The ring timeout of ``registers`` at seed 2 was traced in a waveform of the RTL. The ring domain's clock
+never ran: in the ring clock mux, the scan side's ``b_on`` started at 1, and its reset ``rst_n_b`` started
+at 0, so it had no falling edge, and ``scan_clk``, which the bench never runs, gave no edge either.
+``b_on`` therefore stayed 1, the ring side saw the scan side running (``b_running``), and ``a_enable``
+never rose. In the simulator an asynchronous reset acts only on its falling edge or on a clock edge; the
+library's cells in the netlists, and the silicon, take it as a level, and ``b_on`` is then 0 while
+``rst_n_b`` is low. The ring output not low in reset (seed 5) fits the same cause. The assertion in
+``rs_chien_forney`` (seed 4) fires inside the core reset, from a random start, because it is not held off
+during reset. Neither is a fault of the netlists; both stay listed (README, section Status), since the
+block's behavior from a random start is judged on the netlists alone.
 
 Timing views
 ------------

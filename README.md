@@ -56,10 +56,11 @@ Open (`signoff/pending` holds each with its figure):
 - not judged: mutants (their bench compile held 42 GB of the machine's 47 in one process and was stopped),
   and with them the whole-run goals and record;
 - a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
-  instead of zeros) fails about half its runs, with ring accesses that get no answer, a ring output not
-  low in reset and an assertion inside the core reset, while both netlists pass every run from random
-  starts; the likely cause is the simulation of asynchronous resets that are low from time zero, which
-  was not traced to a register (`runs/010`);
+  instead of zeros) failed 17 of 24 runs, while both netlists pass every run from random starts.
+  Traced for a ring timeout: the simulator applies an asynchronous reset that is low from time zero only
+  at a clock edge, so the ring clock mux's scan side kept a random 1 with `scan_clk` still, and the ring
+  clock never started; cells and silicon take the reset as a level. An assertion in the outer decoder's
+  Chien and Forney unit is not held off during reset and fires from such a start (`runs/010`);
 - size: 245,750 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's size check
   passes, and an outline of 9.52 mm2 against about 5.9 mm2 (design review C1 and C9).
 
