@@ -72,7 +72,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## Targets and results
 
 Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by group and from
-`scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`):
+`scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`; function groups `runs/010`):
 
 | target | limit | measured | met |
 |---|---|---|---|
@@ -94,6 +94,9 @@ Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by 
 | layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | outline | about 5.9 mm2, 1.3:1 | 3508.8 x 2713.6 um, 9.52 mm2, 1.29:1 | no |
 | scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist | yes |
+| gate-level simulation | every bench run on both netlists, three random starts and all ones | passes (`runs/010`, bench of `b02e417`) | yes |
+| coverage | 90% of lines and branches | 98.1% lines, 95.4% branches (`runs/010`) | yes |
+| mutants | 26 of 30 and 14 of 20 caught | not judged (see Status) | open |
 
 ## Building and testing
 
