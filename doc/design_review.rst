@@ -47,7 +47,9 @@ First review
      - The outer key equation runs on a fixed schedule. A list that is late for any codeword it touches is
        refused, applied nowhere and counted as inner overload.
      - Model test of a list later than the start: passes. Testbench ``burst`` with fixed start times,
-       bounded overload and outer corrections right after the burst: passes.
+       bounded overload and outer corrections right after the burst: passes, with its tolerance window
+       from two rows ahead of the burst since ``b02e417`` (outer codewords reach back that far), on the
+       RTL and on both netlists from sign-off's random starts (``runs/010``).
    * - R4
      - With eight outer syndrome sets, a late inner list for the last block of codeword c arrived after
        c + 8 had taken its set, giving a phantom outer correction or a bit flipped by both codes.
