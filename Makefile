@@ -28,7 +28,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/scan.mk
 
-.PHONY: ci-bench ci-equivalence eco scan-sim views all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
+.PHONY: ci-bench ci-gatesim ci-equivalence eco scan-sim views all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
 all: final
 
 # content stamps
@@ -140,11 +140,15 @@ scan-sim: scan-sim-four-state
 	tests/scan/run.sh $(SCAN_NETLIST)
 
 # continuous integration: the test command of the README
-ci: ci-bench model-test sim-clocking sim-xprop check-floorplan early final views check-route ci-equivalence scan-sim
+ci: ci-bench model-test sim-clocking sim-xprop check-floorplan early final views check-route ci-equivalence ci-gatesim scan-sim
 
-# mutants stay out of continuous integration: their bench compile did not finish within this machine's memory
+# mutants stay out of continuous integration: their bench compile alone takes about 43 GB of this machine's 47
 ci-bench:
-	signoff run signoff/efec.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/efec.toml --only lock,design,bench,coverage --out build/signoff-ci
+
+# the bench on the synthesized and the final netlist, from random starts
+ci-gatesim: final
+	signoff run signoff/efec.toml --only gatesim --out build/signoff-ci-gatesim
 
 # the synthesized netlist against the RTL, then the final netlist against the synthesized one
 ci-equivalence: final

@@ -107,7 +107,7 @@ the OpenROAD flow platform files under `$FLOW_HOME`, Python 3 with pytest, and t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and the eleven testbench runs, model tests, four-state runs, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, and the scan shift simulation. Mutants are left out: their bench compile ran out of memory on this machine beside other work, and no run has given them a verdict |
+| `make ci` | the test command: lock, design, the eleven testbench runs and their coverage, model tests, four-state runs, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation of both netlists, and the scan shift simulation. Mutants are left out: their bench compile alone takes about 43 GB of the machine's 47 |
 | `make route` | synthesis, floorplan, placement, clock tree and routing, each stage saving its database under `build/efec/` |
 | `make final` | fill, GDS, LEF, netlist and SPEF |
 | `make views` | Liberty timing views of the final layout for each mode and corner, under `build/efec/views` |
