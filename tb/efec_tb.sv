@@ -155,6 +155,10 @@ module efec_tb;
   row_t expected_rows[8];
   int line_errors[8][$];
   int post_inner[8][$];
+  // bits of the outer field sent wrong with inner codeword 15 kept valid (stale outer parity), by row
+  int transparent[8][$];
+  int stale_field_from = -1;
+  int stale_field_to = -1;
   int sof_word[8];
 
   // words in flight
@@ -494,6 +498,8 @@ module efec_tb;
       else
         post_inner[row % 8].push_back(line_errors[row % 8][i]);
     end
+    foreach (transparent[row % 8][i])
+      post_inner[row % 8].push_back(transparent[row % 8][i]);
 
     for (int i = 0; i < INNER_CODEWORDS; i++) begin
       if (!locked || count[i] == 0)
@@ -571,12 +577,52 @@ module efec_tb;
       expected_rows[row % 8] = line_rows[row % 8];
   endfunction
 
+  // One bit of every used outer field lane of the row is sent wrong, and inner codeword 15's parity with it,
+  // so that the inner code sees a valid codeword and each outer codeword whose parity lies there gets wrong
+  // parity symbols. Those with more than t of them stay uncorrectable, and the re-encoder must still write
+  // their parity from the data; the line bits are counted as they reach the outer code.
+  function automatic void stale_outer_field(input int row, ref row_t words);
+    row_t pattern;
+    logic [INNER_PARITY-1:0] state;
+    logic feedback;
+    int codeword;
+    int position;
+    int k;
+    int b;
+    k = INNER_CODEWORDS - 1;
+    foreach (pattern[w])
+      pattern[w] = '0;
+    for (int l = 0; l < FIELD_LANES; l++)
+      if (line_code.outer_codeword_of(row, DATA_LANES + l, codeword, position)) begin
+        b = 10 * (DATA_LANES + l) + $urandom_range(9, 0);
+        put_bit(pattern, b, 1'b1);
+        transparent[row % 8].push_back(b);
+      end
+    state = '0;
+    for (int i = INNER_INFO * k; i < INNER_INFO * (k + 1) + 2; i++) begin
+      feedback = state[INNER_PARITY-1];
+      if (i < INNER_INFO * (k + 1))
+        feedback = feedback ^ get_bit(pattern, i);
+      state = state << 1;
+      if (feedback)
+        state = state ^ line_code.bch_generator;
+    end
+    foreach (transparent[row % 8][i])
+      flip_bit(words, transparent[row % 8][i]);
+    for (int j = 0; j < INNER_PARITY; j++)
+      if (state[INNER_PARITY - 1 - j])
+        flip_bit(words, INNER_ZONE + 90 * k + 2 + j);
+  endfunction
+
   function automatic void new_row(input int row);
     row_t words;
     fill_information(row, words);
     line_code.encode_row(row, words);
     clean_rows[row % 8] = words;
     plan_errors(row);
+    transparent[row % 8].delete();
+    if (row >= stale_field_from && row < stale_field_to)
+      stale_outer_field(row, words);
     foreach (line_errors[row % 8][i])
       flip_bit(words, line_errors[row % 8][i]);
     line_rows[row % 8] = words;
@@ -1031,9 +1077,13 @@ module efec_tb;
       scheduled_row.push_back(row + 12);
       scheduled_bit.push_back(INNER_ZONE + 90 * 7 + 2 + 9 * i);
     end
+    // a multiframe of stale outer parity: every outer codeword whose parity lies in it is uncorrectable or
+    // corrected in its parity alone, and every parity lane leaves as the re-encoder writes it
+    stale_field_from = row + 16;
+    stale_field_to = row + 32;
 
     expect_lock();
-    wait_row(row + 16);
+    wait_row(row + 36);
     drain();
     check_counters("uncorrectable");
     check_log("uncorrectable");
@@ -1611,18 +1661,23 @@ module efec_tb;
     wait_row(load_to + 2 + 2 * MF_ROWS);
     check_counters("two multiframes after the core reset");
 
-    // long core reset
+    // long core reset: every core read times out, and RING_STATUS[15:8] counts the timeouts since the ring
+    // reset; 32 of them carry into bit 13
     @(negedge line_clk);
     rst_n = 1'b0;
-    u_ring.access(2'b00, REG_CONTROL, 16'h0000, data, error, round_trip);
-    if (!error || data !== 16'h0003 || round_trip != 132)
-      fail($sformatf("core read during core reset answered %s 0x%04h after %0d", error ? "error" : "ok", data,
-                     round_trip));
+    for (int i = 0; i < 32; i++) begin
+      u_ring.access(2'b00, REG_CONTROL, 16'h0000, data, error, round_trip);
+      if (!error || data !== 16'h0003 || round_trip != 132)
+        fail($sformatf("core read %0d during core reset answered %s 0x%04h after %0d", i, error ? "error" : "ok",
+                       data, round_trip));
+      if (i == 0)
+        expect_read(REG_RING_STATUS, 16'h0101, "in recovery after a core timeout");
+    end
     expect_read(REG_ID, 16'hEFEC, "during core reset");
     @(negedge line_clk);
     rst_n = 1'b1;
     read_after_reset("after a timeout");
-    expect_read(REG_RING_STATUS, 16'h0100, "after a core timeout");
+    expect_read(REG_RING_STATUS, 16'h2000, "after 32 core timeouts");
 
     // minimum resets at random moments
     for (int i = 0; i < 6; i++) begin
