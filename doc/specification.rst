@@ -851,8 +851,9 @@ output word and register against its own expectations or against vectors written
        analyzer, and that the generated package and vectors are current
      - ``make model-test``
    * - testbench runs
-     - ``workload`` (``FIGURE words_per_cycle``, activity for power), ``otu2``, ``uncorrectable``,
-       ``burst``, ``lock``, ``registers``, ``injector``, ``resets``, ``vectors``
+     - ``workload`` (``FIGURE words_per_cycle``, activity for power), ``otu2``, ``uncorrectable`` (with
+       a multiframe of stale outer parity), ``burst``, ``lock``, ``slip``, ``registers``, ``log``,
+       ``injector``, ``resets`` (with 32 core timeouts counted), ``vectors``
      - sign-off ``bench``, in Verilator
    * - unit tests
      - outer decoder against its vectors, re-encoder and injector against the model, ring node and
@@ -873,45 +874,14 @@ output word and register against its own expectations or against vectors written
      - target ``equivalence`` of ``tools/equivalence.mk``
    * - sign-off
      - testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in every mode at
-       both corners with 5% OCV, port budgets, electrical rules, placement, routing, power grid and IR
-       drop, DRC and LVS
-     - ``make signoff``, and ``make bench`` and ``make early`` in CI
+       the slow, typical and fast corners with 5% OCV, port budgets, electrical rules, placement, routing,
+       power grid and IR drop, DRC and LVS
+     - ``make signoff`` by group; in continuous integration the testbench with coverage, the gate-level
+       runs on both netlists and the early check of the placed design
    * - floorplan check
      - utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design
      - ``make check-floorplan``
 
-Runs that decide something are recorded in ``runs/``. At the time of writing the following holds:
-
-* The model tests pass (38 tests).
-* The four clock and reset runs of ``sim-clocking`` pass, and so does the whole-block four-state run
-  ``sim-xprop``, with ring accesses in the first served cycle after each reset in both modes.
-* The unit tests of the outer decoder, the ring node and the merge pass.
-* The testbench runs in Verilator as the table below shows. The block was built with its default of
-  P = 320 while the testbench assumes the chosen P = 40, so the workload ran at one correcting codeword in
-  eight on a bank that can correct all of them. The workload at the chosen P is not yet run.
-* The scan shift simulation does not yet pass on the placed netlist. The stitching removes a tie cell
-  whose net still drives other pins, which leaves SRAM control inputs and some register inputs floating,
-  and the
-  registers that synthesis maps to ``sg13g2_dfrbpq_2`` are not swapped, so they stay off the chains.
-* No layout has been signed off, so no insertion delay, skew, slack or IR figure is measured.
-
-.. list-table:: Testbench runs on the present RTL
-   :header-rows: 1
-   :widths: 25 25 50
-
-   * - Run
-     - Result
-     - Figures
-   * - ``workload``
-     - passes
-     - ``FIGURE words_per_cycle`` 1.0000
-   * - ``otu2``
-     - passes
-     - ``FIGURE words_per_cycle`` 1.0000
-   * - ``uncorrectable``, ``burst``, ``lock``, ``registers``, ``injector``, ``resets``
-     - pass
-     -
-   * - ``vectors``
-     - fails
-     - every output word matches the model, but counters 0, 2 and 6 differ (95, 41 and 2 against 97, 39
-       and 0) and the log holds 174 entries against 168
+Runs that decide something are recorded in ``runs/``. What each check gives on the present RTL and layout
+is kept in the README (section Status, and the table of targets and results) with the run record that
+measured it, not here.

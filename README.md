@@ -12,8 +12,8 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 ## Status
 
 The block is **not signed off**: no `signoff run` has given SIGNOFF PASS. A whole run at once does not fit
-this machine's memory (the mutant bench's compile held 42 GB of 47 beside one layout run), so the sign-off runs in groups,
-`signoff run --only GROUP` with an output folder each.
+this machine's memory (the mutant bench's compile alone peaks at about 43 GB of 47, in one compiler
+process), so the sign-off runs in groups, `signoff run --only GROUP` with an output folder each.
 
 The layout under `build/efec` is built by the flow of `4b5b58f` from the RTL of `a93d744`
 (`runs/009-signoff-corners-and-gate-copies.rst`). The figures below are of that layout, from the sign-off
@@ -53,8 +53,11 @@ Open (`signoff/pending` holds each with its figure):
   A tree with matched wire lengths and the key equation's registers placed together are the next changes;
 - the flow's own timing misses setup by 0.01 ns on a path that sign-off meets by 0.062 ns (a row of the
   project's own, which the route check in continuous integration reads and sign-off does not);
-- not judged: mutants (their bench compile held 42 GB of the machine's 47 in one process and was stopped),
-  and with them the whole-run goals and record;
+- not judged: the whole-run goals and record, since only a whole run gives them;
+- mutants pass their bars (26 of 30 and 15 of 20 caught, with the bench of `b02e417`, `runs/010`), with nine
+  survivors: two of them (the outer encoder's parity lanes and bit 5 of the ring's timeout count) have
+  better tests since `93a248f`, whose mutant run is in `runs/010`; the others are listed there with what
+  keeps each alive;
 - a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
   instead of zeros) failed 17 of 24 runs, while both netlists pass every run from random starts.
   Traced for a ring timeout: the simulator applies an asynchronous reset that is low from time zero only
@@ -96,7 +99,7 @@ Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by 
 | scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist | yes |
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | passes (`runs/010`, bench of `b02e417`) | yes |
 | coverage | 90% of lines and branches | 98.1% lines, 95.4% branches (`runs/010`) | yes |
-| mutants | 26 of 30 and 14 of 20 caught | not judged (see Status) | open |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 15 of 20 (`runs/010`) | yes |
 
 ## Building and testing
 
