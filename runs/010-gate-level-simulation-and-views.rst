@@ -85,4 +85,56 @@ timing has read them yet.
 Mutants
 -------
 
-See the row ``efec:mutants`` in ``signoff/pending`` and the README for the attempt of this record.
+``signoff run --only mutants -j 8`` with the bench of ``b02e417`` (folder ``so-mut25``) ran alone on the
+machine for 3,136 s. Its bench compile took about 40 minutes, and one compiler process, on a file that
+holds three functions of 24,614, 62,645 and 32,295 lines of the flattened, mutated design, grew by about
+1 GB a minute to a peak of 42.6 GB before it ended; the machine has 47 GB. The earlier tries had been
+stopped at 28 and 42 GB beside other work. The pending row ``efec:mutants`` was removed.
+
+* all: 26 of 30 caught (86.7%, bar 85%).
+* control: 15 of 20 caught (75%, bar 70%); 2 more proved equivalent (``b_start[2]`` of the Chien bank
+  stuck at 1, and the key equation's ``iteration`` never reset).
+
+Survivors, and what keeps each alive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Number
+     - Mutant
+     - Why no run catches it
+   * - 1
+     - ``gf11_pkg.sv:32``, bit 1 of a reduction step stuck at 0 in the second inner key-equation solver's
+       ``next_sigma``
+     - not traced; the second solver takes a codeword only while the first is busy, so it sees far fewer
+       locators than the first
+   * - 12, 102
+     - the outer encoder's parity lane table: one selected lane, or one codeword's selection, lost
+     - the bench's outer codewords were nearly all corrected, so the parity that the re-encoder writes
+       equalled the received parity in every lane but those of two codewords. ``93a248f`` adds a
+       multiframe of stale outer parity to ``uncorrectable``; a hand-made copy of such a mutant (codeword
+       20, parity symbol 5) fails it
+   * - 19
+     - bit 5 of the ring's timeout count stuck at 0
+     - the bench counted one timeout. ``93a248f`` makes 32 time out in ``resets``; a hand-made copy fails it
+   * - 25
+     - ``merge_pos`` never reset
+     - the position pipeline flushes within its length after reset, while ``tx_data`` is still undefined
+       until the first word sampled after the release leaves (specification, section Resets), so no run
+       can see it
+   * - 90
+     - ``bch_syndrome.sv:432``, the restart condition of the dispatch stuck at 1
+     - not traced
+   * - 104
+     - ``ring_core_access.sv:81``, the core side takes the held address while the request is low instead
+       of high
+     - the ring side changes the held address only when an access starts, before it raises the request,
+       so the address taken is the same under the handshake; no run that keeps the protocol can tell
+   * - 107
+     - ``rs_syndrome.sv:419``, ``parity_on_bank[1]`` stuck at 0 in the fold's hold
+     - not traced
+   * - 109
+     - ``bch_chien.sv:395``, bit 56 of the Chien bank's ``current`` (``low_generation``) inverted
+     - not traced
+
