@@ -1077,6 +1077,14 @@ module efec_tb;
       scheduled_row.push_back(row + 12);
       scheduled_bit.push_back(INNER_ZONE + 90 * 7 + 2 + 9 * i);
     end
+    // two neighbors in the dispatch order with errors, in two rows: the second of each pair reaches the
+    // second key-equation solver while the first still works, outside any tolerated window
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2; j++)
+        for (int e = 0; e < 4; e++) begin
+          scheduled_row.push_back(row + 13 + i);
+          scheduled_bit.push_back(INNER_INFO * (3 + 6 * i + j) + 480 * e + $urandom_range(479, 0));
+        end
     // a multiframe of stale outer parity: every outer codeword whose parity lies in it is uncorrectable or
     // corrected in its parity alone, and every parity lane leaves as the re-encoder writes it
     stale_field_from = row + 16;
