@@ -124,8 +124,11 @@ Survivors, and what keeps each alive:
        until the first word sampled after the release leaves (specification, section Resets), so no run
        can see it
    * - 90
-     - ``bch_syndrome.sv:432``, the restart condition of the dispatch stuck at 1
-     - not traced
+     - ``bch_syndrome.sv:432``, the restart condition of the dispatch stuck at 1, for the bank that the
+       dispatch reads
+     - the dispatch then reads the next row's bank as soon as that row ends, while the old row may still be
+       dispatched; but the old row is then past its dispatch deadline and its remaining codewords are
+       dropped (specification, inner budgets), so the wrong bank feeds no solver. Not traced in a waveform
    * - 104
      - ``ring_core_access.sv:81``, the core side takes the held address while the request is low instead
        of high
@@ -138,3 +141,8 @@ Survivors, and what keeps each alive:
      - ``bch_chien.sv:395``, bit 56 of the Chien bank's ``current`` (``low_generation``) inverted
      - not traced
 
+With the bench of ``93a248f`` (folder ``so-mut28`` is the next run; this one ``so-mut27``, 3,259 s, the
+compile again peaking at 42.6 GB), the same draw gave 28 of 30 (93.3%) and 16 of 20 (80%) caught:
+mutants 12, 19 and 102 are caught, and 1, 25, 90, 104, 107 and 109 survive. ``594884e`` adds two pairs of
+dispatch neighbors with errors to ``uncorrectable`` for mutant 1: in a waveform of that run the second
+solver starts twice, where it never started in that run before.
