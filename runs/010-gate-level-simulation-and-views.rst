@@ -141,8 +141,12 @@ Survivors, and what keeps each alive:
      - ``bch_chien.sv:395``, bit 56 of the Chien bank's ``current`` (``low_generation``) inverted
      - not traced
 
-With the bench of ``93a248f`` (folder ``so-mut28`` is the next run; this one ``so-mut27``, 3,259 s, the
-compile again peaking at 42.6 GB), the same draw gave 28 of 30 (93.3%) and 16 of 20 (80%) caught:
-mutants 12, 19 and 102 are caught, and 1, 25, 90, 104, 107 and 109 survive. ``594884e`` adds two pairs of
-dispatch neighbors with errors to ``uncorrectable`` for mutant 1: in a waveform of that run the second
-solver starts twice, where it never started in that run before.
+With the bench of ``93a248f`` (folder ``so-mut27``, 3,259 s, the compile again peaking at 42.6 GB), the
+same draw gave 28 of 30 (93.3%) and 16 of 20 (80%) caught: mutants 12, 19 and 102 are caught, and 1, 25,
+90, 104, 107 and 109 survive.
+
+``594884e`` adds two pairs of dispatch neighbors with errors to ``uncorrectable`` for mutant 1: in a
+waveform of that run the second solver starts twice, where it never started in that run before. The
+mutant run with that bench (folder ``so-mut28``, 3,118 s) gave the same figures, 28 of 30 and 16 of 20,
+and mutant 1 still survives: the two codewords that the second solver now decodes do not reach the
+mutated step of the product, which was not traced further. The six survivors stay listed above.

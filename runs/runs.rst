@@ -143,10 +143,10 @@ sign-off run. Records: ``001`` to ``010`` in this folder.
      - 245,750 synthesized, 285,713 placed
      - die 9.52
      - 009
-   * - 12 gate-level simulation and the other function groups on the layout of run 11, with the burst
-       test's window of ``b02e417``; Liberty timing views (``3f4f183``)
+   * - 12 gate-level simulation, mutants and the other function groups on the layout of run 11, with the
+       bench of ``b02e417`` to ``594884e``; Liberty timing views (``3f4f183``)
      - ``a93d744``
-     - sign-off function groups but mutants, timing views
+     - sign-off function groups, mutants included; timing views
      - as run 11
      - as run 11
      - as run 11

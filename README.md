@@ -32,7 +32,8 @@ failed. Of function, lock, design, bench (eleven runs at 1.0 words a cycle), cov
 branches 95.4%) and gate-level simulation (every run on the synthesized and the final netlist, from three
 random starts and from all ones) pass at `b02e417` (`runs/010`); gate-level simulation first failed the
 burst test from two of its starts, which the bench's tolerance window, too short for outer codewords
-that reach into the burst, had caused.
+that reach into the burst, had caused. The bench of `594884e` passes bench, coverage and gate-level
+simulation in continuous integration (below) on a layout byte for byte equal to this one.
 
 Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
 (87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
@@ -54,10 +55,12 @@ Open (`signoff/pending` holds each with its figure):
 - the flow's own timing misses setup by 0.01 ns on a path that sign-off meets by 0.062 ns (a row of the
   project's own, which the route check in continuous integration reads and sign-off does not);
 - not judged: the whole-run goals and record, since only a whole run gives them;
-- mutants pass their bars (26 of 30 and 15 of 20 caught, with the bench of `b02e417`, `runs/010`), with nine
-  survivors: two of them (the outer encoder's parity lanes and bit 5 of the ring's timeout count) have
-  better tests since `93a248f`, whose mutant run is in `runs/010`; the others are listed there with what
-  keeps each alive;
+- mutants pass their bars: 28 of 30 and 16 of 20 caught with the bench of `594884e` (`runs/010`; 26 of
+  30 and 15 of 20 before the bench's new cases for the outer parity lanes and the ring's timeout count).
+  Six survivors stay: one in the second inner key-equation solver's product, which a new case that sends
+  that solver two codewords did not catch, two that no run keeping the specification and the ring
+  protocol can see, and three not traced in a waveform, of which one, in the inner dispatch's restart, is
+  by reasoning dropped by the dispatch deadline (`runs/010` gives each);
 - a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
   instead of zeros) failed 17 of 24 runs, while both netlists pass every run from random starts.
   Traced for a ring timeout: the simulator applies an asynchronous reset that is low from time zero only
@@ -99,7 +102,7 @@ Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by 
 | scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist | yes |
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | passes (`runs/010`, bench of `b02e417`) | yes |
 | coverage | 90% of lines and branches | 98.1% lines, 95.4% branches (`runs/010`) | yes |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 15 of 20 (`runs/010`) | yes |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 (`runs/010`) | yes |
 
 ## Building and testing
 
