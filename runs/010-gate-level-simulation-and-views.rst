@@ -139,7 +139,10 @@ Survivors, and what keeps each alive:
      - not traced
    * - 109
      - ``bch_chien.sv:395``, bit 56 of the Chien bank's ``current`` (``low_generation``) inverted
-     - not traced
+     - by reasoning, not traced: the bit is compared with the bank's own generation only to cut a pass
+       short once every root is found (``cut_bank``), and with the emitted generation, which it also set,
+       for stale flags. Inverted, passes run to their end; at the specified load every pass fits its
+       budget without the cut, so the lists stay the same
 
 With the bench of ``93a248f`` (folder ``so-mut27``, 3,259 s, the compile again peaking at 42.6 GB), the
 same draw gave 28 of 30 (93.3%) and 16 of 20 (80%) caught: mutants 12, 19 and 102 are caught, and 1, 25,

@@ -59,8 +59,9 @@ Open (`signoff/pending` holds each with its figure):
   30 and 15 of 20 before the bench's new cases for the outer parity lanes and the ring's timeout count).
   Six survivors stay: one in the second inner key-equation solver's product, which a new case that sends
   that solver two codewords did not catch, two that no run keeping the specification and the ring
-  protocol can see, and three not traced in a waveform, of which one, in the inner dispatch's restart, is
-  by reasoning dropped by the dispatch deadline (`runs/010` gives each);
+  protocol can see, and three not traced in a waveform, of which two (in the inner dispatch's restart
+  and in the early end of a Chien pass) change nothing at the specified load by reasoning
+  (`runs/010` gives each);
 - a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
   instead of zeros) failed 17 of 24 runs, while both netlists pass every run from random starts.
   Traced for a ring timeout: the simulator applies an asynchronous reset that is low from time zero only
