@@ -30,8 +30,8 @@ sign-off runs it at this size; density not checked; the SRAM macros are the kit'
 design on this commit. Of function, bench (eleven runs at 1.0 words a cycle), coverage (lines 98.1%,
 branches 95.4%), gate-level simulation (every run on the synthesized and the final netlist, from three
 random starts and from all ones) and mutants (28 of 30 and 16 of 20 caught) pass (`runs/010`). Every
-sign-off check has thus been run on this layout, in groups, and no item failed but the pending rows
-below; gate-level simulation first failed the
+sign-off check has thus been run on this layout, in groups, and no item of the last run of any group
+failed; the whole-run goals and record stay open (below); gate-level simulation first failed the
 burst test from two of its starts, which the bench's tolerance window, too short for outer codewords
 that reach into the burst, had caused. The bench of `594884e` passes bench, coverage and gate-level
 simulation in continuous integration (below) on a layout byte for byte equal to this one.
