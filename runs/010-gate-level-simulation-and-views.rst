@@ -82,6 +82,16 @@ constraints read without their input driver. Each took about 30 s and 2.2 GB. In
 clock insertion delay shows in both. Each view reads back into OpenSTA's ``sta`` as one cell; no chip-level
 timing has read them yet.
 
+A probe: a stricter antenna deck
+--------------------------------
+
+The kit's antenna deck counts a diode that only a higher metal joins to the gate, so it can pass a net
+that breaks the rule while the lower metal is etched. A run-time copy of that deck that counts no such
+diode (made outside the repository by a text substitution, and not committed) was run by KLayout on
+``build/efec/6_final.gds``, the layout of ``4b5b58f``: 81.7 million polygons, 86 minutes, about 12.7 GB.
+It reported no violation. It is a probe, not a check of the project: it was not seen to fail on a bad
+input, and sign-off's antenna check stays the one that counts.
+
 Mutants
 -------
 
