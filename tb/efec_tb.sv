@@ -584,7 +584,6 @@ module efec_tb;
   function automatic void stale_outer_field(input int row, ref row_t words);
     row_t pattern;
     logic [INNER_PARITY-1:0] state;
-    logic feedback;
     int codeword;
     int position;
     int k;
@@ -598,15 +597,7 @@ module efec_tb;
         put_bit(pattern, b, 1'b1);
         transparent[row % 8].push_back(b);
       end
-    state = '0;
-    for (int i = INNER_INFO * k; i < INNER_INFO * (k + 1) + 2; i++) begin
-      feedback = state[INNER_PARITY-1];
-      if (i < INNER_INFO * (k + 1))
-        feedback = feedback ^ get_bit(pattern, i);
-      state = state << 1;
-      if (feedback)
-        state = state ^ line_code.bch_generator;
-    end
+    state = line_code.inner_parity(pattern, k);
     foreach (transparent[row % 8][i])
       flip_bit(words, transparent[row % 8][i]);
     for (int j = 0; j < INNER_PARITY; j++)

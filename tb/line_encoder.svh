@@ -245,10 +245,25 @@ class line_encoder;
     end
   endfunction
 
+  // BCH parity of inner codeword k over the information bits of the row, first parity bit in the top bit
+  function logic [INNER_PARITY-1:0] inner_parity(const ref row_t row, input int k);
+    logic [INNER_PARITY-1:0] state;
+    logic feedback;
+    state = '0;
+    for (int b = INNER_INFO * k; b < INNER_INFO * (k + 1) + 2; b++) begin
+      feedback = state[INNER_PARITY-1];
+      if (b < INNER_INFO * (k + 1))
+        feedback = feedback ^ get_bit(row, b);
+      state = state << 1;
+      if (feedback)
+        state = state ^ bch_generator;
+    end
+    return state;
+  endfunction
+
   // Fills the redundancy of a row whose information bits are set. Rows must come in order.
   function void encode_row(input int row_index, ref row_t row);
     logic [INNER_PARITY-1:0] state;
-    logic feedback;
 
     for (int b = INFO_BITS; b < DATA_LANES * 10; b++)
       put_bit(row, b, 1'b0);
@@ -262,15 +277,7 @@ class line_encoder;
     end
 
     for (int k = 0; k < INNER_CODEWORDS; k++) begin
-      state = '0;
-      for (int b = INNER_INFO * k; b < INNER_INFO * (k + 1) + 2; b++) begin
-        feedback = state[INNER_PARITY-1];
-        if (b < INNER_INFO * (k + 1))
-          feedback = feedback ^ get_bit(row, b);
-        state = state << 1;
-        if (feedback)
-          state = state ^ bch_generator;
-      end
+      state = inner_parity(row, k);
       put_bit(row, INNER_ZONE + 90 * k, 1'b0);
       put_bit(row, INNER_ZONE + 90 * k + 1, 1'b0);
       for (int j = 0; j < INNER_PARITY; j++)
