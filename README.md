@@ -42,8 +42,8 @@ netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes 
 passed on the RTL of `a93d744` (`runs/008`, and again with the bench of `b02e417`), which is unchanged.
 Liberty timing views of this layout, one for each mode and corner, are built by `make views` (`runs/010`).
 Continuous integration (`.ci/run`,
-`make ci`) passed end to end at `853fb3b` (later commits change only records and the wording of two pending
-rows) from a clean checkout with no HOME in 34 minutes: bench (eleven runs) and coverage
+`make ci`) passed end to end at `853fb3b` (later commits change records, the wording of two pending rows, and
+at `efc24ae` the bench's code without changing what its runs print; bench and coverage pass there) from a clean checkout with no HOME in 34 minutes: bench (eleven runs) and coverage
 (98.1% of lines, 95.4% of branches), the flow with its route check, the nine timing views, equivalence of
 the synthesized netlist with the RTL (3,850 points) and of the final netlist with the synthesized one
 (87,430 points), gate-level simulation of both netlists from every start, and the scan shift simulation.
