@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``010`` in this folder.
+sign-off run. Records: ``001`` to ``011`` in this folder. ``signoff.csv`` holds the figures that the whole
+sign-off run of row 13 wrote (``--record``); later whole runs are compared against it.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,15 @@ sign-off run. Records: ``001`` to ``010`` in this folder.
      - as run 11
      - as run 11
      - 010
+   * - 13 the first whole sign-off run (``signoff run signoff/efec.toml --record -j 14``) on the layout of
+       run 11, at ``efd4e79``: SIGNOFF PASS, 29 checks passed
+     - ``a93d744``
+     - whole sign-off
+     - +0.044 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.054 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 245,751 synthesized, 285,713 placed
+     - die 9.52
+     - 011

@@ -11,36 +11,30 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The block is **not signed off**: no `signoff run` has given SIGNOFF PASS. A whole run at once does not fit
-this machine's memory (the mutant bench's compile alone peaks at about 43 GB of 47, in one compiler
-process), so the sign-off runs in groups, `signoff run --only GROUP` with an output folder each.
+The block is **signed off**: `signoff run signoff/efec.toml` gave **SIGNOFF PASS** at `efd4e79` (29
+checks passed; frozen, rebuilt, levels, faults and record not applicable, the last since that run wrote
+`runs/signoff.csv` with `--record`), in every mode (`otu3`, `otu2`, `shift`) at every corner
+(`runs/011-whole-signoff-run.rst`). The project's own limits on clock insertion delay and skew are not met
+(open, below). Commits after `efd4e79` change records and documents only.
 
 The layout under `build/efec` is built by the flow of `4b5b58f` from the RTL of `a93d744`
-(`runs/009-signoff-corners-and-gate-copies.rst`). The figures below are of that layout, from the sign-off
-groups run on it at commits `4b5b58f` to `c57dd2c` (flow and RTL unchanged between them), unless a row
-says otherwise.
+(`runs/009-signoff-corners-and-gate-copies.rst`). The figures below are of that layout, from the whole
+sign-off run at `efd4e79`, unless a row says otherwise.
 
-Closed on this layout by sign-off: slack in every mode (`otu3`, `otu2`, `shift`) at every corner, clocks,
-electrical limits, parasitics and corners, constraints, exceptions and the SDC check; placement, macros, the
-power grid, antennas, routing, power and static IR drop; size, structure, equivalence with the synthesized
-netlist and clock-domain crossings, and the comparison of the final netlist with the RTL (by proof, with
-5,533 of 87,342 compare points resting on 20,000 random cycles and the error injector under
-`[[retimed]]`); DRC and LVS (the kit's deck without its extra rules, as
-sign-off runs it at this size; density not checked; the SRAM macros are the kit's black boxes); lock and
-design on this commit. Of function, bench (eleven runs at 1.0 words a cycle), coverage (lines 98.1%,
-branches 95.4%), gate-level simulation (every run on the synthesized and the final netlist, from three
-random starts and from all ones) and mutants (28 of 30 and 16 of 20 caught) pass (`runs/010`). Every
-sign-off check has thus been run on this layout, in groups, and no item of the last run of any group
-failed; the whole-run goals and record stay open (below); gate-level simulation first failed the
-burst test from two of its starts, which the bench's tolerance window, too short for outer codewords
-that reach into the burst, had caused. The bench of `594884e` passes bench, coverage and gate-level
-simulation in continuous integration (below) on a layout byte for byte equal to this one.
+A whole run needs about 96 GB of memory and swap together (peaks of 48.3 GB in memory and 47.6 GB in
+swap): the mutant bench's compile alone takes about 43 GB in one compiler process, beside the DRC deck and
+the timing sessions. On this 47 GB machine it ran in 92 minutes at `-j 14` with 76 GB of swap in files
+under `/var/cache`, which are no part of the repository.
+
+What the sign-off run leaves out, as its notes say: the DRC deck runs without the kit's extra rules (as
+sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros are the kit's black boxes
+in DRC and LVS; 5,533 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
+error injector stands under `[[retimed]]`; glitch power is not in the power figure; and the record check
+wrote its figures and compared nothing, so the next whole run is the first it judges.
 
 Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
 (87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
-netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes through all sixteen chains of its final netlist, four-state and two-state. Function (bench, eleven runs at 1.0 words a cycle) and coverage
-passed on the RTL of `a93d744` (`runs/008`, and again with the bench of `b02e417`), which is unchanged.
-Liberty timing views of this layout, one for each mode and corner, are built by `make views` (`runs/010`).
+netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes through all sixteen chains of its final netlist, four-state and two-state. Liberty timing views of this layout, one for each mode and corner, are built by `make views` (`runs/010`).
 Continuous integration (`.ci/run`,
 `make ci`) passed end to end at `853fb3b` (later commits change records, the wording of two pending rows, and
 at `efc24ae` the bench's code without changing what its runs print; bench and coverage pass there) from a clean checkout with no HOME in 34 minutes: bench (eleven runs) and coverage
@@ -58,8 +52,8 @@ Open (`signoff/pending` holds each with its figure):
   A tree with matched wire lengths and the key equation's registers placed together are the next changes;
 - the flow's own timing misses setup by 0.01 ns on a path that sign-off meets by 0.062 ns (a row of the
   project's own, which the route check in continuous integration reads and sign-off does not);
-- not judged: the whole-run goals and record, since only a whole run gives them;
-- mutant survivors: the mutants pass their bars, 28 of 30 and 16 of 20 caught with the bench of `594884e` (`runs/010`; 26 of
+- mutant survivors: the mutants pass their bars, 28 of 30 and 16 of 20 caught with the bench of `594884e`
+  (the whole run, `runs/011`, as in `runs/010`; 26 of
   30 and 15 of 20 before the bench's new cases for the outer parity lanes and the ring's timeout count).
   Six survivors stay: one in the second inner key-equation solver's product, which a new case that sends
   that solver two codewords did not catch, two that no run keeping the specification and the ring
@@ -82,8 +76,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by group and from
-`scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`; function groups `runs/010`):
+Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from the whole sign-off run at `efd4e79` (`runs/011`)
+and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`):
 
 | target | limit | measured | met |
 |---|---|---|---|
@@ -95,7 +89,7 @@ Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by 
 | skew over every register and SRAM clock pin | at most 0.6 ns | 1.769 ns (slow), 1.230 ns (typical), 0.911 ns (fast) | no |
 | clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 82.5 ps against 150 ps); electrical passes | yes |
 | through latency | fixed, at most 530 cycles | 512 cycles in `otu3` and `otu2` (testbench, `runs/008`) | yes |
-| throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (`runs/008`) | yes |
+| throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (sign-off's goals check) | yes |
 | power | | 448.2 mW (typical corner, workload activity) | |
 | static IR drop per rail | at most 3% | 0.116% `VDD`, 0.135% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
 | DRC and LVS | clean | clean (the kit's deck without its extra rules; density not checked) | yes |
@@ -105,9 +99,10 @@ Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from `signoff run --only` by 
 | layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | outline | about 5.9 mm2, 1.3:1 | 3508.8 x 2713.6 um, 9.52 mm2, 1.29:1 | no |
 | scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist | yes |
-| gate-level simulation | every bench run on both netlists, three random starts and all ones | passes (`runs/010`, bench of `b02e417`) | yes |
-| coverage | 90% of lines and branches | 98.1% lines, 95.4% branches (`runs/010`) | yes |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 (`runs/010`) | yes |
+| gate-level simulation | every bench run on both netlists, three random starts and all ones | 22 of 22 pass | yes |
+| coverage | 90% of lines and branches | 98.1% lines (2,429 of 2,476), 95.4% branches (787 of 825) | yes |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `efd4e79`, 29 checks passed | yes |
 
 ## Building and testing
 
@@ -118,11 +113,11 @@ the OpenROAD flow platform files under `$FLOW_HOME`, Python 3 with pytest, and t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, the eleven testbench runs and their coverage, model tests, four-state runs, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation of both netlists, and the scan shift simulation. Mutants are left out: their bench compile alone takes about 43 GB of the machine's 47 |
+| `make ci` | the test command: lock, design, the eleven testbench runs and their coverage, model tests, four-state runs, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation of both netlists, and the scan shift simulation. Mutants are left out: their bench compile alone takes about 43 GB of memory |
 | `make route` | synthesis, floorplan, placement, clock tree and routing, each stage saving its database under `build/efec/` |
 | `make final` | fill, GDS, LEF, netlist and SPEF |
 | `make views` | Liberty timing views of the final layout for each mode and corner, under `build/efec/views` |
-| `make signoff` | everything from a clean checkout to GDS and the timing views, then `signoff run signoff/efec.toml`, the scan shift simulation, equivalence and the clock latency report |
+| `make signoff` | everything from a clean checkout to GDS and the timing views, then `signoff run signoff/efec.toml`, the scan shift simulation, equivalence and the clock latency report; the sign-off run needs about 96 GB of memory and swap together (Status) |
 | `make model-test`, `make unit-test`, `make sim-clocking` | the model's tests, the unit benches and the clock and reset simulations |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`); every result is
