@@ -1,5 +1,6 @@
 module efec_tb;
   import efec_tb_pkg::*;
+  `include "locator_cases.svh"
 
   // register map
   localparam logic [9:0] REG_ID = 10'h000;
@@ -1076,6 +1077,17 @@ module efec_tb;
           scheduled_row.push_back(row + 13 + i);
           scheduled_bit.push_back(INNER_INFO * (3 + 6 * i + j) + 480 * e + $urandom_range(479, 0));
         end
+    // eight errors whose locator reaches degree 8 before the solver's last iteration, so that the last
+    // iteration multiplies its top coefficient (tb/locator_cases.svh), each behind a one-error neighbor
+    // in the dispatch order so that the second solver takes it; one case a row, within the specified load
+    for (int i = 0; i < LOCATOR_CASES; i++) begin
+      scheduled_row.push_back(row + 15 + 2 * i);
+      scheduled_bit.push_back(INNER_INFO * 3 + 700);
+      for (int e = 0; e < LOCATOR_CASE_ERRORS; e++) begin
+        scheduled_row.push_back(row + 15 + 2 * i);
+        scheduled_bit.push_back(INNER_INFO * 4 + LOCATOR_CASE_OFFSET[i][e]);
+      end
+    end
     // a multiframe of stale outer parity: every outer codeword whose parity lies in it is uncorrectable or
     // corrected in its parity alone, and every parity lane leaves as the re-encoder writes it
     stale_field_from = row + 16;
