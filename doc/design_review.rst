@@ -9,7 +9,9 @@ change of the architecture is reviewed the same way and added here.
 Each row names the test or run that covers the fault and its present state. "Passes" means that the check
 passes on the present RTL and model. "Not yet passing" means that the check exists and fails or stops
 before it reaches the case. "Not yet run" means that the check exists but has no recorded result. The
-testbench and sign-off results are those of the block at its default of P = 40.
+testbench and sign-off results are those of the block at its default of P = 40. Sign-off figures cited
+from ``runs/009`` and ``runs/010`` are of the layout of ``4b5b58f``, which the whole sign-off run of
+``runs/011`` passed with the same figures.
 
 First review
 ------------
