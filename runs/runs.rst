@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``011`` in this folder. ``signoff.csv`` holds the figures that the whole
+sign-off run. Records: ``001`` to ``012`` in this folder. ``signoff.csv`` holds the figures that the whole
 sign-off run of row 13 wrote (``--record``); later whole runs are compared against it.
 
 .. list-table::
@@ -168,3 +168,16 @@ sign-off run of row 13 wrote (``--record``); later whole runs are compared again
      - 245,751 synthesized, 285,713 placed
      - die 9.52
      - 011
+   * - 14 the second whole sign-off run, with the bench case of ``3ea9374`` for the second inner solver, on
+       the layout of run 11, at ``c889c02``: SIGNOFF PASS, 30 checks passed (record compared), mutants
+       29 of 30 and 16 of 20
+     - ``a93d744``
+     - whole sign-off
+     - +0.044 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.054 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 245,751 synthesized, 285,713 placed
+     - die 9.52
+     - 012

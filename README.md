@@ -11,26 +11,26 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/efec.toml` gave **SIGNOFF PASS** at `efd4e79` (29
-checks passed; frozen, rebuilt, levels, faults and record not applicable, the last since that run wrote
-`runs/signoff.csv` with `--record`), in every mode (`otu3`, `otu2`, `shift`) at every corner
-(`runs/011-whole-signoff-run.rst`). The project's own limits on clock insertion delay and skew are not met
-(open, below). Commits after `efd4e79` change records and documents only.
+The block is **signed off**: `signoff run signoff/efec.toml` gave **SIGNOFF PASS** at `c889c02` (30
+checks passed, the record check among them; frozen, rebuilt, levels and faults not applicable), in every
+mode (`otu3`, `otu2`, `shift`) at every corner (`runs/012-second-solver-locator-case.rst`). The first
+whole run, at `efd4e79`, passed as well and wrote `runs/signoff.csv` (`runs/011-whole-signoff-run.rst`).
+The project's own limits on clock insertion delay and skew are not met (open, below). Commits after
+`c889c02` change records and documents only.
 
 The layout under `build/efec` is built by the flow of `4b5b58f` from the RTL of `a93d744`
 (`runs/009-signoff-corners-and-gate-copies.rst`). The figures below are of that layout, from the whole
-sign-off run at `efd4e79`, unless a row says otherwise.
+sign-off run at `c889c02`, unless a row says otherwise.
 
-A whole run needs about 96 GB of memory and swap together (peaks of 48.3 GB in memory and 47.6 GB in
+A whole run needs about 97 GB of memory and swap together (peaks of 48.3 GB in memory and 48.6 GB in
 swap): the mutant bench's compile alone takes about 43 GB in one compiler process, beside the DRC deck and
-the timing sessions. On this 47 GB machine it ran in 92 minutes at `-j 14` with 76 GB of swap in files
+the timing sessions. On this 47 GB machine it ran in 84 to 92 minutes at `-j 14` with 76 GB of swap in files
 under `/var/cache`, which are no part of the repository.
 
 What the sign-off run leaves out, as its notes say: the DRC deck runs without the kit's extra rules (as
 sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros are the kit's black boxes
 in DRC and LVS; 5,533 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
-error injector stands under `[[retimed]]`; glitch power is not in the power figure; and the record check
-wrote its figures and compared nothing, so the next whole run is the first it judges.
+error injector stands under `[[retimed]]`; and glitch power is not in the power figure.
 
 Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
 (87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
@@ -52,14 +52,13 @@ Open (`signoff/pending` holds each with its figure):
   A tree with matched wire lengths and the key equation's registers placed together are the next changes;
 - the flow's own timing misses setup by 0.01 ns on a path that sign-off meets by 0.062 ns (a row of the
   project's own, which the route check in continuous integration reads and sign-off does not);
-- mutant survivors: the mutants pass their bars, 28 of 30 and 16 of 20 caught with the bench of `594884e`
-  (the whole run, `runs/011`, as in `runs/010`; 26 of
-  30 and 15 of 20 before the bench's new cases for the outer parity lanes and the ring's timeout count).
-  Six survivors stay: one in the second inner key-equation solver's product, which a new case that sends
-  that solver two codewords did not catch, two that no run keeping the specification and the ring
-  protocol can see, and three not traced in a waveform, of which two (in the inner dispatch's restart
-  and in the early end of a Chien pass) change nothing at the specified load by reasoning
-  (`runs/010` gives each);
+- mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught with the bench of `3ea9374`
+  (`runs/012`; 28 of 30 before its case for the second inner solver, which catches mutant 1). Five
+  survivors stay: two that no run keeping the specification and the ring protocol can see (a position
+  register that is never reset, and the core side's address capture), two that change nothing at the
+  specified load by reasoning (the inner dispatch's restart and the early end of a Chien pass), and one in
+  the outer fold's hold for parity writes, which by a reading of the RTL only delays a parity write while
+  folds to its bank come back to back, and which no run was made to reach (`runs/010`, `runs/011`);
 - a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
   instead of zeros) failed 17 of 24 runs, while both netlists pass every run from random starts.
   Traced for a ring timeout: the simulator applies an asynchronous reset that is low from time zero only
@@ -76,7 +75,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from the whole sign-off run at `efd4e79` (`runs/011`)
+Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from the whole sign-off run at `c889c02` (`runs/012`)
 and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`):
 
 | target | limit | measured | met |
@@ -101,8 +100,8 @@ and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`):
 | scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist | yes |
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | 22 of 22 pass | yes |
 | coverage | 90% of lines and branches | 98.1% lines (2,429 of 2,476), 95.4% branches (787 of 825) | yes |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 16 of 20 | yes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `efd4e79`, 29 checks passed | yes |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `c889c02`, 30 checks passed; pending holds only the project's own rows | yes |
 
 ## Building and testing
 
@@ -117,7 +116,7 @@ the OpenROAD flow platform files under `$FLOW_HOME`, Python 3 with pytest, and t
 | `make route` | synthesis, floorplan, placement, clock tree and routing, each stage saving its database under `build/efec/` |
 | `make final` | fill, GDS, LEF, netlist and SPEF |
 | `make views` | Liberty timing views of the final layout for each mode and corner, under `build/efec/views` |
-| `make signoff` | everything from a clean checkout to GDS and the timing views, then `signoff run signoff/efec.toml`, the scan shift simulation, equivalence and the clock latency report; the sign-off run needs about 96 GB of memory and swap together (Status) |
+| `make signoff` | everything from a clean checkout to GDS and the timing views, then `signoff run signoff/efec.toml`, the scan shift simulation, equivalence and the clock latency report; the sign-off run needs about 97 GB of memory and swap together (Status) |
 | `make model-test`, `make unit-test`, `make sim-clocking` | the model's tests, the unit benches and the clock and reset simulations |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`); every result is
