@@ -35,13 +35,11 @@ error injector stands under `[[retimed]]`; and glitch power is not in the power 
 Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
 (87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
 netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes through all sixteen chains of its final netlist, four-state and two-state. Liberty timing views of this layout, one for each mode and corner, are built by `make views` (`runs/010`).
-Continuous integration (`.ci/run`,
-`make ci`) passed end to end at `853fb3b` (later commits change records, the wording of two pending rows, and
-at `efc24ae` the bench's code without changing what its runs print; bench and coverage pass there) from a clean checkout with no HOME in 34 minutes: bench (eleven runs) and coverage
-(98.1% of lines, 95.4% of branches), the flow with its route check, the nine timing views, equivalence of
-the synthesized netlist with the RTL (3,850 points) and of the final netlist with the synthesized one
-(87,430 points), gate-level simulation of both netlists from every start, and the scan shift simulation.
-Its flow built a final DEF byte for byte equal to that of `build/efec`.
+Continuous integration (`.ci/run`, `make ci`) passed end to end at `2f1e29e` from a clean checkout
+with no HOME in about 26 minutes: bench (eleven runs) and coverage (98.1% of lines, 95.4% of branches),
+the model's tests (45), the flow with its route check, the nine timing views, equivalence of the
+synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation
+of both netlists from every start (22 of 22), and the scan shift simulation. Its flow built a final DEF byte for byte equal to that of `build/efec`.
 
 Open (`signoff/pending` holds each with its figure):
 - clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.977 ns and 1.769 ns
