@@ -26,12 +26,12 @@ def test_each_case_reaches_degree_eight_early_and_decodes():
     assert len(cases) == generator.CASES
     for offsets in cases:
         exponents = [layout.INNER_LENGTH - 1 - o for o in offsets]
-        full = generator.syndromes(exponents)
-        sigma, length, top_products = generator.solve(full)
+        syndrome = generator.syndromes(exponents)
+        sigma, length, top_products = generator.solve(syndrome)
         assert any(iteration < 8 for iteration, _ in top_products)
         assert generator.wanted(top_products)
         assert length == 8
-        status, roots = bch.decode_syndromes(full[1:] + [GF11.mul(full[8], full[8])])
+        status, roots = bch.decode_syndromes(syndrome)
         assert status == bch.CORRECTED and sorted(roots) == sorted(exponents)
 
 
@@ -41,9 +41,9 @@ def test_solver_matches_the_reference_decoder_on_random_patterns():
     for _ in range(200):
         count = rng.randint(1, 8)
         exponents = rng.sample(range(layout.INNER_LENGTH), count)
-        full = generator.syndromes(exponents)
-        sigma, length, _ = generator.solve(full)
-        reference, reference_length = bch.berlekamp_massey(full[1:] + [GF11.mul(full[8], full[8])], GF11)
+        syndrome = generator.syndromes(exponents)
+        sigma, length, _ = generator.solve(syndrome)
+        reference, reference_length = bch.berlekamp_massey(syndrome, GF11)
         scale = sigma[0]
         assert scale != 0 and length == reference_length
         normalized = [GF11.div(c, scale) for c in sigma[:len(reference)]]
