@@ -57,6 +57,9 @@ Seen before committing, with the bench built as sign-off builds it (Verilator, s
 
 Sign-off's design, bench, coverage (``so-func30``) and gatesim (``so-gatesim30``) groups passed with this
 bench before the whole run: coverage 98.1% of lines and 95.4% of branches, gatesim 22 of 22.
+A run of the mutant group alone with this bench (``so-mut30``) was started and stopped by hand after
+about five minutes, in its compile, when a whole run (below), which holds the mutant check too, was
+started in its place; it gave no result.
 
 Survivor 107
 ------------

@@ -168,7 +168,20 @@ sign-off run of row 13 wrote (``--record``); later whole runs are compared again
      - 245,751 synthesized, 285,713 placed
      - die 9.52
      - 011
-   * - 14 the second whole sign-off run, with the bench case of ``3ea9374`` for the second inner solver, on
+   * - 14 sign-off's design, bench, coverage and gatesim groups with the bench of ``3ea9374``
+       (``so-func30``, ``so-gatesim30``): pass; the mutant group alone (``so-mut30``), stopped after five
+       minutes for run 15, no result; continuous integration at ``2f1e29e``: pass
+     - ``a93d744``
+     - sign-off function groups; continuous integration
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - as run 11
+     - 012
+   * - 15 the second whole sign-off run, with the bench case of ``3ea9374`` for the second inner solver, on
        the layout of run 11, at ``c889c02``: SIGNOFF PASS, 30 checks passed (record compared), mutants
        29 of 30 and 16 of 20
      - ``a93d744``

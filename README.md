@@ -16,7 +16,8 @@ checks passed, the record check among them; frozen, rebuilt, levels and faults n
 mode (`otu3`, `otu2`, `shift`) at every corner (`runs/012-second-solver-locator-case.rst`). The first
 whole run, at `efd4e79`, passed as well and wrote `runs/signoff.csv` (`runs/011-whole-signoff-run.rst`).
 The project's own limits on clock insertion delay and skew are not met (open, below). Commits after
-`c889c02` change records and documents only.
+`c889c02` change records and documents, and at `34838e2` the script that generates the bench's locator
+cases and its test, whose output is unchanged; no input of the sign-off run changed.
 
 The layout under `build/efec` is built by the flow of `4b5b58f` from the RTL of `a93d744`
 (`runs/009-signoff-corners-and-gate-copies.rst`). The figures below are of that layout, from the whole
@@ -39,7 +40,8 @@ Continuous integration (`.ci/run`, `make ci`) passed end to end at `2f1e29e` fro
 with no HOME in about 26 minutes: bench (eleven runs) and coverage (98.1% of lines, 95.4% of branches),
 the model's tests (45), the flow with its route check, the nine timing views, equivalence of the
 synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation
-of both netlists from every start (22 of 22), and the scan shift simulation. Its flow built a final DEF byte for byte equal to that of `build/efec`.
+of both netlists from every start (22 of 22), and the scan shift simulation (later commits change
+documents, and the locator-case generator without changing its output; the model tests pass there). Its flow built a final DEF byte for byte equal to that of `build/efec`.
 
 Open (`signoff/pending` holds each with its figure):
 - clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.977 ns and 1.769 ns
@@ -81,7 +83,7 @@ and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`):
 | setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.044 ns `otu3`, +4.089 ns `otu2`, +5.159 ns `shift`; TNS 0 | yes |
 | setup, typical and fast | as above | worst +2.627 ns (typical) and +3.073 ns (fast) in `otu3` | yes |
 | hold, every mode | 0 ns, 50 ps uncertainty | worst +0.110 ns slow, +0.081 ns typical, +0.054 ns fast; TNS 0 | yes |
-| store read path (`B_DOUT` to capture) | met with the macros ahead | +0.147 ns at the slow corner | yes |
+| store read path (`B_DOUT` to capture) | met with the macros ahead | +0.147 ns at the slow corner (`runs/009`) | yes |
 | insertion delay, functional modes | at most 3.0 ns | 3.977 ns `otu3`, 3.970 ns `otu2` (slow); 2.660 (typical); 1.886 (fast) | no |
 | skew over every register and SRAM clock pin | at most 0.6 ns | 1.769 ns (slow), 1.230 ns (typical), 0.911 ns (fast) | no |
 | clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 82.5 ps against 150 ps); electrical passes | yes |
@@ -90,12 +92,12 @@ and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`):
 | power | | 448.2 mW (typical corner, workload activity) | |
 | static IR drop per rail | at most 3% | 0.116% `VDD`, 0.135% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
 | DRC and LVS | clean | clean (the kit's deck without its extra rules; density not checked) | yes |
-| router violations, unrouted nets | 0 | 0, 0 (flow); sign-off routing check passes | yes |
-| overflow | 0 | none beyond the raw tracks; 6,785 global-route edges over the adjusted capacity by 11,975 tracks, all with free tracks (flow) | yes |
-| utilization, cells | | 66.6% of the core, 285,713 placed cells; 245,750 synthesized | |
+| router violations, unrouted nets | 0 | 0, 0 (flow of `4b5b58f`, `runs/009`); sign-off routing check passes | yes |
+| overflow | 0 | none beyond the raw tracks; 6,785 global-route edges over the adjusted capacity by 11,975 tracks, all with free tracks (global route of the flow of `4b5b58f`, `build/efec/logs/5_route.log`) | yes |
+| utilization, cells | | 66.6% of the core, 285,713 placed cells (`runs/009`); 245,751 synthesized (sign-off) | |
 | layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | outline | about 5.9 mm2, 1.3:1 | 3508.8 x 2713.6 um, 9.52 mm2, 1.29:1 | no |
-| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist | yes |
+| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist (continuous integration at `2f1e29e`) | yes |
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | 22 of 22 pass | yes |
 | coverage | 90% of lines and branches | 98.1% lines (2,429 of 2,476), 95.4% branches (787 of 825) | yes |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | yes |
