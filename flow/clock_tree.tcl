@@ -6,16 +6,22 @@
 # mux at the west edge to the middle of the sinks, a two-way and a four-way split over the die, then
 # eight-way ones down to leaf buffers of at most eight registers each. The sinks are split at the median of
 # their wider span at every level, so every branch of one level holds the same number of sinks and has the
-# same depth.
+# same depth. A register far from its leaf buffer moves to a nearer leaf with room.
 #
-# Clock gates hang their own registers under a subtree of the same kind, with a buffer beside the gate. The
-# gates and the store macros do not load the main tree: each kind has a side root beside the trunk's driver,
-# whose feeders (at most eight pins each, grouped by place) reach them. balance_core_clock_gates then times
-# the tree and pads each gate, and each store macro feeder, with delay buffers, so that gated registers
-# arrive with the main tree's and the macros about 0.2 ns ahead of them (Specification, section Store read
-# path).
+# Clock gates hang their own registers under a subtree split by place, with a buffer beside the gate. The
+# gates and the store macros do not load the main tree: each gate has a feeder beside it on a side root at
+# the core mux (the largest gates directly, the others through hubs), and each store macro a side root
+# behind the trunk's driver and a feeder beside the macro. balance_core_clock_gates (flow/cts_balance.tcl)
+# then pads each gate and each store macro's side root with delay buffers by the placement's estimate.
 #
-# Sourced by flow/cts.tcl after the placed database is read.
+# The tree is split by count and not by delay, so its registers spread by about 0.6 ns after routing.
+# balance_routed_clock, run by flow/route.tcl on the routed layout's extraction, pads branches so that
+# every register arrives within the window that the store macros' lead leaves under the skew limit, and
+# places each store macro ahead of its capture registers (Specification, sections Store read path and
+# Clock insertion and skew).
+#
+# Sourced by flow/cts.tcl after the placed database is read, and by flow/cts_balance.tcl and
+# flow/route.tcl.
 
 set clock_tree_leaf_size 8
 set clock_tree_buffer sg13g2_buf_16
@@ -27,6 +33,11 @@ set clock_tree_wide_leaf 60
 # corner (333 ps at the key equation's window[89], 2.2 mm from its leaf buffer), and 34 sinks lay over
 # 400 um from their drivers (layout of d318b63)
 set clock_tree_sink_reach 400
+# a sink farther than this (um, Manhattan) from its leaf buffer moves to the nearest leaf of its own tree that
+# has room, where that lies at most half as far. The median split left the key equation's window[89] in a
+# leaf 1.9 mm away whose other registers lay elsewhere, with a leaf of its own tree 0.2 mm away (layout of
+# 4b5b58f)
+set clock_tree_reassign_reach 100
 
 proc ct_master {name} {
     set master [[ord::get_db] findMaster $name]
@@ -128,12 +139,69 @@ proc ct_grow {items depth levels prefix} {
             $iterm connect [lindex $node 3]
         }
         lappend ct_nodes($prefix,$depth) $node
+        lappend ::ct_leaves($prefix) $node
         return [list $node]
     }
     lassign [ct_split $items] low high
     set below [concat [ct_grow $low [expr {$depth + 1}] $levels $prefix] \
         [ct_grow $high [expr {$depth + 1}] $levels $prefix]]
     if {[lsearch -exact $levels $depth] < 0} {
+        return $below
+    }
+    lassign [ct_centroid $below] x y
+    set node [ct_buffer $clock_tree_buffer ${prefix}_d$depth $x $y]
+    foreach child $below {
+        [[lindex $child 2] findITerm A] connect [lindex $node 3]
+    }
+    lappend ct_nodes($prefix,$depth) $node
+    return [list $node]
+}
+
+# a gated subtree grown by place rather than by count: the sinks are split at the middle of their wider
+# span until at most `clock_tree_leaf_size` remain, which get a leaf buffer, and a buffer gathers the nodes
+# below every third split, at most eight. Split by count, the key equation's 515 registers, thin over half
+# the die, gave four-way nodes whose leaves lay 2.5 mm apart, and its registers came 0.8 ns after the main
+# tree's (routed layout of this flow without it); a tree by place has shorter wires where its registers are
+# few, and balance_routed_clock evens out the depths. Returns the nodes below depth 0
+proc ct_grow_spatial {items depth prefix} {
+    global ct_nodes clock_tree_buffer clock_tree_leaf_buffer clock_tree_leaf_size
+    if {[llength $items] <= $clock_tree_leaf_size} {
+        lassign [ct_centroid $items] x y
+        set xs [lsort -real [lmap item $items {lindex $item 0}]]
+        set ys [lsort -real [lmap item $items {lindex $item 1}]]
+        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [[ord::get_db_block] getDefUnits]}]
+        set cell [expr {$span > $::clock_tree_wide_leaf ? $clock_tree_buffer : $clock_tree_leaf_buffer}]
+        set node [ct_buffer $cell ${prefix}_d$depth $x $y]
+        foreach item $items {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect [lindex $node 3]
+        }
+        lappend ct_nodes($prefix,$depth) $node
+        lappend ::ct_leaves($prefix) $node
+        return [list $node]
+    }
+    set xs [lsort -real [lmap item $items {lindex $item 0}]]
+    set ys [lsort -real [lmap item $items {lindex $item 1}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    set values [expr {$axis == 0 ? $xs : $ys}]
+    set middle [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
+    set low {}
+    set high {}
+    foreach item $items {
+        if {[lindex $item $axis] <= $middle} {
+            lappend low $item
+        } else {
+            lappend high $item
+        }
+    }
+    # sinks on one spot: split by count
+    if {[llength $low] == 0 || [llength $high] == 0} {
+        lassign [ct_split $items] low high
+    }
+    set below [concat [ct_grow_spatial $low [expr {$depth + 1}] $prefix] \
+        [ct_grow_spatial $high [expr {$depth + 1}] $prefix]]
+    if {$depth == 0 || $depth % 3 != 0} {
         return $below
     }
     lassign [ct_centroid $below] x y
@@ -219,6 +287,7 @@ proc build_core_clock_tree {root_net_name store_macro} {
     }
 
     array unset joins
+    array unset ::ct_leaves
     set driver {}
     set registers {}
     set gates {}
@@ -279,10 +348,9 @@ proc build_core_clock_tree {root_net_name store_macro} {
         set gate_depth [ct_leaf_depth [llength $sinks]]
         set below 0
         if {$gate_depth > 0} {
-            set gate_levels [lsearch -all -inline -not -exact [ct_levels $gate_depth 8] 0]
             set prefix gated[incr ::ct_gate_count]
-            set top_nodes [ct_grow $sinks 0 $gate_levels $prefix]
-            set below [llength $gate_levels]
+            set top_nodes [ct_grow_spatial $sinks 0 $prefix]
+            set below [expr {[llength [lsort -unique [lmap key [array names ct_nodes $prefix,*] {lindex [split $key ,] 1}]]]}]
             # the gate cell is weak: a buffer beside it drives the subtree
             lassign [ct_pin_xy [$inst findITerm GCLK]] x y
             set drive [ct_buffer $::clock_tree_buffer ${prefix}_drive $x $y]
@@ -310,12 +378,24 @@ proc build_core_clock_tree {root_net_name store_macro} {
     # place; a feeder hangs on the nearest node of the level above, or on the trunk
     set ::ct_macro_feeders {}
     # gates: one side root on the core mux's output, since the gate cells and their subtrees are slower than
-    # the main tree's levels; its feeders sit by their gates, which are padded behind the feeders. With
-    # more than eight feeders, hubs between them and the side root keep every driver within eight loads
+    # the main tree's levels; a feeder beside each gate, and hubs over the feeders so that no driver has
+    # more than eight loads. A feeder in the middle of a group of gates reached the farthest gate through
+    # three repeaters, and the chien bank gate's registers came 0.5 ns after the main tree's (layout of
+    # 4b5b58f). Side roots beside the halves' nodes on the trunk lengthened the trunk by 0.74 mm, and every
+    # register came 0.2 ns later; repeaters on the side root's long wires gained 0.08 ns at the farthest hub;
+    # the four largest gates' feeders on the side root itself, beside four hubs, made that net so slow that
+    # a syndrome gate's registers came 0.8 ns late (routed layouts of this flow with each of those)
     if {[info exists joins(gate)]} {
         set side [ct_buffer $::clock_tree_buffer side_gate [expr {$mux_x + 20000}] [expr {$mux_y - 20000}]]
         [[lindex $side 2] findITerm A] connect $root_net
-        set nodes [ct_feed $joins(gate) feed_gate]
+        set nodes {}
+        foreach item $joins(gate) {
+            lassign $item x y iterm
+            set feeder [ct_buffer $::clock_tree_buffer feed_gate $x $y]
+            $iterm disconnect
+            $iterm connect [lindex $feeder 3]
+            lappend nodes [list $x $y [[lindex $feeder 2] findITerm A]]
+        }
         while {[llength $nodes] > 8} {
             set nodes [ct_feed $nodes hub_gate]
         }
@@ -357,6 +437,9 @@ proc build_core_clock_tree {root_net_name store_macro} {
             lappend ::ct_macro_feeders [list [[lindex $side 2] getName] [lmap item $group {ct_pin_name [lindex $item 2]}]]
         }
     }
+    foreach prefix [lsort [array names ::ct_leaves]] {
+        ct_reassign_sinks $::ct_leaves($prefix) $::clock_tree_leaf_size $::clock_tree_reassign_reach
+    }
     ct_reach_far_sinks $ct_nets $::clock_tree_sink_reach
     puts "clock_tree: $ct_count buffers"
 
@@ -369,6 +452,56 @@ proc build_core_clock_tree {root_net_name store_macro} {
         }
     }
     return $upper
+}
+
+# leaves: nodes {x y inst net} of one tree's leaf level. Sinks farther than `reach` um from their leaf
+# buffer, the farthest first, move to the nearest leaf with fewer than `size` sinks where that lies at most
+# half as far
+proc ct_reassign_sinks {leaves size reach} {
+    set units [[ord::get_db_block] getDefUnits]
+    set far {}
+    foreach leaf $leaves {
+        lassign $leaf lx ly inst net
+        set count($inst) 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            incr count($inst)
+            lassign [ct_pin_xy $term] x y
+            set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($units)}]
+            if {$distance > $reach} {
+                lappend far [list $distance $x $y $term $inst]
+            }
+        }
+    }
+    set moved 0
+    foreach item [lsort -real -decreasing -index 0 $far] {
+        lassign $item distance x y term from
+        set best {}
+        set best_distance $distance
+        foreach leaf $leaves {
+            lassign $leaf lx ly inst net
+            if {$count($inst) >= $size} {
+                continue
+            }
+            set candidate [expr {(abs($x - $lx) + abs($y - $ly)) / double($units)}]
+            if {$candidate < $best_distance} {
+                set best $leaf
+                set best_distance $candidate
+            }
+        }
+        if {$best eq "" || $best_distance > $distance / 2} {
+            continue
+        }
+        $term disconnect
+        $term connect [lindex $best 3]
+        incr count($from) -1
+        incr count([lindex $best 2])
+        incr moved
+        puts [format "clock_tree: %s moves from %.0f um to %.0f um of its leaf" [ct_pin_name $term] $distance $best_distance]
+    }
+    return $moved
 }
 
 # a sink other than a buffer that lies farther than `reach` um from its driver gets repeaters, one for each
@@ -450,6 +583,7 @@ proc ct_mean_arrival {pins samples} {
 # delay buffers in front of a pin
 proc ct_pad {iterm count pad_cell} {
     set net [$iterm getNet]
+    lappend ::ct_touched $net
     lassign [ct_pin_xy $iterm] x y
     $iterm disconnect
     for {set index 0} {$index < $count} {incr index} {
@@ -543,6 +677,9 @@ proc ct_unpad {iterm count} {
         odb::dbNet_destroy $net
         $iterm connect $upstream
         incr removed
+    }
+    if {$removed > 0} {
+        lappend ::ct_touched [$iterm getNet]
     }
     return $removed
 }
@@ -722,11 +859,333 @@ proc build_reset_trees {pattern} {
             }
             continue
         }
+        set first [llength $::ct_nets]
         set top [ct_grow $items 0 [ct_levels $depth 8] rst]
         foreach node $top {
             [[lindex $node 2] findITerm A] connect $root_net
         }
+        # the tree is kept as built: later repairs resized its buffers down and strung up to 30 buffers along
+        # it, and the reset of the line input and the line store took 6.6 ns to their registers and missed
+        # recovery by up to 0.58 ns at the slow corner (routed layouts of this flow without this)
+        $root_net setDoNotTouch 1
+        foreach net [lrange $::ct_nets $first end] {
+            $net setDoNotTouch 1
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    [$term getInst] setDoNotTouch 1
+                }
+            }
+        }
         puts "reset_tree: [$inst getName]: [llength $buffers] buffers removed, [llength $items] pins under [llength [ct_levels $depth 8]] levels"
     }
     unset ::ct_net_type
+}
+
+# the tree below a net, for balance_routed_clock: buffers and clock gates are nodes, with the pin at which
+# delay buffers go in front of them; every other pin is a sink. Delay buffers of ct_pad count as part of
+# the node behind them
+proc ct_walk {net parent} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $cell]} {
+            set out [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_*lgcp* $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set out [[$inst findITerm GCLK] getNet]
+        } else {
+            lappend ::ctw_sinks($parent) $iterm
+            continue
+        }
+        if {[string match pad_* [$inst getName]]} {
+            ct_walk $out $parent
+            continue
+        }
+        # the node's own input, behind any delay buffers in front of it
+        set input [expr {[string match sg13g2_buf_* $cell] ? [$inst findITerm A] : [$inst findITerm CLK]}]
+        lappend ::ctw_children($parent) [list [$inst getName] $input]
+        set ::ctw_sinks([$inst getName]) {}
+        set ::ctw_children([$inst getName]) {}
+        ct_walk $out [$inst getName]
+    }
+}
+
+# the earliest and the latest register arrival below a node; store macro pins are timed and kept aside
+proc ct_latest_below {name store_macro} {
+    set earliest ""
+    set latest ""
+    foreach iterm $::ctw_sinks($name) {
+        set pin [ct_pin_name $iterm]
+        set arrival [ct_arrival $pin]
+        if {$arrival eq ""} {
+            error "clock_tree: no arrival at $pin"
+        }
+        set ::ctw_arrival($pin) $arrival
+        set ::ctw_parent($pin) $name
+        if {[[[$iterm getInst] getMaster] getName] eq $store_macro} {
+            lappend ::ctw_stores $pin
+            continue
+        }
+        lappend ::ctw_registers [list $arrival $pin]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    foreach child $::ctw_children($name) {
+        set child_name [lindex $child 0]
+        set ::ctw_parent($child_name) $name
+        ct_latest_below $child_name $store_macro
+        if {$::ctw_latest($child_name) eq ""} {
+            continue
+        }
+        if {$latest eq "" || $::ctw_latest($child_name) > $latest} {
+            set latest $::ctw_latest($child_name)
+        }
+        if {$earliest eq "" || $::ctw_earliest($child_name) < $earliest} {
+            set earliest $::ctw_earliest($child_name)
+        }
+    }
+    set ::ctw_latest($name) $latest
+    set ::ctw_earliest($name) $earliest
+}
+
+# delay buffers that move registers arriving from `early` to `late` up to `floor` without passing `limit`,
+# or, for a node whose registers should come as late as they may (`top`), as near the limit as they go;
+# negative where the latest comes after the limit
+proc ct_pad_count {early late floor limit pad_delay top} {
+    if {$late > $limit} {
+        return [expr {-int(ceil(($late - $limit) / $pad_delay))}]
+    }
+    set allowed [expr {int(floor(($limit - $late) / $pad_delay))}]
+    if {$top} {
+        return $allowed
+    }
+    if {$early >= $floor} {
+        return 0
+    }
+    return [expr {min($allowed, int(ceil(($floor - $early) / $pad_delay)))}]
+}
+
+# from the top down, each node gets the delay buffers that bring the earliest register below it up to
+# `floor` without the latest passing `limit`, counting the buffers given above it, so that registers keep
+# the arrivals that the tree gave them where these lie between the two and the paths that the earlier
+# stages timed on them keep their timing. The leaves of the store's capture registers (::ctw_top) come as
+# near the limit as delay buffers and their own size take them, since their macros lead them. A node whose
+# latest register comes after the limit loses delay buffers in front of it, where it has any. Branches of
+# store macros alone are left to ct_place_store_macros
+proc ct_shift_below {name shift floor limit pad_cell pad_delay} {
+    set moved 0
+    foreach child $::ctw_children($name) {
+        lassign $child child_name input
+        if {$::ctw_latest($child_name) eq ""} {
+            continue
+        }
+        set early [expr {$::ctw_earliest($child_name) + $shift}]
+        set late [expr {$::ctw_latest($child_name) + $shift}]
+        set top [info exists ::ctw_top($child_name)]
+        set done [ct_shift $input [ct_pad_count $early $late $floor $limit $pad_delay $top] $pad_cell]
+        incr moved [expr {abs($done)}]
+        set ::ctw_shift($child_name) [expr {$shift + $done * $pad_delay}]
+        # a capture leaf takes up what is left below the limit by its own size; a leaf after the limit
+        # takes its fastest size
+        set room [expr {$limit - $late - $done * $pad_delay}]
+        if {[llength $::ctw_children($child_name)] == 0 && ($top || $room < 0)} {
+            set change [ct_size_leaf $child_name $room]
+            if {$change != 0} {
+                incr moved
+                set ::ctw_shift($child_name) [expr {$::ctw_shift($child_name) + $change}]
+            }
+        }
+        if {$done != 0 && ![regexp {^core_d(9|12)_} $child_name]} {
+            puts [format "clock_tree: %s, registers from %.3f to %.3f ns after %+.3f above: %+d delay buffers" \
+                $child_name $::ctw_earliest($child_name) $::ctw_latest($child_name) $shift $done]
+        }
+        incr moved [ct_shift_below $child_name $::ctw_shift($child_name) $floor $limit $pad_cell $pad_delay]
+    }
+    # registers that share their driver with further tree nodes, as beside a repeater towards a far
+    # register, cannot wait with the driver: each gets delay buffers of its own
+    if {[llength $::ctw_children($name)] > 0 && $name ne "root"} {
+        foreach iterm $::ctw_sinks($name) {
+            set pin [ct_pin_name $iterm]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set late [expr {$::ctw_arrival($pin) + $shift}]
+            set done [ct_shift $iterm [ct_pad_count $late $late $floor $limit $pad_delay 0] $pad_cell]
+            if {$done != 0} {
+                incr moved [expr {abs($done)}]
+                puts [format "clock_tree: register %s at %.3f ns beside further nodes: %+d delay buffers" $pin $late $done]
+            }
+        }
+    }
+    return $moved
+}
+
+# delay of a leaf buffer at each size against the largest, at the slow corner with a leaf's load of up to
+# eight registers and their wires (Liberty tables of the kit's slow corner, about 0.05 pF)
+array set ct_leaf_delay {sg13g2_buf_16 0.0 sg13g2_buf_8 0.02 sg13g2_buf_4 0.09}
+
+# resizes a leaf buffer to the size whose delay comes nearest to `room` ns more than its present one
+# without passing it, or to the fastest size where none fits; returns the change of delay foreseen
+proc ct_size_leaf {name room} {
+    set inst [[ord::get_db_block] findInst $name]
+    set cell [[$inst getMaster] getName]
+    if {![info exists ::ct_leaf_delay($cell)]} {
+        return 0.0
+    }
+    set best sg13g2_buf_16
+    foreach size [array names ::ct_leaf_delay] {
+        set change [expr {$::ct_leaf_delay($size) - $::ct_leaf_delay($cell)}]
+        if {$change <= $room + 0.001 && $::ct_leaf_delay($size) > $::ct_leaf_delay($best)} {
+            set best $size
+        }
+    }
+    if {$best eq $cell} {
+        return 0.0
+    }
+    $inst swapMaster [ct_master $best]
+    lappend ::ct_touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+    return [expr {$::ct_leaf_delay($best) - $::ct_leaf_delay($cell)}]
+}
+
+# delay of a store macro's feeder at each size against the largest, at the slow corner with the feeder's
+# load of two macro clock pins and their wires (Liberty tables of the kit's slow corner, about 0.1 pF)
+array set ct_feeder_delay {sg13g2_buf_16 0.0 sg13g2_buf_8 0.03 sg13g2_buf_4 0.12}
+
+# each store macro comes `capture_lead` before the earliest of its capture registers (STORE.capture*), by
+# the arrivals foreseen after ct_shift_below, or as little earlier as delay buffers in front of its side root
+# and the size of its feeder allow; where it cannot come that early, its capture registers' leaves get
+# further delay buffers. Returns the number of delay buffers moved
+proc ct_place_store_macros {capture_lead pad_cell pad_delay} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach macro_pin [lsort $::ctw_stores] {
+        if {![regexp {^(.*)\.u_ram\.u_macro/B_CLK$} $macro_pin all store]} {
+            continue
+        }
+        array unset leaf_earliest
+        set earliest ""
+        foreach pin [array names ::ctw_arrival] {
+            if {[string first "$store.capture" $pin] != 0} {
+                continue
+            }
+            set leaf $::ctw_parent($pin)
+            set arrival [expr {$::ctw_arrival($pin) + $::ctw_shift($leaf)}]
+            if {![info exists leaf_earliest($leaf)] || $arrival < $leaf_earliest($leaf)} {
+                set leaf_earliest($leaf) $arrival
+            }
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+        }
+        if {$earliest eq ""} {
+            error "clock_tree: no capture register of $store"
+        }
+        set feeder [$block findInst $::ctw_parent($macro_pin)]
+        set side [$block findInst $::ctw_parent([$feeder getName])]
+        set cell [[$feeder getMaster] getName]
+        set base [expr {$::ctw_arrival($macro_pin) - $::ct_feeder_delay($cell)}]
+        set wanted [expr {$earliest - $capture_lead}]
+        # the size and the count of delay buffers that come nearest to the wanted arrival without passing it
+        set best ""
+        foreach size [lsort [array names ::ct_feeder_delay]] {
+            set count [expr {int(floor(($wanted - $base - $::ct_feeder_delay($size)) / $pad_delay))}]
+            set value [expr {$base + $::ct_feeder_delay($size) + $count * $pad_delay}]
+            if {$best eq "" || $value > [lindex $best 2] + 0.001} {
+                set best [list $size $count $value]
+            }
+        }
+        lassign $best size count value
+        set done [ct_shift [$side findITerm A] $count $pad_cell]
+        incr moved [expr {abs($done)}]
+        if {$size ne $cell} {
+            $feeder swapMaster [ct_master $size]
+            lappend ::ct_touched [[$feeder findITerm A] getNet] [[$feeder findITerm X] getNet]
+        }
+        set macro_arrival [expr {$base + $::ct_feeder_delay($size) + $done * $pad_delay}]
+        puts [format "clock_tree: store macro %s at %.3f ns, wanted %.3f (capture registers from %.3f): %+d delay buffers, feeder %s" \
+            $store $macro_arrival $wanted $earliest $done $size]
+        foreach leaf [lsort [array names leaf_earliest]] {
+            set count [expr {int(ceil(($macro_arrival + $capture_lead - $leaf_earliest($leaf) - 0.005) / $pad_delay))}]
+            if {$count > 0} {
+                ct_pad [[$block findInst $leaf] findITerm A] $count $pad_cell
+                set ::ctw_shift($leaf) [expr {$::ctw_shift($leaf) + $count * $pad_delay}]
+                incr moved $count
+                puts [format "clock_tree: capture leaf %s of %s at %.3f ns: +%d delay buffers" $leaf $store \
+                    $leaf_earliest($leaf) $count]
+            }
+        }
+    }
+    return $moved
+}
+
+# balance of the routed core tree on the extracted parasitics loaded: every register and store macro clock
+# pin below the net is timed at the slow corner. The target is the arrival by which all but one in a
+# thousand registers arrive, at most `latest`. Delay buffers go in front of tree nodes from the top down so
+# that every register arrives between `spread` before the target and `margin` before it, the capture
+# registers of the store as late as they may (ct_shift_below); then each store macro is placed
+# `capture_lead` ahead of its capture registers (ct_place_store_macros), which is what sets the skew: the
+# macros come earliest. Each delay buffer and each net that it cuts moves its branch a little more than
+# foreseen, so that a first round keeps a margin below the target and later rounds close in. Returns the
+# number of delay buffers added or removed and of buffers resized; the caller places and routes them.
+proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_lead latest margin spread} {
+    foreach name {sinks children latest earliest arrival parent shift top} {
+        array unset ::ctw_$name
+    }
+    set ::ctw_registers {}
+    set ::ctw_stores {}
+    set root [[ord::get_db_block] findNet $root_net_name]
+    set ::ctw_sinks(root) {}
+    set ::ctw_children(root) {}
+    set ::ctw_shift(root) 0.0
+    ct_walk $root root
+    ct_latest_below root $store_macro
+    set registers [lsort -real -index 0 $::ctw_registers]
+    set arrivals [lmap register $registers {lindex $register 0}]
+    set count [llength $arrivals]
+    if {$count == 0} {
+        error "clock_tree: no register below $root_net_name"
+    }
+    set quantile [lindex $arrivals [expr {min($count - 1, int($count * 0.999))}]]
+    set target [expr {min($quantile, $latest)}]
+    puts [format "clock_tree: %d registers from %.3f to %.3f ns, 99.9%% by %.3f ns; target %.3f ns" \
+        $count [lindex $arrivals 0] [lindex $arrivals end] $quantile $target]
+    foreach register [lrange $registers end-19 end] {
+        puts [format "clock_tree: late register %s at %.3f ns" [lindex $register 1] [lindex $register 0]]
+    }
+    array unset bins
+    foreach arrival $arrivals {
+        incr bins([expr {int(floor($arrival / 0.05))}])
+    }
+    foreach bin [lsort -integer [array names bins]] {
+        puts [format "clock_tree: registers from %.2f ns: %d" [expr {$bin * 0.05}] $bins($bin)]
+    }
+    foreach pin [lsort $::ctw_stores] {
+        puts [format "clock_tree: store macro pin %s at %.3f ns" $pin $::ctw_arrival($pin)]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(trunk|core_d[13]|side_gate|hub_gate|feed_gate|gated\d+_drive)_\d+$} [$inst getName]]} {
+            puts [format "clock_tree: node %s output at %s ns" [$inst getName] [ct_arrival "[$inst getName]/X"]]
+        }
+    }
+    # the leaves of the store's capture registers
+    foreach macro_pin $::ctw_stores {
+        if {[regexp {^(.*)\.u_ram\.u_macro/B_CLK$} $macro_pin all store]} {
+            foreach pin [array names ::ctw_arrival] {
+                if {[string first "$store.capture" $pin] == 0} {
+                    set ::ctw_top($::ctw_parent($pin)) 1
+                }
+            }
+        }
+    }
+    puts "clock_tree: [array size ::ctw_top] leaves of capture registers"
+    set moved [ct_shift_below root 0.0 [expr {$target - $spread}] [expr {$target - $margin}] $pad_cell $pad_delay]
+    incr moved [ct_place_store_macros $capture_lead $pad_cell $pad_delay]
+    puts "clock_tree: $moved delay buffers moved"
+    return $moved
 }

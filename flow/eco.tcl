@@ -27,9 +27,24 @@ global_route -end_incremental -congestion_report_file $build/reports/5_eco_conge
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
 repair_antennas -ratio_margin 30
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
-write_db $build/5_route_eco.odb
 
+# a second pass on the routed repairs' own extraction: the hold repair above, timed on estimates for the
+# nets that it changed, left an end of the BCH lists 0.09 ns short of setup once routed (build efec36)
 extract_corner_parasitics $build/5_eco_2.spef
+if {[sta::worst_slack_cmd max] < 0} {
+    global_route -start_incremental
+    tool_step eco_setup
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    check_placement
+    global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_2.rpt
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
+    repair_antennas -ratio_margin 30
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
+    extract_corner_parasitics $build/5_eco_2.spef
+}
+write_db $build/5_route_eco.odb
 report_wns
 report_tns
 report_worst_slack -min

@@ -25,10 +25,44 @@ check_antennas
 # detailed route
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $build/reports/5_route_drc.rpt -verbose 1
-write_db $build/5_route.odb
+
+write_db $build/5_route_unbalanced.odb
 
 # routed timing from extracted parasitics
 extract_corner_parasitics $build/5_route_1.spef
+
+# balance of the routed core clock tree on that extraction (balance_routed_clock in flow/clock_tree.tcl).
+# The tree is split by register count, not by delay: its registers spread over 0.8 ns at the slow corner
+# here, the store macros lead them, and delay buffers set by the placement's estimate missed the routed
+# arrivals by up to 0.2 ns, against the 0.6 ns of skew of the specification (section Clock insertion and
+# skew). The target is where all but one in a thousand registers arrive; registers more than 0.5 ns
+# earlier are padded up, the store's capture registers go as near the target as they may, and each store
+# macro comes 0.5 ns before its earliest capture register, which its read path needs after routing
+# (Specification, section Store read path). A delay buffer of sg13g2_buf_4 adds about 0.145 ns. Three
+# rounds, each placed, routed and extracted again; each cut net and delay buffer moves its branch a
+# little more than foreseen, so the first keeps 0.1 ns and the second 0.04 ns below the target. The wires
+# of every net that a round cuts are routed anew.
+source flow/clock_tree.tcl
+set core_clock [[[[[ord::get_db_block] findInst u_clock_reset.u_core_mux.u_merge] findITerm X] getNet] getName]
+foreach {round margin} {1 0.1 2 0.04 3 0.0} {
+    set ::ct_touched {}
+    global_route -start_incremental
+    set moved [balance_routed_clock $core_clock $store_macro sg13g2_buf_4 0.145 0.5 3.3 $margin 0.5]
+    foreach net [lsort -unique $::ct_touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    if {$moved == 0} {
+        break
+    }
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+        -output_drc $build/reports/5_route_drc.rpt -verbose 1
+    extract_corner_parasitics $build/5_route_1.spef
+}
+write_db $build/5_route.odb
 set summary [open $build/reports/5_route_summary.txt w]
 # slacks in ns
 puts $summary "setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]"
