@@ -702,14 +702,18 @@ Store read path
 
 The macro gives its read data 6.62 ns after its clock at the slow corner (0.15 ns clock slew, 7.5 fF
 load), 6.95 ns with the 5% derate. With the scan flop's setup of about 0.32 ns and 0.223 ns of uncertainty
-the path needs 7.49 ns against 7.44 ns, so it fails by 0.05 ns with balanced clocks. The clock tree must
-therefore clock the ten store macros 0.2 ns ahead of the register leaves, which leaves +0.15 ns before
-derating the clock paths and about +0.13 ns after. The store macros' clock pins hang on feeders of their
-own, off a side root of the core tree, and the clock tree stage pads each macro's side root with delay
-buffers until the macro arrives about 0.2 ns before the mean of the register leaves after routing (section
-Clock insertion and skew). No
-logic may sit between a macro's read data and its capture register. Clocking the macros early improves the hold of the read path and costs setup only on the write and
-address paths, which are register to macro with no logic.
+the path needs 7.49 ns against 7.44 ns, so it fails by 0.05 ns with balanced clocks. A macro's clock and
+its capture registers' clocks part at the trunk buffer, so that 1.5 to 2 ns of each is derated by 5% the
+opposite way, and after routing the capture flops' setup grows with the slower edges at their data pins.
+By the flow's extraction at the slow corner in ``otu3``, a macro 0.42 ns ahead of its earliest capture
+register missed the read path by 0.07 ns, and one 0.52 ns ahead met it by 0.10 ns (``runs/013``). The
+clock tree therefore clocks each of the ten store macros 0.5 ns ahead of the earliest of its own capture
+registers, by the extraction of the routed layout (section Clock insertion and skew); the 0.2 ns of the
+first plan, from a budget without these effects, is not enough. The store macros' clock pins hang on
+feeders of their own, each behind a side root of its own off the trunk buffer, padded with delay buffers.
+No logic may sit between a macro's read data and its capture register. Clocking the macros early improves
+the hold of the read path and costs setup only on the write and address paths, which are register to macro
+with no logic.
 
 The read address and write data are registered at the macro. Hold into the macro is about 1.0 ns at the
 slow corner and 0.37 ns at the fast one, against about 0.35 ns and 0.13 ns of clock to output, so each of
@@ -724,14 +728,20 @@ Clock insertion and skew
 The insertion delay from a block clock pin to every flop and SRAM clock pin must stay within 3.0 ns in both
 functional modes, with a skew of at most 0.6 ns. The budget at the slow corner is 0.6 ns through both muxes,
 0.4 ns of trunk and 1.6 ns of tree (five levels at a fanout of eight). With a spread s among the register
-leaves, two sums must hold at every corner of both functional modes:
+leaves and the store macros' advance a over their capture registers, two sums must hold at every corner of
+both functional modes:
 
 * muxes, trunk, tree and s/2 stay within 3.0 ns, so 2.6 + s/2 <= 3.0,
-* the 0.2 ns advance of the store macros plus s stays within 0.6 ns, so s <= 0.4 ns.
+* a plus the spread of the registers after the earliest capture register stays within 0.6 ns.
 
-With s = 0.4 ns the insertion is 2.8 ns, 0.2 ns inside the limit. The log macros are balanced to the
-register leaves, not advanced. The clock muxes' own select registers sit on short local nets at the pins,
-ahead of the muxes, and are not balanced to the core tree.
+The first plan took a = 0.2 ns, which left s <= 0.4 ns. The read path needs a = 0.5 ns after routing
+(section Store read path), which leaves 0.1 ns: the capture registers must come with the latest registers.
+With this tree neither sum holds yet (``runs/013``): the gated subtrees of the key equation, whose 515
+registers lie thin over half the die, and of the Chien bank come up to 0.3 ns after the main tree's latest
+registers, which sets the insertion delay, and the capture registers come up to 0.15 ns before the latest,
+one delay buffer, which with the macros' own step adds to a. The log macros are balanced to the register
+leaves, not advanced. The clock muxes' own select registers sit on short local nets at the pins, ahead of
+the muxes, and are not balanced to the core tree.
 
 The core tree is built by the flow's own script, not by the tree builder, whose two-way splits put
 fourteen buffers below the core mux and reached 3.73 ns. A trunk buffer beside the core mux drives the
@@ -739,23 +749,35 @@ wires to the nodes of the two halves of the registers; there is no root at the m
 the store macros fill. The registers are split at the median of their wider span at every level, so each
 branch of a level holds as many registers as the others: each half splits four ways, then three levels of
 eight-way splits end in leaf buffers of at most eight registers (the Liberty fanout limit). That is six
-buffers below the core mux, trunk included. Clock gates hang their registers under a subtree of the same
-kind with a buffer beside the gate; the gates reach the core clock through feeders on a side root at the
-core mux's output (with hubs between, were there more than eight feeders), and each store macro through a
-side root of its own behind the trunk buffer and a feeder beside the macro, so that neither loads a net of
-the main tree. A register, gate or macro clock pin more than 400 um from the buffer that drives it gets a
-repeater for each 400 um between them, which keeps its clock edge within the 150 ps slew limit. A last step, timed in a session of
-its own after the tree stage's repairs, pads each gate and each store macro's side root with delay
-buffers until the gated registers arrive with the mean of the main tree's registers and the store macros
-0.35 ns before it by that step's estimate, which comes to about 0.2 ns after routing. Each store macro's 32
-capture registers then wait, by delay buffers in front of their leaf buffers, until the earliest of them
-comes 0.5 ns after the macro by the same estimate, so that the read path keeps its lead where the capture
-registers sit early in the main tree. The main tree's upper levels, the side roots, the gates' feeders and
-hubs and every net of a gated subtree above its leaves are routed at twice the least spacing and the least
-width: sign-off's extraction reads a wider net at the least width. The branches of the
-main tree are not padded to each other: padded by the estimate, the routed tree came out 0.4 ns later at
-its latest register. The reset synchronizers' outputs get trees of the same kind, eight-way from the
-leaves up.
+buffers below the core mux, trunk included. A register more than 100 um from its leaf buffer moves to the
+nearest leaf of its own tree with room, where that lies at most half as far. Clock gates hang their
+registers under a subtree split at the middle of the wider span of their registers (not at the median),
+with a buffer beside the gate, so that a gate whose registers lie thin over a wide area gets short wires
+where they are few; the gates reach the core clock through a feeder beside each gate and hubs over the
+feeders on a side root at the core mux's output, and each store macro through a side root of its own
+behind the trunk buffer and a feeder beside the macro, so that neither loads a net of the main tree. A
+register, gate or macro clock pin more than 400 um from the buffer that drives it gets a repeater for each
+400 um between them, which keeps its clock edge within the 150 ps slew limit. A step timed in a session of
+its own after the tree stage's repairs pads each gate and each store macro's side root with delay buffers
+by the placement's estimate, as a start. The main tree's upper levels, the side roots, the gates' feeders
+and hubs and every net of a gated subtree above its leaves are routed at twice the least spacing and the
+least width: sign-off's extraction reads a wider net at the least width.
+
+The tree is split by count, not by delay, and the estimate before routing misses the routed arrivals by up
+to 0.2 ns, so the route stage balances the routed tree on its own extraction, at the slow corner in
+``otu3``, in three rounds, each placed, routed and extracted again. The target is the arrival by which all
+but one in a thousand registers arrive. From the top of the tree down, each node gets the delay buffers
+that bring its earliest register to within 0.5 ns of the target without its latest passing it, so that
+registers already in that window keep the arrivals on which the earlier stages timed their paths; the
+leaves of the store's capture registers go as near the target as delay buffers and the size of the leaf
+buffer take them, and each store macro comes 0.5 ns before its earliest capture register, by delay buffers
+in front of its side root and the size of its feeder. A register that shares its driver with further tree
+nodes gets delay buffers of its own. The first rounds keep 0.1 and 0.04 ns below the target, since each
+delay buffer and each net that it cuts moves its branch a little more than foreseen.
+
+The reset synchronizers' outputs get trees of the same kind as the clock's, eight-way from the leaves up,
+which the later repairs leave as built: they had resized those buffers down and strung up to 30 buffers
+along them, and recovery into the line input and the line store missed by up to 0.58 ns.
 
 Port budgets
 ~~~~~~~~~~~~
