@@ -111,7 +111,14 @@ First review
        the slow corner in ``otu3``); by ``scripts/clock_report.tcl`` on sign-off's parasitics the largest
        latency is 3.977 ns in ``otu3`` and 3.970 ns in ``otu2`` and the spread 1.769 ns in both at the
        slow corner, over the 3.0 and 0.6 ns limits: one register of the key equation 2.2 mm from its
-       leaf comes latest, and the macros, ahead for their read path, earliest. Open.
+       leaf comes latest, and the macros, ahead for their read path, earliest. On the layout of
+       ``c138618`` (``runs/013``), whose route stage balances the tree on its own extraction and clocks
+       each store macro 0.5 ns ahead of its earliest capture register (the read path needed that much
+       after routing, not 0.2 ns), sign-off meets every path at every corner (worst setup +0.070 ns at
+       the slow corner in ``otu3``), and the clock report on sign-off's parasitics gives a largest latency
+       of 3.107 ns in ``otu3`` and 3.100 ns in ``otu2`` and a spread of 0.715 ns at the slow corner, over
+       the limits by 0.107 and 0.115 ns, while the typical (2.113 and 0.574 ns) and fast (1.513 and
+       0.457 ns) corners meet them. Open at the slow corner.
    * - R10
      - The outline was sized before the scan swap, which adds about 0.25 mm2 and raises utilization from
        about 59% to 65.5%.
@@ -140,7 +147,10 @@ First review
        (worst +0.021 ns at the fast corner, ``runs/007``). On the layout of ``4b5b58f`` (``runs/009``)
        sign-off's hold at the macro inputs is +0.110 ns at the slow corner and +0.054 ns at the fast one
        (``A_ADDR``), after the flow's repair; before the ECO's repair the flow's route stage read
-       +0.011 ns at the worst hold end of the whole block.
+       +0.011 ns at the worst hold end of the whole block. On the layout of ``c138618`` (``runs/013``),
+       with the store macros later by about 0.25 ns, the flow's route stage read -0.188 ns of hold before
+       the ECO's repair, and sign-off's hold after it is +0.106 ns at the slow corner and +0.042 ns at the
+       fast one (``A_ADDR`` of store macro 9), every end met; sign-off's placement check passes.
 
 Second review
 -------------

@@ -78,11 +78,12 @@ The insertion delay from a block clock pin to every flop and SRAM clock pin must
 functional modes, with a skew of at most 0.6 ns. The neighbors' clock trees launch ``rx_data`` and capture
 ``tx_data``, so the chip must balance them to the block's insertion delay. The port budgets of the SDCs are
 taken against the mean arrival of the block's tree. The insertion delay and skew for each mode are taken
-from the signed-off timing and recorded in ``runs/``. On the layout of ``4b5b58f`` (``runs/009``), from
-sign-off's parasitics, the insertion delay is 3.977 ns in ``otu3`` and 3.970 ns in ``otu2`` at the slow corner
-(2.660 ns typical, 1.886 ns fast) and the skew 1.769 ns (1.230 typical, 0.911 fast): both over their limits,
-and open. The port budgets count from the tree's mean arrival, so the chip balances to that mean, not to
-the latest sink.
+from the signed-off timing and recorded in ``runs/``. On the layout of ``c138618`` (``runs/013``), from
+sign-off's parasitics, the insertion delay is 3.107 ns in ``otu3`` and 3.100 ns in ``otu2`` at the slow
+corner (2.113 ns typical, 1.513 ns fast) and the skew 0.715 ns (0.574 typical, 0.457 fast): at the slow
+corner both are over their limits, and open. The port budgets count from the tree's mean arrival (2.657 ns
+for ``rx3_clk`` at the slow corner in ``otu3``, 1.754 ns typical, 1.225 ns fast), so the chip balances to
+that mean, not to the latest sink; the port registers lie within 0.166 ns of it.
 
 The budgets that the neighbors must meet at each port are given in :doc:`interface`, section Ports.
 

@@ -3,8 +3,9 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``012`` in this folder. ``signoff.csv`` holds the figures that the whole
-sign-off run of row 13 wrote (``--record``); later whole runs are compared against it.
+sign-off run. Records: ``001`` to ``013`` in this folder. ``signoff.csv`` holds the figures that the whole
+sign-off run of row 17 wrote (``--record``); later whole runs are compared against it (rows 13 and 15 were
+of the layout before).
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,29 @@ sign-off run of row 13 wrote (``--record``); later whole runs are compared again
      - 245,751 synthesized, 285,713 placed
      - die 9.52
      - 012
+   * - 16 the core clock tree balanced on the routed layout, gate feeders by their gates, gated subtrees
+       split by place, reset trees kept as built, a second ECO pass (builds ``efec25`` to ``efec36``, flow
+       of ``c138618``, ``build/efec``)
+     - ``a93d744``
+     - final layout
+     - 0.00
+     - 0.00
+     - +0.05
+     - none beyond raw tracks
+     - 0
+     - 245,751 synthesized, 286,798 placed
+     - die 9.52
+     - 013
+   * - 17 the whole sign-off run (``signoff run signoff/efec.toml --record -j 14``) on the layout of run
+       16, at ``b35fab9``: SIGNOFF PASS, 29 checks passed, the record written; clock report: insertion
+       3.107 ns and skew 0.715 ns at the slow corner (both met at typical and fast)
+     - ``a93d744``
+     - whole sign-off
+     - +0.070 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.042 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 245,751 synthesized, 286,798 placed
+     - die 9.52
+     - 013
