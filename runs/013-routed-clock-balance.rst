@@ -134,6 +134,10 @@ ends with no violation.
 Sign-off of the layout (``build/efec``)
 ---------------------------------------
 
+First ``signoff run signoff/efec.toml --only slack,electrical,clocks --out build/so-pre36 -j 8`` on the
+same layout: slack (63 of 63) and electrical (28 of 28) passed after 1,739 s; the run was stopped during
+the clocks check to give the machine to the whole run, so that group has no verdict of its own.
+
 ``signoff run signoff/efec.toml --record -j 14`` at ``b35fab9`` (the flow of ``c138618``), 5,352 s, with
 72 GB of swap in files under ``/var/cache`` (41 GB of it in use when looked at during the power and DRC
 checks; the peak was not recorded): **SIGNOFF PASS**, 29 checks passed;
