@@ -175,7 +175,9 @@ Figures (``build/signoff/efec/report.json``):
 * power 448.8 mW at the typical corner (330.7 internal, 118.0 switching, 97.7 in the clock network);
   static IR drop 0.099% on ``VDD`` and 0.110% on ``VSS``.
 * coverage 98.1% of lines and 95.4% of branches; mutants 29 of 30 and 16 of 20 caught, the same five
-  survivors as ``runs/012``; gate-level simulation 22 of 22; equivalence and the RTL comparison pass.
+  survivors as ``runs/012``; gate-level simulation 22 of 22; equivalence and the RTL comparison pass,
+  the latter with 5,547 of 87,342 compare points resting on 20,000 random cycles and the error injector
+  under ``[[retimed]]``.
 
 Also on this layout: the equivalence checker proves the final netlist equal to the synthesized one (87,430
 points, 0.2 minutes), the scan shift simulation passes through all sixteen chains of the final netlist,

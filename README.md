@@ -11,48 +11,54 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/efec.toml` gave **SIGNOFF PASS** at `c889c02` (30
-checks passed, the record check among them; frozen, rebuilt, levels and faults not applicable), in every
-mode (`otu3`, `otu2`, `shift`) at every corner (`runs/012-second-solver-locator-case.rst`). The first
-whole run, at `efd4e79`, passed as well and wrote `runs/signoff.csv` (`runs/011-whole-signoff-run.rst`).
-The project's own limits on clock insertion delay and skew are not met (open, below). Commits after
-`c889c02` change records and documents, and at `34838e2` the script that generates the bench's locator
-cases and its test, whose output is unchanged; no input of the sign-off run changed.
+The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `b35fab9`
+(29 checks passed; frozen, rebuilt, levels and faults not applicable; the record written to
+`runs/signoff.csv`, so not compared), in every mode (`otu3`, `otu2`, `shift`) at every corner, on the layout
+that the flow of `c138618` builds from the RTL of `a93d744` (`runs/013-routed-clock-balance.rst`). That
+flow balances the core clock tree on the routed layout's extraction. The layout before it passed two whole
+runs, at `efd4e79` and `c889c02` (`runs/011`, `runs/012`). The project's own limits on clock insertion
+delay and skew are met at the typical and fast corners and not at the slow one (open, below). Commits after
+`b35fab9` change records and documents only.
 
-The layout under `build/efec` is built by the flow of `4b5b58f` from the RTL of `a93d744`
-(`runs/009-signoff-corners-and-gate-copies.rst`). The figures below are of that layout, from the whole
-sign-off run at `c889c02`, unless a row says otherwise.
+The figures below are of that layout (`build/efec`), from the whole sign-off run at `b35fab9`, unless a row
+says otherwise.
 
 A whole run needs about 97 GB of memory and swap together (peaks of 48.3 GB in memory and 48.6 GB in
-swap): the mutant bench's compile alone takes about 43 GB in one compiler process, beside the DRC deck and
-the timing sessions. On this 47 GB machine it ran in 84 to 92 minutes at `-j 14` with 76 GB of swap in files
-under `/var/cache`, which are no part of the repository.
+swap, measured on the layout before): the mutant bench's compile alone takes about 43 GB in one compiler
+process, beside the DRC deck and the timing sessions. On this 47 GB machine it ran in 84 to 92 minutes at
+`-j 14` with 76 GB of swap, and in 89 minutes with 72 GB at `b35fab9`, in files under `/var/cache`, which are
+no part of the repository.
 
 What the sign-off run leaves out, as its notes say: the DRC deck runs without the kit's extra rules (as
 sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros are the kit's black boxes
-in DRC and LVS; 5,533 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
+in DRC and LVS; 5,547 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
 error injector stands under `[[retimed]]`; and glitch power is not in the power figure.
 
 Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
 (87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
-netlist, byte for byte); and the scan shift simulation (`make scan-sim`) passes through all sixteen chains of its final netlist, four-state and two-state. Liberty timing views of this layout, one for each mode and corner, are built by `make views` (`runs/010`).
-Continuous integration (`.ci/run`, `make ci`) passed end to end at `2f1e29e` from a clean checkout
-with no HOME in about 26 minutes: bench (eleven runs) and coverage (98.1% of lines, 95.4% of branches),
-the model's tests (45), the flow with its route check, the nine timing views, equivalence of the
-synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation
-of both netlists from every start (22 of 22), and the scan shift simulation (later commits change
-documents, and the locator-case generator without changing its output; the model tests pass there). Its flow built a final DEF byte for byte equal to that of `build/efec`.
+netlist, byte for byte); the scan shift simulation (`make scan-sim`) passes through all sixteen chains of
+its final netlist, four-state and two-state; and the nine Liberty timing views, one for each mode and
+corner, are built by `make views` (`runs/010`).
+
+Continuous integration (`.ci/run`, `make ci`) passed end to end at `b4c5853` (the inputs of `b35fab9` and
+the record it wrote) from a clean checkout with no HOME in 31 minutes: bench (eleven runs) and coverage, the
+model's tests (45), the flow with its floorplan and route checks, the nine timing views, equivalence of
+the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level
+simulation of both netlists from every start (22 of 22), and the scan shift simulation. Its flow built a
+final DEF and netlist byte for byte equal to those of `build/efec`. Later commits change records and
+documents only.
 
 Open (`signoff/pending` holds each with its figure):
-- clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.977 ns and 1.769 ns
-  at the slow corner in `otu3` (3.970 and 1.769 in `otu2`), against 3.0 and 0.6 ns; skew 1.230 ns
-  typical and 0.911 ns fast. The latest sink is one of the key equation's registers placed 2.2 mm from
-  the rest of its leaf, reached through repeaters that keep its edge within the slew limit; the store
-  macros lead for their read path and come earliest; the main tree's registers spread over about 0.5 ns.
-  A tree with matched wire lengths and the key equation's registers placed together are the next changes;
-- the flow's own timing misses setup by 0.01 ns on a path that sign-off meets by 0.062 ns (a row of the
-  project's own, which the route check in continuous integration reads and sign-off does not);
+- clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.107 ns and 0.715 ns
+  at the slow corner in `otu3` (3.100 and 0.715 in `otu2`), against 3.0 and 0.6 ns; at the typical corner
+  2.113 and 0.574 ns and at the fast one 1.513 and 0.457 ns, which meet. The latest sinks are the key
+  equation's gated registers, whose gate is fed through a hub and whose subtree spans half the die, and the
+  routed balance pads the other registers up towards them; the store macros come earliest, 0.5 ns before
+  their capture registers for the read path (the plan's 0.2 ns is not enough after routing), with up to
+  one delay buffer's step between the capture registers and the latest registers. Feeding the gates
+  earlier and finer delay steps for the capture registers and macros are the next changes (`runs/013`);
 - mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught with the bench of `3ea9374`
+  (again in the whole run at `b35fab9`)
   (`runs/012`; 28 of 30 before its case for the second inner solver, which catches mutant 1). Five
   survivors stay: two that no run keeping the specification and the ring protocol can see (a position
   register that is never reset, and the core side's address capture), two that change nothing at the
@@ -75,33 +81,33 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout of `4b5b58f` (`build/efec`, RTL `a93d744`), from the whole sign-off run at `c889c02` (`runs/012`)
-and from `scripts/clock_report.tcl` on sign-off's parasitics (`runs/009`):
+Layout of `c138618` (`build/efec`, RTL `a93d744`), from the whole sign-off run at `b35fab9` (`runs/013`)
+and from `scripts/clock_report.tcl` on that run's parasitics (`runs/013`):
 
 | target | limit | measured | met |
 |---|---|---|---|
-| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.044 ns `otu3`, +4.089 ns `otu2`, +5.159 ns `shift`; TNS 0 | yes |
-| setup, typical and fast | as above | worst +2.627 ns (typical) and +3.073 ns (fast) in `otu3` | yes |
-| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.110 ns slow, +0.081 ns typical, +0.054 ns fast; TNS 0 | yes |
-| store read path (`B_DOUT` to capture) | met with the macros ahead | +0.147 ns at the slow corner (`runs/009`) | yes |
-| insertion delay, functional modes | at most 3.0 ns | 3.977 ns `otu3`, 3.970 ns `otu2` (slow); 2.660 (typical); 1.886 (fast) | no |
-| skew over every register and SRAM clock pin | at most 0.6 ns | 1.769 ns (slow), 1.230 ns (typical), 0.911 ns (fast) | no |
-| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 82.5 ps against 150 ps); electrical passes | yes |
+| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.070 ns `otu3`, +1.840 ns `otu2`, +5.242 ns `shift`; TNS 0 | yes |
+| setup, typical and fast | as above | worst +2.544 ns (typical) and +2.964 ns (fast) in `otu3` | yes |
+| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.106 ns slow, +0.070 ns typical, +0.042 ns fast; TNS 0 | yes |
+| store read path (`B_DOUT` to capture) | met with the macros ahead | met within sign-off's slack check; +0.10 ns by the flow's extraction of build `efec36` with the macros 0.5 ns ahead (`runs/013`) | yes |
+| insertion delay, functional modes | at most 3.0 ns | 3.107 ns `otu3`, 3.100 ns `otu2` (slow); 2.113 (typical); 1.513 (fast) | no (slow) |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 0.715 ns (slow), 0.574 ns (typical), 0.457 ns (fast) | no (slow) |
+| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 68.9 ps against 150 ps; port skew at most 0.166 ns against 0.5 ns); electrical passes | yes |
 | through latency | fixed, at most 530 cycles | 512 cycles in `otu3` and `otu2` (testbench, `runs/008`) | yes |
 | throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (sign-off's goals check) | yes |
-| power | | 448.2 mW (typical corner, workload activity) | |
-| static IR drop per rail | at most 3% | 0.116% `VDD`, 0.135% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
+| power | | 448.8 mW (typical corner, workload activity; 97.7 mW in the clock network) | |
+| static IR drop per rail | at most 3% | 0.099% `VDD`, 0.110% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
 | DRC and LVS | clean | clean (the kit's deck without its extra rules; density not checked) | yes |
-| router violations, unrouted nets | 0 | 0, 0 (flow of `4b5b58f`, `runs/009`); sign-off routing check passes | yes |
-| overflow | 0 | none beyond the raw tracks; 6,785 global-route edges over the adjusted capacity by 11,975 tracks, all with free tracks (global route of the flow of `4b5b58f`, `build/efec/logs/5_route.log`) | yes |
-| utilization, cells | | 66.6% of the core, 285,713 placed cells (`runs/009`); 245,751 synthesized (sign-off) | |
+| router violations, unrouted nets | 0 | 0, 0 (flow of `c138618`); sign-off's routing check passes (0 violations, opens or shorts of 287,829 nets) | yes |
+| overflow | 0 | none beyond the raw tracks; 6,080 global-route edges over the adjusted capacity by 9,870 tracks, all with free tracks (route stage of the flow of `c138618`, `build/efec/logs/5_route.log`) | yes |
+| utilization, cells | | 67.3% of the core, 286,798 placed cells; 245,751 synthesized (sign-off) | |
 | layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5, supply pins on TopMetal1 | yes |
 | outline | about 5.9 mm2, 1.3:1 | 3508.8 x 2713.6 um, 9.52 mm2, 1.29:1 | no |
-| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist (continuous integration at `2f1e29e`) | yes |
+| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist (`runs/013`) | yes |
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | 22 of 22 pass | yes |
 | coverage | 90% of lines and branches | 98.1% lines (2,429 of 2,476), 95.4% branches (787 of 825) | yes |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | yes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `c889c02`, 30 checks passed; pending holds only the project's own rows | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `b35fab9`, 29 checks passed; pending holds only the project's own rows | yes |
 
 ## Building and testing
 
