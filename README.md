@@ -58,8 +58,7 @@ Open (`signoff/pending` holds each with its figure):
   one delay buffer's step between the capture registers and the latest registers. Feeding the gates
   earlier and finer delay steps for the capture registers and macros are the next changes (`runs/013`);
 - mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught with the bench of `3ea9374`
-  (again in the whole run at `b35fab9`)
-  (`runs/012`; 28 of 30 before its case for the second inner solver, which catches mutant 1). Five
+  (`runs/012`, and again in the whole run at `b35fab9`; 28 of 30 before its case for the second inner solver, which catches mutant 1). Five
   survivors stay: two that no run keeping the specification and the ring protocol can see (a position
   register that is never reset, and the core side's address capture), two that change nothing at the
   specified load by reasoning (the inner dispatch's restart and the early end of a Chien pass), and one in
