@@ -36,7 +36,7 @@ reason = "the scan flops are swapped in and stitched after the floorplan, and co
 
 [[retimed]]
 registers = ["u_error_injector.*"]
-reason = "the register comparison found the next states of the injector's decision registers (hit) and of the data bits they flip (data_out) different from the RTL, while eqcheck proves the synthesized netlist equal to the RTL from reset and the equiv check proves the final netlist equal to that; synthesis optimizes by what holds from reset on, which a register-by-register comparison from arbitrary states does not follow, though the exact cause in this module was not found. What the module's registers feed rests on the check's random runs"
+reason = "the register comparison found the next states of the injector's decision registers (hit) and of the data bits they flip (data_out) different from the RTL, while the equivalence checker proves the synthesized netlist equal to the RTL from reset and the equiv check proves the final netlist equal to that; synthesis optimizes by what holds from reset on, which a register-by-register comparison from arbitrary states does not follow, though the exact cause in this module was not found. What the module's registers feed rests on the check's random runs"
 
 [[allow]]
 what = "latch"

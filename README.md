@@ -18,7 +18,8 @@ that the flow of `c138618` builds from the RTL of `a93d744` (`runs/013-routed-cl
 flow balances the core clock tree on the routed layout's extraction. The layout before it passed two whole
 runs, at `efd4e79` and `c889c02` (`runs/011`, `runs/012`). The project's own limits on clock insertion
 delay and skew are met at the typical and fast corners and not at the slow one (open, below). Commits after
-`b35fab9` change records and documents only.
+`b35fab9` change records and documents, and the wording of one `[[retimed]]` reason in the sign-off
+configuration (it named a tool; no check reads it as a figure).
 
 The figures below are of that layout (`build/efec`), from the whole sign-off run at `b35fab9`, unless a row
 says otherwise.
