@@ -46,8 +46,8 @@ the record it wrote) from a clean checkout with no HOME in 31 minutes: bench (el
 model's tests (45), the flow with its floorplan and route checks, the nine timing views, equivalence of
 the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level
 simulation of both netlists from every start (22 of 22), and the scan shift simulation. Its flow built a
-final DEF and netlist byte for byte equal to those of `build/efec`. Later commits change records and
-documents only.
+final DEF and netlist byte for byte equal to those of `build/efec`. Later commits change records,
+documents and the wording of the one reason named above.
 
 Open (`signoff/pending` holds each with its figure):
 - clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.107 ns and 0.715 ns
