@@ -75,7 +75,7 @@ First review
        synchronizer is bypassed to its pin in scan mode.
      - Four-state scan capture and clock switch runs, entering and leaving scan: passes. Scan shift
        simulation through all sixteen chains of the routed netlist, four-state and two-state, with zeros, ones and alternating bits: passes,
-       last on the layout of ``4b5b58f`` (``runs/009``).
+       last on the layout of ``c138618`` (``runs/013``, and continuous integration at ``b4c5853``).
    * - R7
      - After a reset in mid-traffic, open codewords were decoded with their missing symbols taken as
        zero, and a single wrong MFAS moved every open codeword.
