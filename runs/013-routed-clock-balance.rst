@@ -29,7 +29,8 @@ arrival with the 5% derate, as the clock report takes insertion):
 Changes (``c138618``):
 
 * each gate gets a feeder beside it; a register more than 100 um from its leaf buffer moves to the nearest
-  leaf of its own tree with room (194 moves); gated subtrees are split at the middle of the span, not at
+  leaf of its own tree with room (122 moves in ``build/efec``, and 2 repeaters to far registers left of
+  20); gated subtrees are split at the middle of the span, not at
   the median;
 * the route stage times the routed tree on its extraction and pads it in three rounds
   (``balance_routed_clock``): registers more than 0.5 ns before the target (where 99.9% arrive) are padded
