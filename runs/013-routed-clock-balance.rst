@@ -183,7 +183,9 @@ Figures (``build/signoff/efec/report.json``):
 Also on this layout: the equivalence checker proves the final netlist equal to the synthesized one (87,430
 points, 0.2 minutes), the scan shift simulation passes through all sixteen chains of the final netlist,
 four-state and two-state, the nine timing views are built (``make views``), and the flow's route check
-passes with no row of its own in ``signoff/pending``.
+passes with no row of its own in ``signoff/pending``. Continuous integration (``.ci/run``) passed at
+``b4c5853`` from a clean checkout with no HOME in 31 minutes, and its flow built a final DEF and netlist
+byte for byte equal to those of ``build/efec``.
 
 Clock report (``scripts/clock_report.tcl`` on sign-off's parasitics of this run; mode, corner, clock,
 group, sinks, insertion, skew, verdict, latest sink)::

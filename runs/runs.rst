@@ -221,3 +221,17 @@ of the layout before).
      - 245,751 synthesized, 286,798 placed
      - die 9.52
      - 013
+   * - 18 sign-off's slack, electrical and clocks groups on the layout of run 16 (``so-pre36``): slack and
+       electrical pass, stopped during clocks for run 17; the equivalence of the final netlist with the
+       synthesized one and the scan shift simulation: pass; continuous integration at ``b4c5853``: pass,
+       final DEF byte for byte equal to that of run 16
+     - ``a93d744``
+     - sign-off groups; continuous integration
+     - as run 17
+     - as run 17
+     - as run 17
+     - as run 16
+     - as run 16
+     - as run 16
+     - as run 16
+     - 013
