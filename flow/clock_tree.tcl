@@ -117,30 +117,37 @@ proc ct_groups {items size} {
     return [concat [ct_groups $low $size] [ct_groups $high $size]]
 }
 
+# a leaf buffer at the middle of its sinks {x y iterm}, which move onto it, recorded at bisection depth
+# `depth` of the tree `prefix`; returns the node. A leaf whose registers lie far apart drives a long net:
+# the larger buffer
+proc ct_leaf {items depth prefix} {
+    global ct_nodes clock_tree_buffer clock_tree_leaf_buffer
+    lassign [ct_centroid $items] x y
+    set xs [lsort -real [lmap item $items {lindex $item 0}]]
+    set ys [lsort -real [lmap item $items {lindex $item 1}]]
+    set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [[ord::get_db_block] getDefUnits]}]
+    set cell [expr {$span > $::clock_tree_wide_leaf ? $clock_tree_buffer : $clock_tree_leaf_buffer}]
+    set node [ct_buffer $cell ${prefix}_d$depth $x $y]
+    foreach item $items {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect [lindex $node 3]
+    }
+    lappend ct_nodes($prefix,$depth) $node
+    lappend ::ct_leaves($prefix) $node
+    return $node
+}
+
 # grows the levels below bisection depth `depth`; returns the nodes of the next buffer level
 # (or the sinks themselves below the leaves); buffers sit at the depths in `levels`, the last being the leaves
 proc ct_grow {items depth levels prefix} {
-    global ct_nodes clock_tree_buffer clock_tree_leaf_buffer
+    global ct_nodes clock_tree_buffer
     if {[llength $items] == 0} {
         return {}
     }
     set leaf_depth [lindex $levels end]
     if {$depth == $leaf_depth} {
-        lassign [ct_centroid $items] x y
-        # a leaf whose registers lie far apart drives a long net: the larger buffer
-        set xs [lsort -real [lmap item $items {lindex $item 0}]]
-        set ys [lsort -real [lmap item $items {lindex $item 1}]]
-        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [[ord::get_db_block] getDefUnits]}]
-        set cell [expr {$span > $::clock_tree_wide_leaf ? $clock_tree_buffer : $clock_tree_leaf_buffer}]
-        set node [ct_buffer $cell ${prefix}_d$depth $x $y]
-        foreach item $items {
-            set iterm [lindex $item 2]
-            $iterm disconnect
-            $iterm connect [lindex $node 3]
-        }
-        lappend ct_nodes($prefix,$depth) $node
-        lappend ::ct_leaves($prefix) $node
-        return [list $node]
+        return [list [ct_leaf $items $depth $prefix]]
     }
     lassign [ct_split $items] low high
     set below [concat [ct_grow $low [expr {$depth + 1}] $levels $prefix] \
@@ -164,22 +171,9 @@ proc ct_grow {items depth levels prefix} {
 # tree's (routed layout of this flow without it); a tree by place has shorter wires where its registers are
 # few, and balance_routed_clock evens out the depths. Returns the nodes below depth 0
 proc ct_grow_spatial {items depth prefix} {
-    global ct_nodes clock_tree_buffer clock_tree_leaf_buffer clock_tree_leaf_size
+    global ct_nodes clock_tree_buffer clock_tree_leaf_size
     if {[llength $items] <= $clock_tree_leaf_size} {
-        lassign [ct_centroid $items] x y
-        set xs [lsort -real [lmap item $items {lindex $item 0}]]
-        set ys [lsort -real [lmap item $items {lindex $item 1}]]
-        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [[ord::get_db_block] getDefUnits]}]
-        set cell [expr {$span > $::clock_tree_wide_leaf ? $clock_tree_buffer : $clock_tree_leaf_buffer}]
-        set node [ct_buffer $cell ${prefix}_d$depth $x $y]
-        foreach item $items {
-            set iterm [lindex $item 2]
-            $iterm disconnect
-            $iterm connect [lindex $node 3]
-        }
-        lappend ct_nodes($prefix,$depth) $node
-        lappend ::ct_leaves($prefix) $node
-        return [list $node]
+        return [list [ct_leaf $items $depth $prefix]]
     }
     set xs [lsort -real [lmap item $items {lindex $item 0}]]
     set ys [lsort -real [lmap item $items {lindex $item 1}]]
@@ -1057,7 +1051,7 @@ proc ct_size_leaf {name room} {
 # load of two macro clock pins and their wires (Liberty tables of the kit's slow corner, about 0.1 pF)
 array set ct_feeder_delay {sg13g2_buf_16 0.0 sg13g2_buf_8 0.03 sg13g2_buf_4 0.12}
 
-# each store macro comes `capture_lead` before the earliest of its capture registers (STORE.capture*), by
+# each store macro comes `capture_lead` before the earliest of its capture registers (::ctw_captures), by
 # the arrivals foreseen after ct_shift_below, or as little earlier as delay buffers in front of its side root
 # and the size of its feeder allow; where it cannot come that early, its capture registers' leaves get
 # further delay buffers. Returns the number of delay buffers moved
@@ -1070,10 +1064,7 @@ proc ct_place_store_macros {capture_lead pad_cell pad_delay} {
         }
         array unset leaf_earliest
         set earliest ""
-        foreach pin [array names ::ctw_arrival] {
-            if {[string first "$store.capture" $pin] != 0} {
-                continue
-            }
+        foreach pin $::ctw_captures($store) {
             set leaf $::ctw_parent($pin)
             set arrival [expr {$::ctw_arrival($pin) + $::ctw_shift($leaf)}]
             if {![info exists leaf_earliest($leaf)] || $arrival < $leaf_earliest($leaf)} {
@@ -1082,9 +1073,6 @@ proc ct_place_store_macros {capture_lead pad_cell pad_delay} {
             if {$earliest eq "" || $arrival < $earliest} {
                 set earliest $arrival
             }
-        }
-        if {$earliest eq ""} {
-            error "clock_tree: no capture register of $store"
         }
         set feeder [$block findInst $::ctw_parent($macro_pin)]
         set side [$block findInst $::ctw_parent([$feeder getName])]
@@ -1134,7 +1122,7 @@ proc ct_place_store_macros {capture_lead pad_cell pad_delay} {
 # foreseen, so that a first round keeps a margin below the target and later rounds close in. Returns the
 # number of delay buffers added or removed and of buffers resized; the caller places and routes them.
 proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_lead latest margin spread} {
-    foreach name {sinks children latest earliest arrival parent shift top} {
+    foreach name {sinks children latest earliest arrival parent shift top captures} {
         array unset ::ctw_$name
     }
     set ::ctw_registers {}
@@ -1173,13 +1161,18 @@ proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_
             puts [format "clock_tree: node %s output at %s ns" [$inst getName] [ct_arrival "[$inst getName]/X"]]
         }
     }
-    # the leaves of the store's capture registers
+    # the store's capture registers (STORE.capture*) and their leaves
     foreach macro_pin $::ctw_stores {
         if {[regexp {^(.*)\.u_ram\.u_macro/B_CLK$} $macro_pin all store]} {
+            set ::ctw_captures($store) {}
             foreach pin [array names ::ctw_arrival] {
                 if {[string first "$store.capture" $pin] == 0} {
+                    lappend ::ctw_captures($store) $pin
                     set ::ctw_top($::ctw_parent($pin)) 1
                 }
+            }
+            if {[llength $::ctw_captures($store)] == 0} {
+                error "clock_tree: no capture register of $store"
             }
         }
     }

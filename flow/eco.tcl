@@ -13,6 +13,18 @@ extract_corner_parasitics $build/5_eco_1.spef
 # shortened are seen only by sign-off
 # sign-off found ports that meet logic with no buffer and a few picoseconds of setup and hold in otu3;
 # each is repaired here and the changed nets are routed again
+# the changes of a repair pass placed and routed: the global route's incremental session, opened before the
+# repairs, ends, and the router wires the changed nets
+proc eco_route_changes {congestion_report} {
+    global build
+    detailed_placement
+    check_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
+    repair_antennas -ratio_margin 30
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
+}
+
 global_route -start_incremental
 buffer_ports -inputs -buffer_cell sg13g2_buf_4
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
@@ -21,12 +33,7 @@ repair_design -cap_margin 20 -slew_margin 20
 tool_step eco_setup
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
-repair_antennas -ratio_margin 30
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
+eco_route_changes $build/reports/5_eco_congestion.rpt
 
 # a second pass on the routed repairs' own extraction: the hold repair above, timed on estimates for the
 # nets that it changed, left an end of the BCH lists 0.09 ns short of setup once routed (build efec36)
@@ -36,12 +43,7 @@ if {[sta::worst_slack_cmd max] < 0} {
     tool_step eco_setup
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
-    detailed_placement
-    check_placement
-    global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_2.rpt
-    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
-    repair_antennas -ratio_margin 30
-    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/reports/5_eco_drc.rpt
+    eco_route_changes $build/reports/5_eco_congestion_2.rpt
     extract_corner_parasitics $build/5_eco_2.spef
 }
 write_db $build/5_route_eco.odb
