@@ -18,8 +18,10 @@ that the flow of `c138618` builds from the RTL of `a93d744` (`runs/013-routed-cl
 flow balances the core clock tree on the routed layout's extraction. The layout before it passed two whole
 runs, at `efd4e79` and `c889c02` (`runs/011`, `runs/012`). The project's own limits on clock insertion
 delay and skew are met at the typical and fast corners and not at the slow one (open, below). Commits after
-`b35fab9` change records and documents, and the wording of one `[[retimed]]` reason in the sign-off
-configuration (it named a tool; no check reads it as a figure).
+`b35fab9` change records and documents, the wording of one `[[retimed]]` reason in the sign-off
+configuration (it named a tool; no check reads it as a figure), and at `75e36f5` the layout scripts' form
+without their behaviour: a build from the clock tree stage with them gave a final DEF and netlist byte for
+byte equal to those of `build/efec` (continuous integration was not run again after it).
 
 The figures below are of that layout (`build/efec`), from the whole sign-off run at `b35fab9`, unless a row
 says otherwise.
@@ -46,8 +48,8 @@ the record it wrote) from a clean checkout with no HOME in 31 minutes: bench (el
 model's tests (45), the flow with its floorplan and route checks, the nine timing views, equivalence of
 the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level
 simulation of both netlists from every start (22 of 22), and the scan shift simulation. Its flow built a
-final DEF and netlist byte for byte equal to those of `build/efec`. Later commits change records,
-documents and the wording of the one reason named above.
+final DEF and netlist byte for byte equal to those of `build/efec`. Later commits change what the
+first paragraph of this section names.
 
 Open (`signoff/pending` holds each with its figure):
 - clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.107 ns and 0.715 ns
