@@ -9,16 +9,20 @@
 # same depth. A register far from its leaf buffer moves to a nearer leaf with room.
 #
 # Clock gates hang their own registers under a subtree split by place, with a buffer beside the gate. The
-# gates and the store macros do not load the main tree: each gate has a feeder beside it on a side root at
-# the core mux (the largest gates directly, the others through hubs), and each store macro a side root
-# behind the trunk's driver and a feeder beside the macro. balance_core_clock_gates (flow/cts_balance.tcl)
-# then pads each gate and each store macro's side root with delay buffers by the placement's estimate.
+# gates and the store macros do not load the main tree: each gate has a feeder beside it, reached from a
+# side root at the core mux through a driver of its own beside the mux (the large far gates directly, the
+# others through hubs), and each store macro a branch of its own behind the trunk's driver: a side root, a
+# store node beside the macro, the macro's feeder and the leaves of its capture registers. The registers in
+# the pin channels between rows of store macros get trees of their own on the nearer half's node.
+# balance_core_clock_gates (flow/cts_balance.tcl) then pads each gate and each store macro's side root
+# with delay buffers by the placement's estimate.
 #
 # The tree is split by count and not by delay, so its registers spread by about 0.6 ns after routing.
-# balance_routed_clock, run by flow/route.tcl on the routed layout's extraction, pads branches so that
-# every register arrives within the window that the store macros' lead leaves under the skew limit, and
-# places each store macro ahead of its capture registers (Specification, sections Store read path and
-# Clock insertion and skew).
+# balance_routed_clock, run by flow/route.tcl on the global routes' estimate and then on the routed
+# layout's extraction, pads branches so that every register arrives within a window below the target, and
+# places each store branch so that its capture registers come with the latest registers and its macro ahead
+# of them (Specification, sections Store read path and Clock insertion and skew). skew_repair, run by
+# flow/eco.tcl, mends the last setup misses by the clock.
 #
 # Sourced by flow/cts.tcl after the placed database is read, and by flow/cts_balance.tcl and
 # flow/route.tcl.
@@ -38,6 +42,17 @@ set clock_tree_sink_reach 400
 # leaf 1.9 mm away whose other registers lay elsewhere, with a leaf of its own tree 0.2 mm away (layout of
 # 4b5b58f)
 set clock_tree_reassign_reach 100
+# a main-tree register whose way to its leaf buffer's parent node is longer than this (um) moves to a leaf
+# with room that at least halves it
+set clock_tree_leaf_way 300
+# a main-tree leaf or node of the level above farther than this (um, Manhattan) from its parent trades
+# parents with a node nearer another parent
+set clock_tree_parent_reach 200
+# a gate with at least this many registers, farther than this from the mux (um, Manhattan), has a driver of
+# its own beside the mux: the key equation's 515, the forney gate's 310, the chien bank's 275 and the error
+# injector's 224 (in the RTL of a93d744); behind a hub the error injector's registers came latest of all
+set clock_tree_large_gate 200
+set clock_tree_far_gate 1000
 
 proc ct_master {name} {
     set master [[ord::get_db] findMaster $name]
@@ -251,11 +266,20 @@ proc ct_nearest {nodes x y} {
 }
 
 # pins {x y iterm} move onto feeders, at most eight pins each, grouped by place; returns {x y input} of the
-# feeders, whose inputs are not yet connected
-proc ct_feed {items prefix} {
+# feeders, whose inputs are not yet connected. Each feeder sits at the middle of its pins, or, given a point
+# `toward` that drives it, at the corner of its pins' box nearest that point, so that the wire from there to
+# each pin runs the shortest way (a feeder in the middle of pins spread over 1.8 mm sent the chien bank's
+# gate 1.2 mm away from the mux and back, in the layout of c138618)
+proc ct_feed {items prefix {toward {}}} {
     set nodes {}
     foreach group [ct_groups $items 8] {
         lassign [ct_centroid $group] x y
+        if {[llength $toward] == 2} {
+            set xs [lsort -real [lmap item $group {lindex $item 0}]]
+            set ys [lsort -real [lmap item $group {lindex $item 1}]]
+            set x [expr {min(max([lindex $toward 0], [lindex $xs 0]), [lindex $xs end])}]
+            set y [expr {min(max([lindex $toward 1], [lindex $ys 0]), [lindex $ys end])}]
+        }
         set feeder [ct_buffer $::clock_tree_buffer $prefix $x $y]
         foreach item $group {
             set iterm [lindex $item 2]
@@ -267,6 +291,42 @@ proc ct_feed {items prefix} {
         lappend nodes [list $x $y [[lindex $feeder 2] findITerm A]]
     }
     return $nodes
+}
+
+# the pin channels between rows of store macros: {x0 y0 x1 y1} in database units, across the macros' span,
+# where two rows lie more than 60 um apart (the narrower gaps between macros back to back hold no registers)
+proc ct_macro_channels {macros} {
+    set block [ord::get_db_block]
+    set units [$block getDefUnits]
+    set boxes {}
+    foreach macro [lsort -unique [lmap iterm $macros {$iterm getInst}]] {
+        set box [$macro getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] == 0} {
+        return {}
+    }
+    set x0 [lindex [lsort -integer [lmap box $boxes {lindex $box 0}]] 0]
+    set x1 [lindex [lsort -integer [lmap box $boxes {lindex $box 2}]] end]
+    # rows: the macros' vertical spans, merged where they touch or overlap
+    set rows {}
+    foreach box [lsort -integer -index 1 $boxes] {
+        lassign $box bx0 by0 bx1 by1
+        if {[llength $rows] > 0 && $by0 <= [lindex $rows end 1]} {
+            lset rows end 1 [expr {max([lindex $rows end 1], $by1)}]
+        } else {
+            lappend rows [list $by0 $by1]
+        }
+    }
+    set channels {}
+    for {set index 1} {$index < [llength $rows]} {incr index} {
+        set low [lindex $rows [expr {$index - 1}] 1]
+        set high [lindex $rows $index 0]
+        if {$high - $low > 60 * $units} {
+            lappend channels [list $x0 $low $x1 $high]
+        }
+    }
+    return $channels
 }
 
 proc build_core_clock_tree {root_net_name store_macro} {
@@ -305,6 +365,54 @@ proc build_core_clock_tree {root_net_name store_macro} {
         error "clock_tree: $root_net_name has no driver"
     }
 
+    # the store's capture registers (STORE.capture*) hang on their macro's branch, below
+    array unset captures
+    set stores [lsort -unique [lmap macro $macros {regsub {\.u_ram\.u_macro$} [[$macro getInst] getName] {}}]]
+    set kept {}
+    foreach item $registers {
+        set name [[[lindex $item 2] getInst] getName]
+        set owner ""
+        foreach store $stores {
+            if {[string first "$store.capture" $name] == 0} {
+                set owner $store
+                break
+            }
+        }
+        if {$owner eq ""} {
+            lappend kept $item
+        } else {
+            lappend captures($owner) $item
+        }
+    }
+    set registers $kept
+    foreach store $stores {
+        if {![info exists captures($store)] || [llength $captures($store)] != 32} {
+            error "clock_tree: store $store has not 32 capture registers on $root_net_name"
+        }
+    }
+
+    # registers in the pin channels between rows of store macros get trees of their own (below)
+    set channels [ct_macro_channels $macros]
+    array unset in_channel
+    set kept {}
+    foreach item $registers {
+        lassign $item x y
+        set found -1
+        for {set index 0} {$index < [llength $channels]} {incr index} {
+            lassign [lindex $channels $index] x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set found $index
+                break
+            }
+        }
+        if {$found < 0} {
+            lappend kept $item
+        } else {
+            lappend in_channel($found) $item
+        }
+    }
+    set registers $kept
+
     set ::ct_main_sinks [lmap item $registers {ct_pin_name [lindex $item 2]}]
 
     # main tree
@@ -326,6 +434,28 @@ proc build_core_clock_tree {root_net_name store_macro} {
     [[lindex $trunk 2] findITerm A] connect $root_net
     foreach half $top {
         [[lindex $half 2] findITerm A] connect [lindex $trunk 3]
+    }
+
+    # channel trees: the registers of each pin channel between rows of store macros, split by place, under a
+    # root in the middle of the channel, on the net of the half's node nearest the channel's end towards the
+    # mux, so that its wire enters the channel from that end. In the main tree these registers' leaves and
+    # nodes had parents across a row of macros, and their registers came up to 0.2 ns after every other
+    # register, past the insertion limit; with the channel roots behind a hub on the trunk, their wires ran
+    # beside the trunk's and made both halves 0.2 ns later (layouts of this flow at a93d744 with the store
+    # branches)
+    foreach index [lsort -integer [array names in_channel]] {
+        set prefix channel$index
+        set nodes [ct_grow_spatial $in_channel($index) 0 $prefix]
+        lassign [ct_centroid $nodes] x y
+        set root [ct_buffer $::clock_tree_buffer ${prefix}_root $x $y]
+        foreach node $nodes {
+            [[lindex $node 2] findITerm A] connect [lindex $root 3]
+        }
+        lassign [lindex $channels $index] x0 y0 x1 y1
+        set end_x [expr {abs($x0 - $mux_x) <= abs($x1 - $mux_x) ? $x0 : $x1}]
+        set half [ct_nearest $top $end_x [expr {($y0 + $y1) / 2}]]
+        [[lindex $root 2] findITerm A] connect [lindex $half 3]
+        puts "clock_tree: channel $index ([lindex $channels $index]): [llength $in_channel($index)] registers, [llength $nodes] nodes below its root on [[lindex $half 2] getName]"
     }
 
     # gated subtrees
@@ -371,36 +501,54 @@ proc build_core_clock_tree {root_net_name store_macro} {
     # pins that join a level do so through feeders of that level, at most eight pins each, grouped by
     # place; a feeder hangs on the nearest node of the level above, or on the trunk
     set ::ct_macro_feeders {}
-    # gates: one side root on the core mux's output, since the gate cells and their subtrees are slower than
-    # the main tree's levels; a feeder beside each gate, and hubs over the feeders so that no driver has
-    # more than eight loads. A feeder in the middle of a group of gates reached the farthest gate through
-    # three repeaters, and the chien bank gate's registers came 0.5 ns after the main tree's (layout of
-    # 4b5b58f). Side roots beside the halves' nodes on the trunk lengthened the trunk by 0.74 mm, and every
-    # register came 0.2 ns later; repeaters on the side root's long wires gained 0.08 ns at the farthest hub;
-    # the four largest gates' feeders on the side root itself, beside four hubs, made that net so slow that
-    # a syndrome gate's registers came 0.8 ns late (routed layouts of this flow with each of those)
+    # gates: a side root on the core mux's output drives, beside the mux, one driver for each long wire: to
+    # the feeder beside each large gate far from the mux (`clock_tree_large_gate`), and to each hub over
+    # the other gates' feeders, eight at most, at the corner of their feeders nearest the mux. One side root
+    # with all the hubs on its net took 0.54 to 0.92 ns to the hubs, and the key equation's registers,
+    # behind a hub, came latest of all, 3.11 ns at the slow corner (layout of c138618). A feeder in the
+    # middle of a group of gates reached the farthest gate through three repeaters, and the chien bank
+    # gate's registers came 0.5 ns after the main tree's (layout of 4b5b58f). Side roots beside the halves'
+    # nodes on the trunk lengthened the trunk by 0.74 mm, and every register came 0.2 ns later; the four
+    # largest gates' feeders on the side root's own net, beside four hubs, made that net so slow that a
+    # syndrome gate's registers came 0.8 ns late (routed layouts of this flow with each of those)
     if {[info exists joins(gate)]} {
         set side [ct_buffer $::clock_tree_buffer side_gate [expr {$mux_x + 20000}] [expr {$mux_y - 20000}]]
         [[lindex $side 2] findITerm A] connect $root_net
+        set large {}
         set nodes {}
         foreach item $joins(gate) {
             lassign $item x y iterm
             set feeder [ct_buffer $::clock_tree_buffer feed_gate $x $y]
+            set gate_name [[$iterm getInst] getName]
             $iterm disconnect
             $iterm connect [lindex $feeder 3]
-            lappend nodes [list $x $y [[lindex $feeder 2] findITerm A]]
+            set node [list $x $y [[lindex $feeder 2] findITerm A]]
+            set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double([$block getDefUnits])}]
+            if {[llength $::ct_gate_sinks($gate_name)] >= $::clock_tree_large_gate && $distance > $::clock_tree_far_gate} {
+                lappend large $node
+                puts "clock_tree: gate $gate_name: a driver of its own beside the mux"
+            } else {
+                lappend nodes $node
+            }
         }
-        while {[llength $nodes] > 8} {
-            set nodes [ct_feed $nodes hub_gate]
+        while {[llength $nodes] > 1 && [llength $nodes] + [llength $large] > 8} {
+            set nodes [ct_feed $nodes hub_gate [list $mux_x $mux_y]]
         }
-        foreach node $nodes {
-            [lindex $node 2] connect [lindex $side 3]
+        foreach node [concat $large $nodes] {
+            set driver [ct_buffer $::clock_tree_buffer side_gate [expr {$mux_x + 20000}] [expr {$mux_y - 20000}]]
+            [[lindex $driver 2] findITerm A] connect [lindex $side 3]
+            [lindex $node 2] connect [lindex $driver 3]
         }
     }
     # store macros: each macro has a side root of its own, beside the trunk's driver and behind it, so that
     # its delay buffers go in front of the side root, by the mux, and the side root drives the long wire to
-    # the macro's feeder, so that each macro is padded on its own. Hubs on the trunk keep every driver within
-    # eight loads
+    # a store node beside the macro, so that each macro is padded on its own. The store node drives the
+    # macro's feeder and the leaves of the macro's 32 capture registers, so that the macro's lead over its
+    # capture registers is set beside the macro, and the two clocks part there rather than at the trunk,
+    # which gives the read path back most of the 5% derates of the two branches. In the main tree, the capture
+    # registers' leaves held other registers, which came as late as the capture registers, 0.4 ns after their
+    # neighbours, and paths from them missed setup by up to 0.2 ns (layout of this flow at a93d744 with the
+    # side roots of its own for the large gates). Hubs on the trunk keep every driver within eight loads
     if {[info exists joins(macro)]} {
         array unset by_macro
         foreach item $joins(macro) {
@@ -416,24 +564,43 @@ proc build_core_clock_tree {root_net_name store_macro} {
         set index 0
         foreach name $macro_names {
             set group $by_macro($name)
+            set store [regsub {\.u_ram\.u_macro$} $name {}]
             set hub [lindex $hubs [expr {$index / 8}]]
             incr index
             lassign [ct_centroid $group] x y
             set side [ct_buffer $::clock_tree_buffer side_macro [expr {$mux_x + 20000}] [expr {$mux_y + 20000}]]
             [[lindex $side 2] findITerm A] connect [lindex $hub 3]
+            lassign [ct_centroid [concat $group $captures($store)]] node_x node_y
+            set node [ct_buffer $::clock_tree_buffer store_node $node_x $node_y]
+            [[lindex $node 2] findITerm A] connect [lindex $side 3]
             set feeder [ct_buffer $::clock_tree_buffer feed_macro $x $y]
-            [[lindex $feeder 2] findITerm A] connect [lindex $side 3]
+            [[lindex $feeder 2] findITerm A] connect [lindex $node 3]
             foreach item $group {
                 set iterm [lindex $item 2]
                 $iterm disconnect
                 $iterm connect [lindex $feeder 3]
             }
+            # the capture leaves start three delay buffers (about 0.4 ns) behind the store node, so that the
+            # tree stage's repairs find the read path as the balance will leave it: without them, that
+            # path missed by 0.46 ns there and the repairs stopped with 488 endpoints unmet (layout of this
+            # flow at a93d744 with the store branches)
+            foreach part [ct_groups $captures($store) $::clock_tree_leaf_size] {
+                set leaf [ct_leaf $part 0 capture]
+                [[lindex $leaf 2] findITerm A] connect [lindex $node 3]
+                ct_pad [[lindex $leaf 2] findITerm A] 3 sg13g2_buf_4
+            }
             lappend ::ct_macro_feeders [list [[lindex $side 2] getName] [lmap item $group {ct_pin_name [lindex $item 2]}]]
         }
     }
     foreach prefix [lsort [array names ::ct_leaves]] {
+        if {$prefix eq "capture"} {
+            continue
+        }
         ct_reassign_sinks $::ct_leaves($prefix) $::clock_tree_leaf_size $::clock_tree_reassign_reach
     }
+    set ::ct_leaves(core) [ct_reassign_far_leaves $::ct_leaves(core) $::clock_tree_leaf_size $::clock_tree_leaf_way]
+    ct_trade_parents $::ct_leaves(core) $::clock_tree_parent_reach
+    ct_trade_parents $ct_nodes(core,[lindex $levels end-1]) $::clock_tree_parent_reach
     ct_reach_far_sinks $ct_nets $::clock_tree_sink_reach
     puts "clock_tree: $ct_count buffers"
 
@@ -446,6 +613,160 @@ proc build_core_clock_tree {root_net_name store_macro} {
         }
     }
     return $upper
+}
+
+# Manhattan distance of two points {x y}, in um
+proc ct_gap {a b units} {
+    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($units)}]
+}
+
+# nodes: {x y inst net} of one level of the main tree. A node farther than `reach` um from its parent node
+# moves to a nearer parent with room, or trades parents with a node of a nearer parent, where that brings
+# the longer of the wires down by at least a quarter. The median split by count put leaves across a row of store macros from their
+# parent, 287 um and more, and their registers came 0.1 ns after every other register, past the insertion
+# limit (layout of this flow at a93d744 with the store branches)
+proc ct_trade_parents {nodes reach} {
+    set units [[ord::get_db_block] getDefUnits]
+    foreach node $nodes {
+        set inst [lindex $node 2]
+        set net [[$inst findITerm A] getNet]
+        set parent_of($inst) $net
+        lappend children($net) $inst
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set place($net) [ct_pin_xy $term]
+            }
+        }
+        set spot($inst) [lrange $node 0 1]
+    }
+    set traded 0
+    foreach node $nodes {
+        set inst [lindex $node 2]
+        set net $parent_of($inst)
+        set far [ct_gap $spot($inst) $place($net) $units]
+        if {$far <= $reach} {
+            continue
+        }
+        set best {}
+        set best_far [expr {$far * 0.75}]
+        foreach other [array names children] {
+            if {$other eq $net || [ct_gap $spot($inst) $place($other) $units] >= $best_far} {
+                continue
+            }
+            # a parent with room takes the node alone
+            if {[llength $children($other)] < $::clock_tree_leaf_size && [llength $children($net)] > 1} {
+                set best [list $other ""]
+                set best_far [ct_gap $spot($inst) $place($other) $units]
+                continue
+            }
+            foreach peer $children($other) {
+                set longer [expr {max([ct_gap $spot($inst) $place($other) $units], [ct_gap $spot($peer) $place($net) $units])}]
+                if {$longer < $best_far} {
+                    set best [list $other $peer]
+                    set best_far $longer
+                }
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        lassign $best other peer
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $other
+        set parent_of($inst) $other
+        set index [lsearch -exact $children($net) $inst]
+        if {$peer eq ""} {
+            set children($net) [lreplace $children($net) $index $index]
+            lappend children($other) $inst
+            puts [format "clock_tree: %s moves to a parent with room: %.0f um to its parent, now %.0f" [$inst getName] $far $best_far]
+        } else {
+            [$peer findITerm A] disconnect
+            [$peer findITerm A] connect $net
+            set parent_of($peer) $net
+            set children($net) [lreplace $children($net) $index $index $peer]
+            set index [lsearch -exact $children($other) $peer]
+            set children($other) [lreplace $children($other) $index $index $inst]
+            puts [format "clock_tree: %s trades parents with %s: %.0f um to its parent, now %.0f" [$inst getName] [$peer getName] $far $best_far]
+        }
+        incr traded
+    }
+    return $traded
+}
+
+# leaves: nodes {x y inst net} of one tree's leaf level. A register whose way to its leaf buffer's parent
+# node, through the leaf, is longer than `reach` um moves to the leaf with room that gives it the shortest
+# such way, where that is at most half as long; a leaf left without registers goes. The median split put
+# a leaf of seven registers of store macro 7 567 um from its parent, across a macro row, and its registers
+# came 0.1 ns after every other register, past the insertion limit (layout of this flow at a93d744 with
+# the side roots of its own for the large gates)
+proc ct_reassign_far_leaves {leaves size reach} {
+    set units [[ord::get_db_block] getDefUnits]
+    set far {}
+    foreach leaf $leaves {
+        lassign $leaf lx ly inst net
+        set driver ""
+        foreach term [[[$inst findITerm A] getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        lassign [ct_pin_xy $driver] px py
+        set up($inst) [expr {(abs($px - $lx) + abs($py - $ly)) / double($units)}]
+        set count($inst) 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            incr count($inst)
+            lassign [ct_pin_xy $term] x y
+            set way [expr {(abs($x - $lx) + abs($y - $ly)) / double($units) + $up($inst)}]
+            if {$way > $reach} {
+                lappend far [list $way $x $y $term $inst]
+            }
+        }
+    }
+    set moved 0
+    foreach item [lsort -real -decreasing -index 0 $far] {
+        lassign $item way x y term from
+        set best {}
+        set best_way $way
+        foreach leaf $leaves {
+            lassign $leaf lx ly inst net
+            if {$inst eq $from || $count($inst) >= $size || $count($inst) == 0} {
+                continue
+            }
+            set candidate [expr {(abs($x - $lx) + abs($y - $ly)) / double($units) + $up($inst)}]
+            if {$candidate < $best_way} {
+                set best $leaf
+                set best_way $candidate
+            }
+        }
+        if {$best eq "" || $best_way > $way / 2} {
+            continue
+        }
+        $term disconnect
+        $term connect [lindex $best 3]
+        incr count($from) -1
+        incr count([lindex $best 2])
+        incr moved
+        puts [format "clock_tree: %s moves from a way of %.0f um to %.0f um to its leaf's parent" [ct_pin_name $term] $way $best_way]
+    }
+    # leaves left without registers go
+    set kept {}
+    foreach leaf $leaves {
+        lassign $leaf lx ly inst net
+        if {$count($inst) > 0} {
+            lappend kept $leaf
+            continue
+        }
+        [$inst findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        set index [lsearch -exact $::ct_nets $net]
+        set ::ct_nets [lreplace $::ct_nets $index $index]
+        odb::dbNet_destroy $net
+        puts "clock_tree: leaf [lindex $leaf 2] left without registers goes"
+    }
+    return $kept
 }
 
 # leaves: nodes {x y inst net} of one tree's leaf level. Sinks farther than `reach` um from their leaf
@@ -627,7 +948,13 @@ proc ct_collect {root_net_name} {
     }
     foreach inst [$block getInsts] {
         if {[string match side_macro_* [$inst getName]]} {
-            lappend ::ct_macro_feeders [list [$inst getName] [lmap sink [ct_sinks_below [[$inst findITerm X] getNet]] {ct_pin_name $sink}]]
+            set pins {}
+            foreach sink [ct_sinks_below [[$inst findITerm X] getNet]] {
+                if {[[[$sink getInst] getMaster] isBlock]} {
+                    lappend pins [ct_pin_name $sink]
+                }
+            }
+            lappend ::ct_macro_feeders [list [$inst getName] $pins]
         }
     }
     # the nodes of the main tree's upper levels, each with the registers below it: the two halves on the
@@ -934,7 +1261,9 @@ proc ct_latest_below {name store_macro} {
         set child_name [lindex $child 0]
         set ::ctw_parent($child_name) $name
         ct_latest_below $child_name $store_macro
-        if {$::ctw_latest($child_name) eq ""} {
+        # the store branches' capture registers are placed with their macros (ct_place_store_macros), not
+        # with the main tree's registers above them
+        if {$::ctw_latest($child_name) eq "" || [regexp {^(hub|side)_macro_} $child_name]} {
             continue
         }
         if {$latest eq "" || $::ctw_latest($child_name) > $latest} {
@@ -953,6 +1282,12 @@ proc ct_latest_below {name store_macro} {
 # negative where the latest comes after the limit
 proc ct_pad_count {early late floor limit pad_delay top} {
     if {$late > $limit} {
+        # a node whose registers spread wider than the window keeps its delay buffers where its latest
+        # comes less than half a delay buffer late: moved down to its earlier branches, they came back up
+        # to 0.25 ns later than foreseen (layout of this flow at a93d744 with the store branches)
+        if {$late - $limit < $pad_delay / 2 && $early - $pad_delay < $floor} {
+            return 0
+        }
         return [expr {-int(ceil(($late - $limit) / $pad_delay))}]
     }
     set allowed [expr {int(floor(($limit - $late) / $pad_delay))}]
@@ -976,19 +1311,42 @@ proc ct_shift_below {name shift floor limit pad_cell pad_delay} {
     set moved 0
     foreach child $::ctw_children($name) {
         lassign $child child_name input
-        if {$::ctw_latest($child_name) eq ""} {
+        if {$::ctw_latest($child_name) eq "" || [regexp {^(hub|side)_macro_} $child_name]} {
             continue
         }
         set early [expr {$::ctw_earliest($child_name) + $shift}]
         set late [expr {$::ctw_latest($child_name) + $shift}]
         set top [info exists ::ctw_top($child_name)]
-        set done [ct_shift $input [ct_pad_count $early $late $floor $limit $pad_delay $top] $pad_cell]
+        set leaf [expr {[llength $::ctw_children($child_name)] == 0}]
+        if {$top && $leaf && $late <= $limit && $::ct_local != 2} {
+            # a capture leaf: the count of delay buffers and the leaf's size together that come nearest to
+            # the limit without passing it. Counted first and sized after, a leaf already at its slowest
+            # size stayed up to one delay buffer (0.145 ns) below the limit (layout of c138618)
+            lassign [ct_top_leaf $child_name [expr {$limit - $late}] $pad_delay] count size
+            set done [ct_shift $input $count $pad_cell]
+            incr moved [expr {abs($done)}]
+            set change [ct_set_leaf_size $child_name $size]
+            if {$change != 0} {
+                incr moved
+            }
+            set ::ctw_shift($child_name) [expr {$shift + $done * $pad_delay + $change}]
+            incr moved [ct_shift_below $child_name $::ctw_shift($child_name) $floor $limit $pad_cell $pad_delay]
+            continue
+        }
+        set count [ct_pad_count $early $late $floor $limit $pad_delay $top]
+        # in the closing rounds only leaves gain delay buffers: a buffer in front of a node above them cuts a
+        # long net, which the router then lays anew, and moved its branch by up to twice the buffer's delay
+        # (layout of this flow at a93d744 with the store branches)
+        if {($::ct_local == 1 && $count > 0 && !$leaf) || ($::ct_local == 2 && $count > 0)} {
+            set count 0
+        }
+        set done [ct_shift $input $count $pad_cell]
         incr moved [expr {abs($done)}]
         set ::ctw_shift($child_name) [expr {$shift + $done * $pad_delay}]
         # a capture leaf takes up what is left below the limit by its own size; a leaf after the limit
         # takes its fastest size
         set room [expr {$limit - $late - $done * $pad_delay}]
-        if {[llength $::ctw_children($child_name)] == 0 && ($top || $room < 0)} {
+        if {$leaf && ($top || $room < 0)} {
             set change [ct_size_leaf $child_name $room]
             if {$change != 0} {
                 incr moved
@@ -1047,65 +1405,156 @@ proc ct_size_leaf {name room} {
     return [expr {$::ct_leaf_delay($best) - $::ct_leaf_delay($cell)}]
 }
 
+# the count of delay buffers (none or more) and the leaf size whose delays together come nearest to `room`
+# ns later than the leaf's present arrival without passing it; returns {count size}
+proc ct_top_leaf {name room pad_delay} {
+    set cell [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {![info exists ::ct_leaf_delay($cell)]} {
+        return [list [expr {int(floor($room / $pad_delay))}] $cell]
+    }
+    set best [list 0 $cell 0.0]
+    foreach size [lsort [array names ::ct_leaf_delay]] {
+        set extra [expr {$::ct_leaf_delay($size) - $::ct_leaf_delay($cell)}]
+        if {$extra > $room + 0.001} {
+            continue
+        }
+        set count [expr {int(floor(($room - $extra + 0.001) / $pad_delay))}]
+        set value [expr {$count * $pad_delay + $extra}]
+        if {$value > [lindex $best 2] + 0.001} {
+            set best [list $count $size $value]
+        }
+    }
+    return [lrange $best 0 1]
+}
+
+# gives a leaf buffer the size named; returns the change of delay foreseen
+proc ct_set_leaf_size {name size} {
+    set inst [[ord::get_db_block] findInst $name]
+    set cell [[$inst getMaster] getName]
+    if {$size eq $cell} {
+        return 0.0
+    }
+    $inst swapMaster [ct_master $size]
+    lappend ::ct_touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+    return [expr {$::ct_leaf_delay($size) - $::ct_leaf_delay($cell)}]
+}
+
 # delay of a store macro's feeder at each size against the largest, at the slow corner with the feeder's
 # load of two macro clock pins and their wires (Liberty tables of the kit's slow corner, about 0.1 pF)
 array set ct_feeder_delay {sg13g2_buf_16 0.0 sg13g2_buf_8 0.03 sg13g2_buf_4 0.12}
 
-# each store macro comes `capture_lead` before the earliest of its capture registers (::ctw_captures), by
-# the arrivals foreseen after ct_shift_below, or as little earlier as delay buffers in front of its side root
-# and the size of its feeder allow; where it cannot come that early, its capture registers' leaves get
-# further delay buffers. Returns the number of delay buffers moved
-proc ct_place_store_macros {capture_lead pad_cell pad_delay} {
+# each store branch (side root at the mux, store node beside the macro, the macro's feeder and the leaves of
+# its capture registers) as one: delay buffers in front of the side root move the whole branch so that its
+# latest capture leaf comes within one delay buffer below `limit`; each capture leaf then comes as near the
+# limit as delay buffers and its size take it (ct_top_leaf); the macro comes `capture_lead` before the
+# earliest capture register, but no earlier than `earliest_macro`, which bounds the skew against the
+# latest registers, and never less than `min_lead` before it, which its read path needs, by delay buffers in
+# front of its feeder and the feeder's size (where `resize` allows). Where the macro cannot come that
+# early, the capture leaves get further delay buffers. Rounded down to the lead, with the capture registers
+# in the main tree's leaves, the macros came up to 0.16 ns earlier than wanted and set a skew of 0.715 ns
+# (layout of c138618). Returns the number of delay buffers moved
+proc ct_place_store_macros {capture_lead min_lead earliest_macro limit pad_cell pad_delay resize} {
     set block [ord::get_db_block]
     set moved 0
+    # capture leaves aimed at the limit itself came up to 0.03 ns after it and were the latest sinks (layout
+    # of this flow at a93d744 with the store branches): they aim 0.03 ns below it
+    set capture_limit [expr {$limit - 0.03}]
     foreach macro_pin [lsort $::ctw_stores] {
         if {![regexp {^(.*)\.u_ram\.u_macro/B_CLK$} $macro_pin all store]} {
             continue
         }
-        array unset leaf_earliest
-        set earliest ""
+        set feeder [$block findInst $::ctw_parent($macro_pin)]
+        set node $::ctw_parent([$feeder getName])
+        set side [$block findInst $::ctw_parent($node)]
+        if {![string match side_macro_* [$side getName]]} {
+            error "clock_tree: store macro $store is not behind a side root of its own"
+        }
+        # capture leaves, their earliest and latest capture register now
+        array unset leaf_early
+        array unset leaf_late
         foreach pin $::ctw_captures($store) {
             set leaf $::ctw_parent($pin)
-            set arrival [expr {$::ctw_arrival($pin) + $::ctw_shift($leaf)}]
-            if {![info exists leaf_earliest($leaf)] || $arrival < $leaf_earliest($leaf)} {
-                set leaf_earliest($leaf) $arrival
+            if {$::ctw_parent($leaf) ne $node} {
+                error "clock_tree: capture register $pin is not on a leaf of its store node $node"
             }
-            if {$earliest eq "" || $arrival < $earliest} {
-                set earliest $arrival
+            set arrival $::ctw_arrival($pin)
+            if {![info exists leaf_early($leaf)] || $arrival < $leaf_early($leaf)} {
+                set leaf_early($leaf) $arrival
+            }
+            if {![info exists leaf_late($leaf)] || $arrival > $leaf_late($leaf)} {
+                set leaf_late($leaf) $arrival
             }
         }
-        set feeder [$block findInst $::ctw_parent($macro_pin)]
-        set side [$block findInst $::ctw_parent([$feeder getName])]
+        set latest [lindex [lsort -real [lmap leaf [array names leaf_late] {set leaf_late($leaf)}]] end]
+        # the whole branch: its latest capture leaf within one delay buffer below the capture limit
+        set count [expr {int(floor(($capture_limit - $latest) / $pad_delay))}]
+        if {$::ct_local == 2 && $count > 0} {
+            set count 0
+        }
+        # a branch whose latest capture leaf comes less than half a delay buffer late keeps its delay
+        # buffers: losing one for 0.01 ns, three branches' macros came 0.63 ns before the latest register
+        # (layout of this flow at a93d744 with the store branches)
+        if {$count < 0 && $latest - $capture_limit < $pad_delay / 2} {
+            set count 0
+        }
+        set group [ct_shift [$side findITerm A] $count $pad_cell]
+        incr moved [expr {abs($group)}]
+        set shift [expr {$group * $pad_delay}]
+        # each capture leaf as near the limit as it goes
+        set earliest ""
+        foreach leaf [lsort [array names leaf_late]] {
+            set room [expr {$capture_limit - $leaf_late($leaf) - $shift}]
+            set change 0.0
+            if {$room >= 0 && $::ct_local != 2} {
+                lassign [ct_top_leaf $leaf $room $pad_delay] pads size
+                set done [ct_shift [[$block findInst $leaf] findITerm A] $pads $pad_cell]
+                incr moved [expr {abs($done)}]
+                set change [expr {$done * $pad_delay + [ct_set_leaf_size $leaf $size]}]
+            }
+            set ::ctw_shift($leaf) [expr {$shift + $change}]
+            set early [expr {$leaf_early($leaf) + $::ctw_shift($leaf)}]
+            if {$earliest eq "" || $early < $earliest} {
+                set earliest $early
+            }
+        }
+        # the macro, by delay buffers in front of its feeder and its size
         set cell [[$feeder getMaster] getName]
-        set base [expr {$::ctw_arrival($macro_pin) - $::ct_feeder_delay($cell)}]
-        set wanted [expr {$earliest - $capture_lead}]
-        # the size and the count of delay buffers that come nearest to the wanted arrival without passing it
+        set base [expr {$::ctw_arrival($macro_pin) + $shift - $::ct_feeder_delay($cell)}]
+        set wanted [expr {max($earliest - $capture_lead, $earliest_macro)}]
+        set highest [expr {$earliest - $min_lead}]
+        set sizes [expr {$resize ? [lsort [array names ::ct_feeder_delay]] : [list $cell]}]
         set best ""
-        foreach size [lsort [array names ::ct_feeder_delay]] {
-            set count [expr {int(floor(($wanted - $base - $::ct_feeder_delay($size)) / $pad_delay))}]
-            set value [expr {$base + $::ct_feeder_delay($size) + $count * $pad_delay}]
-            if {$best eq "" || $value > [lindex $best 2] + 0.001} {
-                set best [list $size $count $value]
+        foreach size $sizes {
+            set raw [expr {($wanted - $base - $::ct_feeder_delay($size)) / $pad_delay}]
+            set below [expr {int(floor(($highest - $base - $::ct_feeder_delay($size)) / $pad_delay))}]
+            foreach count [list [expr {int(floor($raw))}] [expr {int(ceil($raw))}] $below] {
+                set count [expr {min($count, $below)}]
+                set value [expr {$base + $::ct_feeder_delay($size) + $count * $pad_delay}]
+                set miss [expr {abs($value - $wanted)}]
+                if {$best eq "" || $miss < [lindex $best 3] - 0.001} {
+                    set best [list $size $count $value $miss]
+                }
             }
         }
         lassign $best size count value
-        set done [ct_shift [$side findITerm A] $count $pad_cell]
+        set done [ct_shift [$feeder findITerm A] $count $pad_cell]
         incr moved [expr {abs($done)}]
         if {$size ne $cell} {
             $feeder swapMaster [ct_master $size]
             lappend ::ct_touched [[$feeder findITerm A] getNet] [[$feeder findITerm X] getNet]
+            incr moved
         }
         set macro_arrival [expr {$base + $::ct_feeder_delay($size) + $done * $pad_delay}]
-        puts [format "clock_tree: store macro %s at %.3f ns, wanted %.3f (capture registers from %.3f): %+d delay buffers, feeder %s" \
-            $store $macro_arrival $wanted $earliest $done $size]
-        foreach leaf [lsort [array names leaf_earliest]] {
-            set count [expr {int(ceil(($macro_arrival + $capture_lead - $leaf_earliest($leaf) - 0.005) / $pad_delay))}]
+        puts [format "clock_tree: store %s: branch %+d delay buffers; capture registers from %.3f ns; macro at %.3f ns, wanted %.3f, at most %.3f: %+d delay buffers, feeder %s" \
+            $store $group $earliest $macro_arrival $wanted $highest $done $size]
+        # where the feeder has no delay buffers left to lose, the capture leaves wait
+        foreach leaf [lsort [array names leaf_early]] {
+            set early [expr {$leaf_early($leaf) + $::ctw_shift($leaf)}]
+            set count [expr {int(ceil(($macro_arrival + $min_lead - $early - 0.005) / $pad_delay))}]
             if {$count > 0} {
                 ct_pad [[$block findInst $leaf] findITerm A] $count $pad_cell
-                set ::ctw_shift($leaf) [expr {$::ctw_shift($leaf) + $count * $pad_delay}]
                 incr moved $count
-                puts [format "clock_tree: capture leaf %s of %s at %.3f ns: +%d delay buffers" $leaf $store \
-                    $leaf_earliest($leaf) $count]
+                puts [format "clock_tree: capture leaf %s of %s at %.3f ns: +%d delay buffers" $leaf $store $early $count]
             }
         }
     }
@@ -1117,11 +1566,14 @@ proc ct_place_store_macros {capture_lead pad_cell pad_delay} {
 # thousand registers arrive, at most `latest`. Delay buffers go in front of tree nodes from the top down so
 # that every register arrives between `spread` before the target and `margin` before it, the capture
 # registers of the store as late as they may (ct_shift_below); then each store macro is placed
-# `capture_lead` ahead of its capture registers (ct_place_store_macros), which is what sets the skew: the
-# macros come earliest. Each delay buffer and each net that it cuts moves its branch a little more than
-# foreseen, so that a first round keeps a margin below the target and later rounds close in. Returns the
-# number of delay buffers added or removed and of buffers resized; the caller places and routes them.
-proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_lead latest margin spread} {
+# `capture_lead` ahead of its capture registers, but no earlier than `skew` before the target and never
+# less than `min_lead` ahead (ct_place_store_macros), which is what sets the skew: the macros come
+# earliest. Each delay buffer and each net that it cuts moves its branch a little more than foreseen, so
+# that a first round keeps a margin below the target and later rounds close in; with `resize` 0 no macro
+# feeder changes size, which would reroute its long wire. Returns the number of delay buffers added or
+# removed and of buffers resized; the caller places and routes them.
+proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_lead min_lead skew latest margin spread resize {local 0}} {
+    set ::ct_local $local
     foreach name {sinks children latest earliest arrival parent shift top captures} {
         array unset ::ctw_$name
     }
@@ -1141,6 +1593,7 @@ proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_
     }
     set quantile [lindex $arrivals [expr {min($count - 1, int($count * 0.999))}]]
     set target [expr {min($quantile, $latest)}]
+    set ::ct_target $target
     puts [format "clock_tree: %d registers from %.3f to %.3f ns, 99.9%% by %.3f ns; target %.3f ns" \
         $count [lindex $arrivals 0] [lindex $arrivals end] $quantile $target]
     foreach register [lrange $registers end-19 end] {
@@ -1178,7 +1631,125 @@ proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_
     }
     puts "clock_tree: [array size ::ctw_top] leaves of capture registers"
     set moved [ct_shift_below root 0.0 [expr {$target - $spread}] [expr {$target - $margin}] $pad_cell $pad_delay]
-    incr moved [ct_place_store_macros $capture_lead $pad_cell $pad_delay]
+    # the store branches follow the latest register as it is now, where that lies after the target: their
+    # capture registers come just below it and their macros within `skew` of it. Held to the target while
+    # the latest registers came 0.07 ns after it, two store branches lost a delay buffer in the last round
+    # and their macros came 0.76 ns before the latest register (layout of this flow at a93d744 with the
+    # store branches)
+    set top_arrival [expr {max($target, [lindex $arrivals end])}]
+    incr moved [ct_place_store_macros $capture_lead $min_lead [expr {$top_arrival - $skew}] [expr {$top_arrival - $margin}] $pad_cell $pad_delay $resize]
     puts "clock_tree: $moved delay buffers moved"
+    return $moved
+}
+
+# setup misses mended by the clock, on the routed layout with its parasitics loaded: the leaf buffer that
+# clocks each failing path's capturing register gets one delay buffer of `pad_delay` in front of it, or,
+# where that cannot be, the leaf of its launching register loses one that it has. Either only where every
+# register on that leaf keeps `hold_margin` or `setup_margin` ns of slack beyond the buffer's delay on the
+# checks that the move worsens (hold at inputs and setup of launched paths for a later clock, setup at inputs and hold of
+# launched paths for an earlier one), and stays within `latest` ns of clock arrival at the slow corner.
+# Returns the number of leaves moved
+proc ct_leaf_of {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || $clock eq "" || [$clock getNet] eq "NULL"} {
+        return ""
+    }
+    foreach term [[$clock getNet] getITerms] {
+        if {[$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+            return [[$term getInst] getName]
+        }
+    }
+    return ""
+}
+
+# why a leaf may not move by `shift` ns (positive: later), or "" where it may
+proc ct_leaf_blocked {name shift hold_margin setup_margin latest} {
+    set leaf [[ord::get_db_block] findInst $name]
+    foreach term [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return "drives [$inst getName]"
+        }
+        set arrival [ct_arrival [ct_pin_name $term]]
+        if {$arrival eq "" || $arrival + $shift > $latest} {
+            return "[ct_pin_name $term] at $arrival ns"
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                continue
+            }
+            set input [expr {[get_property $pin direction] eq "input"}]
+            # a later clock worsens hold at inputs and setup after outputs; an earlier one the others
+            set check [expr {$input == ($shift > 0) ? "slack_min" : "slack_max"}]
+            set margin [expr {$check eq "slack_min" ? $hold_margin : $setup_margin}]
+            set slack [get_property $pin $check]
+            if {$slack ne "" && [string is double -strict $slack] && $slack < abs($shift) + $margin} {
+                return "[get_full_name $pin] with $slack ns"
+            }
+        }
+    }
+    return ""
+}
+
+proc skew_repair {pad_cell pad_delay hold_margin setup_margin latest} {
+    set total 0
+    set done {}
+    # twice, the second time on the timing of the first's moves (the timer estimates the nets that they cut)
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set moved [ct_skew_pass $pad_cell $pad_delay $hold_margin $setup_margin $latest done]
+        incr total $moved
+        if {$moved == 0} {
+            break
+        }
+    }
+    return $total
+}
+
+proc ct_skew_pass {pad_cell pad_delay hold_margin setup_margin latest done_name} {
+    upvar $done_name done
+    set block [ord::get_db_block]
+    set moved 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $end endpoint]
+        set start [get_property $end startpoint]
+        if {[get_property $pin is_port] || [get_property $start is_port]} {
+            continue
+        }
+        set capture [ct_leaf_of [[sta::sta_to_db_pin $pin] getInst]]
+        set launch [ct_leaf_of [[sta::sta_to_db_pin $start] getInst]]
+        if {$capture eq "" || $capture in $done || $launch in $done} {
+            continue
+        }
+        set reason [ct_leaf_blocked $capture $pad_delay $hold_margin $setup_margin $latest]
+        if {$reason eq ""} {
+            ct_pad [[$block findInst $capture] findITerm A] 1 $pad_cell
+            lappend done $capture
+            incr moved
+            puts "skew_repair: [get_full_name $pin]: its leaf $capture delayed by one delay buffer"
+            continue
+        }
+        set why "leaf $capture kept: $reason"
+        if {$launch ne ""} {
+            set reason [ct_leaf_blocked $launch -$pad_delay $hold_margin $setup_margin $latest]
+            if {$reason eq ""} {
+                if {[ct_unpad [[$block findInst $launch] findITerm A] 1] == 1} {
+                    lappend done $launch
+                    incr moved
+                    puts "skew_repair: [get_full_name $pin]: $why; the launching leaf $launch one delay buffer earlier"
+                    continue
+                }
+                set reason "no delay buffer in front of it"
+            }
+            append why "; launching leaf $launch kept: $reason"
+        }
+        puts "skew_repair: [get_full_name $pin]: $why"
+    }
+    if {$moved > 0} {
+        global_connect
+    }
+    puts "skew_repair: $moved leaves moved"
     return $moved
 }

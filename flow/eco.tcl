@@ -35,15 +35,34 @@ repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 eco_route_changes $build/reports/5_eco_congestion.rpt
 
-# a second pass on the routed repairs' own extraction: the hold repair above, timed on estimates for the
-# nets that it changed, left an end of the BCH lists 0.09 ns short of setup once routed (build efec36)
+# further passes on the routed repairs' own extraction, up to three, while setup misses remain: the hold
+# repair above, timed on estimates for the nets that it changed, left an end of the BCH lists 0.09 ns short
+# of setup once routed (build efec36). Ahead of a pass's repairs, the misses are mended by the clock where
+# they can be: the leaf buffer of each failing register gets one delay buffer in front of it where every
+# register on the leaf keeps 0.02 ns of hold at its inputs and 0.01 ns of setup on the paths that it
+# launches beyond the buffer's delay (the repairs after it work on what is left) and stays within 2.96 ns
+# of clock arrival, 0.04 ns below the insertion limit; where it cannot, the launching register's leaf
+# loses a delay buffer under the converse checks (skew_repair in flow/clock_tree.tcl). The balance of the
+# routed tree leaves registers up to 0.25 ns apart, and with the derates a deep path from a late register
+# to an early one missed by up to 0.38 ns, which no repair of its logic mended (layouts of this flow at
+# a93d744 with the store branches). The hold repair after it mends what the moved clocks took from hold
 extract_corner_parasitics $build/5_eco_2.spef
-if {[sta::worst_slack_cmd max] < 0} {
+source flow/clock_tree.tcl
+# up to three such passes, while setup misses remain
+for {set pass 2} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+    set ::ct_touched {}
     global_route -start_incremental
+    skew_repair sg13g2_buf_4 0.145 0.02 0.01 2.96
+    foreach net [lsort -unique $::ct_touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_placement
     tool_step eco_setup
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
-    eco_route_changes $build/reports/5_eco_congestion_2.rpt
+    eco_route_changes $build/reports/5_eco_congestion_$pass.rpt
     extract_corner_parasitics $build/5_eco_2.spef
 }
 write_db $build/5_route_eco.odb
