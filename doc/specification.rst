@@ -702,15 +702,17 @@ Store read path
 
 The macro gives its read data 6.62 ns after its clock at the slow corner (0.15 ns clock slew, 7.5 fF
 load), 6.95 ns with the 5% derate. With the scan flop's setup of about 0.32 ns and 0.223 ns of uncertainty
-the path needs 7.49 ns against 7.44 ns, so it fails by 0.05 ns with balanced clocks. A macro's clock and
-its capture registers' clocks part at the trunk buffer, so that 1.5 to 2 ns of each is derated by 5% the
-opposite way, and after routing the capture flops' setup grows with the slower edges at their data pins.
-By the flow's extraction at the slow corner in ``otu3``, a macro 0.42 ns ahead of its earliest capture
-register missed the read path by 0.07 ns, and one 0.52 ns ahead met it by 0.10 ns (``runs/013``). The
-clock tree therefore clocks each of the ten store macros 0.5 ns ahead of the earliest of its own capture
-registers, by the extraction of the routed layout (section Clock insertion and skew); the 0.2 ns of the
-first plan, from a budget without these effects, is not enough. The store macros' clock pins hang on
-feeders of their own, each behind a side root of its own off the trunk buffer, padded with delay buffers.
+the path needs 7.49 ns against 7.44 ns, so it fails by 0.05 ns with balanced clocks. Where a macro's clock
+and its capture registers' clocks part at the trunk buffer, 1.5 to 2 ns of each is derated by 5% the
+opposite way: by the flow's extraction at the slow corner in ``otu3``, a macro 0.42 ns ahead of its earliest
+capture register then missed the read path by 0.07 ns, and one 0.52 ns ahead met it by 0.10 ns
+(``runs/013``). Each store macro therefore has a branch of its own: a side root beside the core mux drives
+a store node beside the macro, which drives the macro's feeder and the leaves of its 32 capture registers,
+so that the two clocks part beside the macro and the read path gets most of the derates back. With the
+clocks parting there, a macro 0.50 ns ahead met the read path by 0.17 ns (``runs/014``); the clock tree
+clocks each macro 0.42 ns ahead of the earliest of its capture registers where the skew limit allows, and
+never less than 0.37 ns ahead, by the extraction of the routed layout (section Clock insertion and skew).
+The 0.2 ns of the first plan, from a budget without these effects, is not enough.
 No logic may sit between a macro's read data and its capture register. Clocking the macros early improves
 the hold of the read path and costs setup only on the write and address paths, which are register to macro
 with no logic.
@@ -734,14 +736,11 @@ both functional modes:
 * muxes, trunk, tree and s/2 stay within 3.0 ns, so 2.6 + s/2 <= 3.0,
 * a plus the spread of the registers after the earliest capture register stays within 0.6 ns.
 
-The first plan took a = 0.2 ns, which left s <= 0.4 ns. The read path needs a = 0.5 ns after routing
-(section Store read path), which leaves 0.1 ns: the capture registers must come with the latest registers.
-With this tree neither sum holds yet (``runs/013``): the gated subtrees of the key equation, whose 515
-registers lie thin over half the die, and of the Chien bank come up to 0.3 ns after the main tree's latest
-registers, which sets the insertion delay, and the capture registers come up to 0.15 ns before the latest,
-one delay buffer, which with the macros' own step adds to a. The log macros are balanced to the register
-leaves, not advanced. The clock muxes' own select registers sit on short local nets at the pins, ahead of
-the muxes, and are not balanced to the core tree.
+The first plan took a = 0.2 ns, which left s <= 0.4 ns. The read path needs a = 0.37 to 0.42 ns after
+routing with the store branches below (section Store read path), which leaves about 0.2 ns: the capture
+registers must come with the latest registers. The log macros are balanced to the register leaves, not
+advanced. The clock muxes' own select registers sit on short local nets at the pins, ahead of the muxes,
+and are not balanced to the core tree.
 
 The core tree is built by the flow's own script, not by the tree builder, whose two-way splits put
 fourteen buffers below the core mux and reached 3.73 ns. A trunk buffer beside the core mux drives the
@@ -750,30 +749,48 @@ the store macros fill. The registers are split at the median of their wider span
 branch of a level holds as many registers as the others: each half splits four ways, then three levels of
 eight-way splits end in leaf buffers of at most eight registers (the Liberty fanout limit). That is six
 buffers below the core mux, trunk included. A register more than 100 um from its leaf buffer moves to the
-nearest leaf of its own tree with room, where that lies at most half as far. Clock gates hang their
-registers under a subtree split at the middle of the wider span of their registers (not at the median),
-with a buffer beside the gate, so that a gate whose registers lie thin over a wide area gets short wires
-where they are few; the gates reach the core clock through a feeder beside each gate and hubs over the
-feeders on a side root at the core mux's output, and each store macro through a side root of its own
-behind the trunk buffer and a feeder beside the macro, so that neither loads a net of the main tree. A
-register, gate or macro clock pin more than 400 um from the buffer that drives it gets a repeater for each
-400 um between them, which keeps its clock edge within the 150 ps slew limit. A step timed in a session of
-its own after the tree stage's repairs pads each gate and each store macro's side root with delay buffers
-by the placement's estimate, as a start. The main tree's upper levels, the side roots, the gates' feeders
-and hubs and every net of a gated subtree above its leaves are routed at twice the least spacing and the
-least width: sign-off's extraction reads a wider net at the least width.
+nearest leaf of its own tree with room, where that lies at most half as far; a register whose way through
+its leaf to the leaf's parent is longer than 300 um moves where that way at least halves; a leaf or a
+node of the level above more than 200 um from its parent moves to a nearer parent with room, or trades
+parents with a node of a nearer parent, where the longer wire shortens by a quarter. These keep the tree's
+wires from crossing the rows of store macros, across which a leaf 567 um from its parent came 0.1 ns after
+every other register.
+
+The registers in the two pin channels between rows of store macros get trees of their own, split by
+place under a root in the middle of the channel, on the net of the half's node nearest the channel's end
+towards the mux. Each store macro has a branch of its own (section Store read path): a side root beside the
+trunk buffer, a store node beside the macro, the macro's feeder and the leaves of its 32 capture registers,
+so that no other register waits with the capture registers. Clock gates hang their registers under a
+subtree split at the middle of the wider span of their registers (not at the median), with a buffer
+beside the gate; each gate has a feeder beside it, reached from a side root on the core mux's output
+through a driver of its own beside the mux: directly for a gate of at least 200 registers more than 1 mm
+from the mux (the key equation, the Forney and Chien bank gates and the error injector), through a hub at
+the corner of its gates' feeders nearest the mux for the others. Behind one shared side root net, the key
+equation's registers came latest of all, at 3.11 ns. A register, gate or macro clock pin more than 400 um
+from the buffer that drives it gets a repeater for each 400 um between them, which keeps its clock edge
+within the 150 ps slew limit. A step timed in a session of its own after the tree stage's repairs pads
+each gate and each store macro's side root with delay buffers by the placement's estimate, as a start. The
+main tree's upper levels, the side roots, the gates' feeders and hubs and every net of a gated subtree
+above its leaves are routed at twice the least spacing and the least width: sign-off's extraction reads a
+wider net at the least width.
 
 The tree is split by count, not by delay, and the estimate before routing misses the routed arrivals by up
-to 0.2 ns, so the route stage balances the routed tree on its own extraction, at the slow corner in
-``otu3``, in three rounds, each placed, routed and extracted again. The target is the arrival by which all
-but one in a thousand registers arrive. From the top of the tree down, each node gets the delay buffers
-that bring its earliest register to within 0.5 ns of the target without its latest passing it, so that
-registers already in that window keep the arrivals on which the earlier stages timed their paths; the
-leaves of the store's capture registers go as near the target as delay buffers and the size of the leaf
-buffer take them, and each store macro comes 0.5 ns before its earliest capture register, by delay buffers
-in front of its side root and the size of its feeder. A register that shares its driver with further tree
-nodes gets delay buffers of its own. The first rounds keep 0.1 and 0.04 ns below the target, since each
-delay buffer and each net that it cuts moves its branch a little more than foreseen.
+to 0.2 ns, so the route stage balances the tree at the slow corner in ``otu3``: once on the global routes'
+estimate, ahead of the repairs, so that they time the paths on about the clock that the routed layout will
+have, and then in four rounds on its own extraction, each placed, routed and extracted again. The target is
+the arrival by which all but one in a thousand registers arrive, at most 2.92 ns, and is held from the first
+routed round on. From the top of the tree down, each node gets the delay buffers that bring its earliest
+register to within 0.25 ns of the target without its latest passing it; the wider window of earlier builds
+left deep paths between registers at its two ends short of setup. The capture leaves of each store branch
+go within 0.03 ns below the target, by delay buffers in front of the branch's side root and of each leaf
+and the leaf's size, and each macro comes 0.42 ns before its earliest capture register, no earlier than
+0.52 ns before the latest register and no later than 0.37 ns before the capture register, by delay buffers
+in front of its feeder and the feeder's size. In the second and third routed rounds only leaves gain delay
+buffers, and in the fourth none does: a delay buffer in front of a higher node cuts a long net that the
+router lays anew, and moved its branch by up to twice its own delay. The routed ECO then mends setup misses
+that remain by the clock where the registers' hold and the launched paths' setup allow: the leaf of a
+failing path's capturing register gets one delay buffer, or the launching register's leaf loses one, within
+2.96 ns of arrival.
 
 The reset synchronizers' outputs get trees of the same kind as the clock's, eight-way from the leaves up,
 which the later repairs leave as built: they had resized those buffers down and strung up to 30 buffers
