@@ -75,7 +75,8 @@ First review
        synchronizer is bypassed to its pin in scan mode.
      - Four-state scan capture and clock switch runs, entering and leaving scan: passes. Scan shift
        simulation through all sixteen chains of the routed netlist, four-state and two-state, with zeros, ones and alternating bits: passes,
-       last on the layout of ``c138618`` (``runs/013``, and continuous integration at ``b4c5853``).
+       on the layout of ``c138618`` (``runs/013``, and continuous integration at ``b4c5853``), and in
+       continuous integration at ``e954cfa`` on the layout of ``55372c6`` (``runs/runs.rst``, row 21).
    * - R7
      - After a reset in mid-traffic, open codewords were decoded with their missing symbols taken as
        zero, and a single wrong MFAS moved every open codeword.
@@ -118,7 +119,12 @@ First review
        the slow corner in ``otu3``), and the clock report on sign-off's parasitics gives a largest latency
        of 3.107 ns in ``otu3`` and 3.100 ns in ``otu2`` and a spread of 0.715 ns at the slow corner, over
        the limits by 0.107 and 0.115 ns, while the typical (2.113 and 0.574 ns) and fast (1.513 and
-       0.457 ns) corners meet them. Open at the slow corner.
+       0.457 ns) corners meet them. On the layout of ``55372c6`` (``runs/014``), where each store macro
+       and its capture registers share a branch that parts beside the macro and the macro leads by 0.37
+       to 0.42 ns, sign-off meets every path at every corner (worst setup +0.018 ns, the read path of store
+       macro 4, slow corner, ``otu3``), and the clock report on sign-off's parasitics gives a largest
+       latency of 2.890 ns in ``otu3`` and 2.879 ns in ``otu2`` and a spread of 0.546 ns at the slow
+       corner (1.954 and 0.445 ns typical, 1.387 and 0.356 ns fast): within the limits at every corner.
    * - R10
      - The outline was sized before the scan swap, which adds about 0.25 mm2 and raises utilization from
        about 59% to 65.5%.
@@ -150,7 +156,11 @@ First review
        +0.011 ns at the worst hold end of the whole block. On the layout of ``c138618`` (``runs/013``),
        with the store macros later by about 0.25 ns, the flow's route stage read -0.188 ns of hold before
        the ECO's repair, and sign-off's hold after it is +0.106 ns at the slow corner and +0.042 ns at the
-       fast one (``A_ADDR`` of store macro 9), every end met; sign-off's placement check passes.
+       fast one (``A_ADDR`` of store macro 9), every end met; sign-off's placement check passes. On the
+       layout of ``55372c6`` (``runs/014``) the route stage read -0.075 ns of hold before the ECO's
+       repair, and sign-off's hold after it is +0.045 ns at the slow corner, +0.066 ns typical and
+       +0.054 ns fast (``A_DIN`` of store macro 3 at the slow corner), every end met; sign-off's placement
+       check passes.
 
 Second review
 -------------

@@ -50,8 +50,9 @@ constraints are kept in ``flow``.
      - :doc:`interface`
      -
 
-Every view is built from the routed database of the flow; the block is not signed off (README, section
-Status), so no view is a signed-off view yet. Every figure below that depends on the layout names the run
+Every view is built from the routed database of the flow; ``make views`` on the layout of ``55372c6``,
+which passed the whole sign-off at ``4c771d2`` (README, section Status; ``runs/014``), gives the views of
+the signed-off layout. Every figure below that depends on the layout names the run
 in ``runs/`` that measured it.
 
 The timing views show the block's long clock tree: on the layout of ``4b5b58f`` the ``otu3`` view at the
@@ -78,12 +79,12 @@ The insertion delay from a block clock pin to every flop and SRAM clock pin must
 functional modes, with a skew of at most 0.6 ns. The neighbors' clock trees launch ``rx_data`` and capture
 ``tx_data``, so the chip must balance them to the block's insertion delay. The port budgets of the SDCs are
 taken against the mean arrival of the block's tree. The insertion delay and skew for each mode are taken
-from the signed-off timing and recorded in ``runs/``. On the layout of ``c138618`` (``runs/013``), from
-sign-off's parasitics, the insertion delay is 3.107 ns in ``otu3`` and 3.100 ns in ``otu2`` at the slow
-corner (2.113 ns typical, 1.513 ns fast) and the skew 0.715 ns (0.574 typical, 0.457 fast): at the slow
-corner both are over their limits, and open. The port budgets count from the tree's mean arrival (2.657 ns
-for ``rx3_clk`` at the slow corner in ``otu3``, 1.754 ns typical, 1.225 ns fast), so the chip balances to
-that mean, not to the latest sink; the port registers lie within 0.166 ns of it.
+from the signed-off timing and recorded in ``runs/``. On the layout of ``55372c6`` (``runs/014``), from
+sign-off's parasitics, the insertion delay is 2.890 ns in ``otu3`` and 2.879 ns in ``otu2`` at the slow
+corner (1.954 ns typical, 1.387 ns fast) and the skew 0.546 ns (0.445 typical, 0.356 fast), within both
+limits. The port budgets count from the tree's mean arrival (2.576 ns for ``rx3_clk`` at the slow corner
+in ``otu3``, 1.691 ns typical, 1.172 ns fast), so the chip balances to
+that mean, not to the latest sink; the port registers lie within 0.091 ns of it.
 
 The budgets that the neighbors must meet at each port are given in :doc:`interface`, section Ports.
 

@@ -118,9 +118,85 @@ after the ECO.
    * - ``efec52``
      - half-buffer tolerance for store branches
      - -0.02; 0.00 with a hold margin of 0.02 ns in the clock repair
-     - see ``build/efec`` below
+     - as ``build/efec`` below
+   * - ``build/efec`` (flow of ``55372c6``)
+     - the same, rebuilt by ``make final`` from the clock tree stage
+     - 0.00 (the clock repair moved 7 leaves in the ECO's second pass)
+     - 2.898, 0.543
 
 ``efec42`` was stopped during the tree stage when ``efec43`` replaced it. Setup after the ECO varied from
 build to build with where the window put the two ends of the deep BCH and line input paths; the repairs of
 their logic stopped with the worst path unmended at any price of area (``efec46``: -0.38 ns at 20, 60 and
 200), which is why the clock repair was added.
+
+The rebuilt layout reproduced ``efec52`` up to the ECO (the same register arrivals in every round of the
+route stage). Its tree stage: 828 registers in two channel trees, 109 registers moved off far leaves, 24
+leaves left empty and removed, 12 leaves or nodes moved to nearer parents. Its route stage: the balance on
+the global routes moved 395 delay buffers (registers from 2.068 to 2.756 ns by that estimate); the routed
+rounds found the registers from 2.522 to 2.879 ns (target 2.869 ns) and moved 113, 58, 16 and 7 delay
+buffers, ending at 2.621 to 2.896 ns; 701 delay buffers stand in the final netlist. Global route: none
+beyond the raw tracks (5,076 edges over the adjusted capacity by 9,851 tracks, all with free tracks, after
+the route stage's repairs); the router ends with no violation. The flow's route check passes with an
+empty ``signoff/pending``.
+
+Sign-off of the layout (``build/efec``)
+---------------------------------------
+
+``signoff run signoff/efec.toml --record -j 12`` at ``4c771d2`` (the flow of ``55372c6``), 84 minutes,
+with 64 GB of swap in files under ``/var/cache`` (29 GB of it in use when looked at during the mutants):
+**SIGNOFF PASS**, 29 checks passed; frozen, rebuilt, levels and faults not applicable; the record written
+to ``runs/signoff.csv``, not compared. Excerpt::
+
+    PASS  slack        63 of 63 items passed, 2225 s
+    PASS  electrical   28 of 28 items passed, 2205 s
+    PASS  lvs          11 of 11 items passed, 2244 s
+    PASS  drc          3 of 3 items passed, 2255 s
+    PASS  mutants      2 of 2 items passed, 2797 s
+    PASS  rtl          7 of 7 items passed, 3242 s
+    PASS  clocks       21 of 21 items passed, 3983 s
+    PASS  ir           2 of 2 items passed, 4068 s
+    PASS  routing      6 of 6 items passed, 5010 s
+    SIGNOFF PASS efec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures (``build/signoff/efec/report.json``):
+
+* setup, worst: ``otu3`` +0.018 ns slow (``B_DOUT[13]`` of store macro 4 to its capture register),
+  +2.761 ns typical, +3.163 ns fast; ``otu2`` +5.184, +5.873, +6.266 ns; ``shift`` +5.410, +6.052,
+  +6.404 ns; no end misses.
+* hold, worst: +0.045 ns slow, +0.066 ns typical, +0.054 ns fast (write data into store macro 3), the same
+  in every mode.
+* clocks: worst clock slew 79.5 ps at the typical corner (against 150 ps); mean arrival of ``rx3_clk``
+  2.576 ns at the slow corner in ``otu3``; port skew at most 0.091 ns in ``otu3`` and ``otu2`` against
+  0.5 ns, 0.397 ns in ``shift`` against 1.2 ns.
+* placement: 286,157 placed cells, 67.2% of the core; 245,751 synthesized; routing: 18.45 m of wire,
+  2,240,540 vias, 0 violations, opens or shorts of 287,189 signal nets.
+* power 451.8 mW at the typical corner (333.4 internal, 118.4 switching, 101.0 in the clock network);
+  static IR drop 0.144% on ``VDD`` and 0.128% on ``VSS``.
+* coverage 98.1% of lines and 95.4% of branches; mutants 29 of 30 and 16 of 20 caught, the same five
+  survivors as ``runs/012``; gate-level simulation 22 of 22; the RTL comparison passes with 5,568 of
+  87,342 compare points resting on 20,000 random cycles and the error injector under ``[[retimed]]``.
+
+Clock report (``scripts/clock_report.tcl`` on sign-off's parasitics of this run; mode, corner, clock,
+group, sinks, insertion, skew, verdict, latest sink)::
+
+    otu3   slow_1p08V_125C  rx3_clk   tree     27625      2.890    0.546  ok   u_rs_decoder.u_key_equation.window[76]$_DFF_PN0_/CLK
+    otu3   typ_1p20V_25C    rx3_clk   tree     27625      1.954    0.445  ok   u_rs_decoder.u_key_equation.window[76]$_DFF_PN0_/CLK
+    otu3   fast_1p32V_m40C  rx3_clk   tree     27625      1.387    0.356  ok   u_rs_decoder.u_key_equation.window[73]$_DFF_PN0_/CLK
+    otu2   slow_1p08V_125C  rx2_clk   tree     27625      2.879    0.546  ok   u_rs_decoder.u_key_equation.window[73]$_DFF_PN0_/CLK
+    otu2   typ_1p20V_25C    rx2_clk   tree     27625      1.948    0.445  ok   u_rs_decoder.u_key_equation.window[73]$_DFF_PN0_/CLK
+    otu2   fast_1p32V_m40C  rx2_clk   tree     27625      1.383    0.356  ok   u_rs_decoder.u_key_equation.window[76]$_DFF_PN0_/CLK
+    clock report: insertion within 3.0 ns and skew within 0.6 ns in every mode and corner
+
+The earliest sink, which sets the skew, is store macro 2's clock pin; the ring clock's tree (190 sinks)
+has 1.708 ns and 0.017 ns at the slow corner.
+
+What limits the figures and what is left
+----------------------------------------
+
+* The store read path is the worst setup path at sign-off (+0.018 ns) with the macro 0.37 to 0.42 ns ahead
+  of its capture registers; a larger lead would widen the skew, whose margin is 0.054 ns.
+* Setup after the ECO varied from build to build (see Builds); the clock repair in the ECO closed the last
+  two builds, but a change that moves the tree may need its margins again.
+* Not run again on this layout outside sign-off and continuous integration: the equivalence checker's
+  proof of the final netlist against the synthesized one and the scan shift simulation (``make
+  ci-equivalence``, ``make scan-sim``); continuous integration runs both (``runs/runs.rst``, row 21).
