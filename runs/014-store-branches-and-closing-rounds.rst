@@ -197,6 +197,7 @@ What limits the figures and what is left
   of its capture registers; a larger lead would widen the skew, whose margin is 0.054 ns.
 * Setup after the ECO varied from build to build (see Builds); the clock repair in the ECO closed the last
   two builds, but a change that moves the tree may need its margins again.
-* Not run again on this layout outside sign-off and continuous integration: the equivalence checker's
-  proof of the final netlist against the synthesized one and the scan shift simulation (``make
-  ci-equivalence``, ``make scan-sim``); continuous integration runs both (``runs/runs.rst``, row 21).
+* The equivalence checker's proof of the final netlist against the synthesized one and the scan shift
+  simulation ran in continuous integration at ``e954cfa`` (``runs/runs.rst``, row 21), whose flow built a
+  final DEF and netlist byte for byte equal to those of ``build/efec``: equivalent (0.1 minutes), and the
+  scan shift simulation passes; continuous integration passed end to end in 29 minutes.

@@ -3,9 +3,9 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``013`` in this folder. ``signoff.csv`` holds the figures that the whole
-sign-off run of row 17 wrote (``--record``); later whole runs are compared against it (rows 13 and 15 were
-of the layout before).
+sign-off run. Records: ``001`` to ``014`` in this folder. ``signoff.csv`` holds the figures that the whole
+sign-off run of row 20 wrote (``--record``); later whole runs are compared against it (rows 13, 15 and 17
+were of layouts before).
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +235,44 @@ of the layout before).
      - as run 16
      - as run 16
      - 013
+   * - 19 store branches, channel trees, drivers of their own for far gates, a balance on the global
+       routes, a held target of at most 2.92 ns, a 0.25 ns window, leaf-only and removal-only closing rounds
+       and the ECO's clock repair (builds ``efec38`` to ``efec52``; flow of ``55372c6``, ``build/efec``
+       rebuilt from the clock tree stage)
+     - ``a93d744``
+     - final layout
+     - 0.00
+     - 0.00
+     - +0.05
+     - none beyond raw tracks
+     - 0
+     - 245,751 synthesized, 286,157 placed
+     - die 9.52
+     - 014
+   * - 20 the whole sign-off run (``signoff run signoff/efec.toml --record -j 12``) on the layout of run 19,
+       at ``4c771d2``: SIGNOFF PASS, 29 checks passed, the record written; clock report: insertion 2.890 ns
+       and skew 0.546 ns at the slow corner, within the limits at every corner of both functional modes
+     - ``a93d744``
+     - whole sign-off
+     - +0.018 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.045 sign-off (slow)
+     - none beyond raw tracks
+     - 0
+     - 245,751 synthesized, 286,157 placed
+     - die 9.52
+     - 014
+   * - 21 continuous integration (``.ci/run``) at ``e954cfa`` from a clean checkout with no HOME:
+       pass in 29 minutes; its flow built a final DEF and netlist byte for byte equal to those of run
+       19, the final netlist is proved equal to the synthesized one, gate-level simulation 22 of 22, and
+       the scan shift simulation passes
+     - ``a93d744``
+     - continuous integration
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - 014

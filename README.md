@@ -11,57 +11,47 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `b35fab9`
+The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `4c771d2`
 (29 checks passed; frozen, rebuilt, levels and faults not applicable; the record written to
-`runs/signoff.csv`, so not compared), in every mode (`otu3`, `otu2`, `shift`) at every corner, on the layout
-that the flow of `c138618` builds from the RTL of `a93d744` (`runs/013-routed-clock-balance.rst`). That
-flow balances the core clock tree on the routed layout's extraction. The layout before it passed two whole
-runs, at `efd4e79` and `c889c02` (`runs/011`, `runs/012`). The project's own limits on clock insertion
-delay and skew are met at the typical and fast corners and not at the slow one (open, below). Commits after
-`b35fab9` change records and documents, the wording of one `[[retimed]]` reason in the sign-off
-configuration (it named a tool; no check reads it as a figure), and at `75e36f5` the layout scripts' form
-without their behaviour: a build from the clock tree stage with them gave a final DEF and netlist byte for
-byte equal to those of `build/efec` (continuous integration was not run again after it).
+`runs/signoff.csv` at `e954cfa`, so not compared), in every mode (`otu3`, `otu2`, `shift`) at every corner,
+on the layout that the flow of `55372c6` builds from the RTL of `a93d744`
+(`runs/014-store-branches-and-closing-rounds.rst`). The project's own clock report
+(`scripts/clock_report.tcl` on that run's parasitics) meets the limits of 3.0 ns of insertion delay and
+0.6 ns of skew in both functional modes at every corner: 2.890 ns and 0.546 ns at the slow corner in
+`otu3`. `signoff/pending` is empty. The layouts before it passed three whole runs, at `efd4e79`, `c889c02`
+and `b35fab9` (`runs/011` to `runs/013`), the last with 3.107 ns and 0.715 ns at the slow corner.
 
-The figures below are of that layout (`build/efec`), from the whole sign-off run at `b35fab9`, unless a row
-says otherwise.
+The figures below are of that layout (`build/efec`), from the whole sign-off run at `4c771d2`, unless a
+row says otherwise.
 
 A whole run needs about 97 GB of memory and swap together (peaks of 48.3 GB in memory and 48.6 GB in
-swap, measured on the layout before): the mutant bench's compile alone takes about 43 GB in one compiler
+swap, measured on an earlier layout): the mutant bench's compile alone takes about 43 GB in one compiler
 process, beside the DRC deck and the timing sessions. On this 47 GB machine it ran in 84 to 92 minutes at
-`-j 14` with 76 GB of swap, and in 89 minutes with 72 GB at `b35fab9`, in files under `/var/cache`, which are
-no part of the repository.
+`-j 14` with 72 to 76 GB of swap, and in 84 minutes at `-j 12` with 64 GB at `4c771d2` (29 GB of it in
+use when looked at during the mutants), in files under `/var/cache`, which are no part of the repository.
 
 What the sign-off run leaves out, as its notes say: the DRC deck runs without the kit's extra rules (as
 sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros are the kit's black boxes
-in DRC and LVS; 5,547 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
+in DRC and LVS; 5,568 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
 error injector stands under `[[retimed]]`; and glitch power is not in the power figure.
 
-Also run on this layout: the equivalence checker proves the final netlist equal to the synthesized one
-(87,430 points), whose netlist is the one it proved equal to the RTL for `runs/008` (the same synthesized
-netlist, byte for byte); the scan shift simulation (`make scan-sim`) passes through all sixteen chains of
-its final netlist, four-state and two-state; and the nine Liberty timing views, one for each mode and
-corner, are built by `make views` (`runs/010`).
+Also run on this layout: the flow's route check (`make check-route`) passes with an empty
+`signoff/pending`, and the nine Liberty timing views, one for each mode and corner, are built by
+`make views`.
 
-Continuous integration (`.ci/run`, `make ci`) passed end to end at `b4c5853` (the inputs of `b35fab9` and
-the record it wrote) from a clean checkout with no HOME in 31 minutes: bench (eleven runs) and coverage, the
-model's tests (45), the flow with its floorplan and route checks, the nine timing views, equivalence of
-the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level
-simulation of both netlists from every start (22 of 22), and the scan shift simulation. Its flow built a
-final DEF and netlist byte for byte equal to those of `build/efec`. Later commits change what the
-first paragraph of this section names.
+Continuous integration (`.ci/run`, `make ci`) passed end to end at `e954cfa` (the inputs of `4c771d2` and
+the record it wrote) from a clean checkout with no HOME in 29 minutes: bench (eleven runs) and coverage,
+the model's tests, the flow with its floorplan and route checks, the nine timing views, equivalence of the
+synthesized netlist with the RTL (2.0 minutes) and of the final netlist with the synthesized one (0.1
+minutes), gate-level simulation of both netlists from every start (22 of 22), and the scan shift
+simulation through all sixteen chains. Its flow built a final DEF and netlist byte for byte equal to those
+of `build/efec`, so its equivalence and scan shift results hold for the signed-off layout. Later commits
+change records and documents only.
 
-Open (`signoff/pending` holds each with its figure):
-- clock insertion and skew by `scripts/clock_report.tcl` on sign-off's parasitics: 3.107 ns and 0.715 ns
-  at the slow corner in `otu3` (3.100 and 0.715 in `otu2`), against 3.0 and 0.6 ns; at the typical corner
-  2.113 and 0.574 ns and at the fast one 1.513 and 0.457 ns, which meet. The latest sinks are the key
-  equation's gated registers, whose gate is fed through a hub and whose subtree spans half the die, and the
-  routed balance pads the other registers up towards them; the store macros come earliest, 0.5 ns before
-  their capture registers for the read path (the plan's 0.2 ns is not enough after routing), with up to
-  one delay buffer's step between the capture registers and the latest registers. Feeding the gates
-  earlier and finer delay steps for the capture registers and macros are the next changes (`runs/013`);
+Open (none of these is a sign-off check; `signoff/pending` is empty):
 - mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught with the bench of `3ea9374`
-  (`runs/012`, and again in the whole run at `b35fab9`; 28 of 30 before its case for the second inner solver, which catches mutant 1). Five
+  (`runs/012`, and again in the whole runs at `b35fab9` and `4c771d2`; 28 of 30 before its case for the second
+  inner solver, which catches mutant 1). Five
   survivors stay: two that no run keeping the specification and the ring protocol can see (a position
   register that is never reset, and the core side's address capture), two that change nothing at the
   specified load by reasoning (the inner dispatch's restart and the early end of a Chien pass), and one in
@@ -73,6 +63,13 @@ Open (`signoff/pending` holds each with its figure):
   at a clock edge, so the ring clock mux's scan side kept a random 1 with `scan_clk` still, and the ring
   clock never started; cells and silicon take the reset as a level. An assertion in the outer decoder's
   Chien and Forney unit is not held off during reset and fires from such a start (`runs/010`);
+- a weakness found by running the flow: its setup after the ECO varies from build to build with small
+  changes of the clock tree, with where the routed balance's 0.25 ns window puts the two ends of deep BCH
+  and line input paths. Of the nine builds from `efec44` to `efec52`, five missed by 0.02 to 0.38 ns
+  after the ECO, two of them with its clock repair (`efec51`, and `efec52` before the repair's hold margin
+  went from 0.03 to 0.02 ns), and the repairs of their logic did not mend the worst path at any price of
+  area (`runs/014`). The signed-off layout meets with +0.018 ns, at a store read path; a change of the flow
+  that moves the tree may miss again;
 - size: 245,750 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's size check
   passes, and an outline of 9.52 mm2 against about 5.9 mm2 (design review C1 and C9).
 
@@ -83,33 +80,33 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout of `c138618` (`build/efec`, RTL `a93d744`), from the whole sign-off run at `b35fab9` (`runs/013`)
-and from `scripts/clock_report.tcl` on that run's parasitics (`runs/013`):
+Layout of `55372c6` (`build/efec`, RTL `a93d744`), from the whole sign-off run at `4c771d2` and from
+`scripts/clock_report.tcl` on that run's parasitics (`runs/014`):
 
 | target | limit | measured | met |
 |---|---|---|---|
-| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.070 ns `otu3`, +1.840 ns `otu2`, +5.242 ns `shift`; TNS 0 | yes |
-| setup, typical and fast | as above | worst +2.544 ns (typical) and +2.964 ns (fast) in `otu3` | yes |
-| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.106 ns slow, +0.070 ns typical, +0.042 ns fast; TNS 0 | yes |
-| store read path (`B_DOUT` to capture) | met with the macros ahead | met within sign-off's slack check; +0.10 ns by the flow's extraction of build `efec36` with the macros 0.5 ns ahead (`runs/013`) | yes |
-| insertion delay, functional modes | at most 3.0 ns | 3.107 ns `otu3`, 3.100 ns `otu2` (slow); 2.113 (typical); 1.513 (fast) | no (slow) |
-| skew over every register and SRAM clock pin | at most 0.6 ns | 0.715 ns (slow), 0.574 ns (typical), 0.457 ns (fast) | no (slow) |
-| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 68.9 ps against 150 ps; port skew at most 0.166 ns against 0.5 ns); electrical passes | yes |
+| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.018 ns `otu3` (store read path of macro 4), +5.184 ns `otu2`, +5.410 ns `shift`; TNS 0 | yes |
+| setup, typical and fast | as above | worst +2.761 ns (typical) and +3.163 ns (fast) in `otu3` | yes |
+| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.045 ns slow, +0.066 ns typical, +0.054 ns fast (write data into a store macro); TNS 0 | yes |
+| store read path (`B_DOUT` to capture) | met with the macros ahead | +0.018 ns at sign-off with each macro 0.37 to 0.42 ns ahead on a branch shared with its capture registers; +0.11 ns by the flow's extraction (`runs/014`) | yes |
+| insertion delay, functional modes | at most 3.0 ns | 2.890 ns `otu3`, 2.879 ns `otu2` (slow); 1.954 (typical); 1.387 (fast) | yes |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 0.546 ns (slow), 0.445 ns (typical), 0.356 ns (fast), both modes | yes |
+| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 79.5 ps against 150 ps; port skew at most 0.091 ns in `otu3` against 0.5 ns); electrical passes | yes |
 | through latency | fixed, at most 530 cycles | 512 cycles in `otu3` and `otu2` (testbench, `runs/008`) | yes |
 | throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (sign-off's goals check) | yes |
-| power | | 448.8 mW (typical corner, workload activity; 97.7 mW in the clock network) | |
-| static IR drop per rail | at most 3% | 0.099% `VDD`, 0.110% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
+| power | | 451.8 mW (typical corner, workload activity; 101.0 mW in the clock network) | |
+| static IR drop per rail | at most 3% | 0.144% `VDD`, 0.128% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
 | DRC and LVS | clean | clean (the kit's deck without its extra rules; density not checked) | yes |
-| router violations, unrouted nets | 0 | 0, 0 (flow of `c138618`); sign-off's routing check passes (0 violations, opens or shorts of 287,829 nets) | yes |
-| overflow | 0 | none beyond the raw tracks; 6,080 global-route edges over the adjusted capacity by 9,870 tracks, all with free tracks (route stage of the flow of `c138618`, `build/efec/logs/5_route.log`) | yes |
-| utilization, cells | | 67.3% of the core, 286,798 placed cells; 245,751 synthesized (sign-off) | |
-| layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5, supply pins on TopMetal1 | yes |
+| router violations, unrouted nets | 0 | 0, 0 (flow of `55372c6`); sign-off's routing check passes (0 violations, opens or shorts of 287,189 nets) | yes |
+| overflow | 0 | none beyond the raw tracks; 5,076 global-route edges over the adjusted capacity by 9,851 tracks, all with free tracks, after the route stage's repairs (flow of `55372c6`, `build/efec/logs/5_route.log`) | yes |
+| utilization, cells | | 67.2% of the core, 286,157 placed cells; 245,751 synthesized (sign-off) | |
+| layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5 (18.45 m, 2,240,540 vias), supply pins on TopMetal1 | yes |
 | outline | about 5.9 mm2, 1.3:1 | 3508.8 x 2713.6 um, 9.52 mm2, 1.29:1 | no |
-| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist (`runs/013`) | yes |
+| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist (continuous integration at `e954cfa`, whose final netlist equals that of `build/efec`) | yes |
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | 22 of 22 pass | yes |
 | coverage | 90% of lines and branches | 98.1% lines (2,429 of 2,476), 95.4% branches (787 of 825) | yes |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | yes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `b35fab9`, 29 checks passed; pending holds only the project's own rows | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `4c771d2`, 29 checks passed; `signoff/pending` empty | yes |
 
 ## Building and testing
 
