@@ -598,7 +598,7 @@ proc build_core_clock_tree {root_net_name store_macro} {
         }
         ct_reassign_sinks $::ct_leaves($prefix) $::clock_tree_leaf_size $::clock_tree_reassign_reach
     }
-    set ::ct_leaves(core) [ct_reassign_far_leaves $::ct_leaves(core) $::clock_tree_leaf_size $::clock_tree_leaf_way]
+    set ::ct_leaves(core) [ct_reassign_sinks $::ct_leaves(core) $::clock_tree_leaf_size $::clock_tree_leaf_way 1]
     ct_trade_parents $::ct_leaves(core) $::clock_tree_parent_reach
     ct_trade_parents $ct_nodes(core,[lindex $levels end-1]) $::clock_tree_parent_reach
     ct_reach_far_sinks $ct_nets $::clock_tree_sink_reach
@@ -693,25 +693,29 @@ proc ct_trade_parents {nodes reach} {
     return $traded
 }
 
-# leaves: nodes {x y inst net} of one tree's leaf level. A register whose way to its leaf buffer's parent
-# node, through the leaf, is longer than `reach` um moves to the leaf with room that gives it the shortest
-# such way, where that is at most half as long; a leaf left without registers goes. The median split put
-# a leaf of seven registers of store macro 7 567 um from its parent, across a macro row, and its registers
-# came 0.1 ns after every other register, past the insertion limit (layout of this flow at a93d744 with
-# the side roots of its own for the large gates)
-proc ct_reassign_far_leaves {leaves size reach} {
+# leaves: nodes {x y inst net} of one tree's leaf level. Sinks farther than `reach` um from their leaf
+# buffer, the farthest first, move to the nearest leaf with fewer than `size` sinks where that lies at most
+# half as far. With `through_parent`, the distance is a sink's way through its leaf to the leaf's parent
+# node, only leaves that still have sinks take more, and a leaf left without sinks goes: the median split
+# put a leaf of seven registers of store macro 7 567 um from its parent, across a macro row, and its
+# registers came 0.1 ns after every other register, past the insertion limit (layout of this flow at
+# a93d744 with the side roots of its own for the large gates). Returns the leaves kept
+proc ct_reassign_sinks {leaves size reach {through_parent 0}} {
     set units [[ord::get_db_block] getDefUnits]
     set far {}
     foreach leaf $leaves {
         lassign $leaf lx ly inst net
-        set driver ""
-        foreach term [[[$inst findITerm A] getNet] getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver $term
+        set up($inst) 0.0
+        if {$through_parent} {
+            set driver ""
+            foreach term [[[$inst findITerm A] getNet] getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver $term
+                }
             }
+            lassign [ct_pin_xy $driver] px py
+            set up($inst) [expr {(abs($px - $lx) + abs($py - $ly)) / double($units)}]
         }
-        lassign [ct_pin_xy $driver] px py
-        set up($inst) [expr {(abs($px - $lx) + abs($py - $ly)) / double($units)}]
         set count($inst) 0
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} {
@@ -719,37 +723,42 @@ proc ct_reassign_far_leaves {leaves size reach} {
             }
             incr count($inst)
             lassign [ct_pin_xy $term] x y
-            set way [expr {(abs($x - $lx) + abs($y - $ly)) / double($units) + $up($inst)}]
-            if {$way > $reach} {
-                lappend far [list $way $x $y $term $inst]
+            set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($units) + $up($inst)}]
+            if {$distance > $reach} {
+                lappend far [list $distance $x $y $term $inst]
             }
         }
     }
-    set moved 0
     foreach item [lsort -real -decreasing -index 0 $far] {
-        lassign $item way x y term from
+        lassign $item distance x y term from
         set best {}
-        set best_way $way
+        set best_distance $distance
         foreach leaf $leaves {
             lassign $leaf lx ly inst net
-            if {$inst eq $from || $count($inst) >= $size || $count($inst) == 0} {
+            if {$count($inst) >= $size || ($through_parent && ($inst eq $from || $count($inst) == 0))} {
                 continue
             }
             set candidate [expr {(abs($x - $lx) + abs($y - $ly)) / double($units) + $up($inst)}]
-            if {$candidate < $best_way} {
+            if {$candidate < $best_distance} {
                 set best $leaf
-                set best_way $candidate
+                set best_distance $candidate
             }
         }
-        if {$best eq "" || $best_way > $way / 2} {
+        if {$best eq "" || $best_distance > $distance / 2} {
             continue
         }
         $term disconnect
         $term connect [lindex $best 3]
         incr count($from) -1
         incr count([lindex $best 2])
-        incr moved
-        puts [format "clock_tree: %s moves from a way of %.0f um to %.0f um to its leaf's parent" [ct_pin_name $term] $way $best_way]
+        if {$through_parent} {
+            puts [format "clock_tree: %s moves from a way of %.0f um to %.0f um to its leaf's parent" [ct_pin_name $term] $distance $best_distance]
+        } else {
+            puts [format "clock_tree: %s moves from %.0f um to %.0f um of its leaf" [ct_pin_name $term] $distance $best_distance]
+        }
+    }
+    if {!$through_parent} {
+        return $leaves
     }
     # leaves left without registers go
     set kept {}
@@ -767,56 +776,6 @@ proc ct_reassign_far_leaves {leaves size reach} {
         puts "clock_tree: leaf [lindex $leaf 2] left without registers goes"
     }
     return $kept
-}
-
-# leaves: nodes {x y inst net} of one tree's leaf level. Sinks farther than `reach` um from their leaf
-# buffer, the farthest first, move to the nearest leaf with fewer than `size` sinks where that lies at most
-# half as far
-proc ct_reassign_sinks {leaves size reach} {
-    set units [[ord::get_db_block] getDefUnits]
-    set far {}
-    foreach leaf $leaves {
-        lassign $leaf lx ly inst net
-        set count($inst) 0
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                continue
-            }
-            incr count($inst)
-            lassign [ct_pin_xy $term] x y
-            set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($units)}]
-            if {$distance > $reach} {
-                lappend far [list $distance $x $y $term $inst]
-            }
-        }
-    }
-    set moved 0
-    foreach item [lsort -real -decreasing -index 0 $far] {
-        lassign $item distance x y term from
-        set best {}
-        set best_distance $distance
-        foreach leaf $leaves {
-            lassign $leaf lx ly inst net
-            if {$count($inst) >= $size} {
-                continue
-            }
-            set candidate [expr {(abs($x - $lx) + abs($y - $ly)) / double($units)}]
-            if {$candidate < $best_distance} {
-                set best $leaf
-                set best_distance $candidate
-            }
-        }
-        if {$best eq "" || $best_distance > $distance / 2} {
-            continue
-        }
-        $term disconnect
-        $term connect [lindex $best 3]
-        incr count($from) -1
-        incr count([lindex $best 2])
-        incr moved
-        puts [format "clock_tree: %s moves from %.0f um to %.0f um of its leaf" [ct_pin_name $term] $distance $best_distance]
-    }
-    return $moved
 }
 
 # a sink other than a buffer that lies farther than `reach` um from its driver gets repeaters, one for each
@@ -893,6 +852,16 @@ proc ct_mean_arrival {pins samples} {
         error "clock_tree: no arrival at [lindex $pins 0]"
     }
     return [expr {$sum / $count}]
+}
+
+# the wires of every net that delay buffers or resized buffers cut (::ct_touched) go, so that the router
+# lays them anew
+proc ct_destroy_touched_wires {} {
+    foreach net [lsort -unique $::ct_touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 }
 
 # delay buffers in front of a pin
@@ -1397,12 +1366,7 @@ proc ct_size_leaf {name room} {
             set best $size
         }
     }
-    if {$best eq $cell} {
-        return 0.0
-    }
-    $inst swapMaster [ct_master $best]
-    lappend ::ct_touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
-    return [expr {$::ct_leaf_delay($best) - $::ct_leaf_delay($cell)}]
+    return [ct_set_leaf_size $name $best]
 }
 
 # the count of delay buffers (none or more) and the leaf size whose delays together come nearest to `room`
@@ -1449,11 +1413,11 @@ array set ct_feeder_delay {sg13g2_buf_16 0.0 sg13g2_buf_8 0.03 sg13g2_buf_4 0.12
 # limit as delay buffers and its size take it (ct_top_leaf); the macro comes `capture_lead` before the
 # earliest capture register, but no earlier than `earliest_macro`, which bounds the skew against the
 # latest registers, and never less than `min_lead` before it, which its read path needs, by delay buffers in
-# front of its feeder and the feeder's size (where `resize` allows). Where the macro cannot come that
+# front of its feeder and the feeder's size. Where the macro cannot come that
 # early, the capture leaves get further delay buffers. Rounded down to the lead, with the capture registers
 # in the main tree's leaves, the macros came up to 0.16 ns earlier than wanted and set a skew of 0.715 ns
 # (layout of c138618). Returns the number of delay buffers moved
-proc ct_place_store_macros {capture_lead min_lead earliest_macro limit pad_cell pad_delay resize} {
+proc ct_place_store_macros {capture_lead min_lead earliest_macro limit pad_cell pad_delay} {
     set block [ord::get_db_block]
     set moved 0
     # capture leaves aimed at the limit itself came up to 0.03 ns after it and were the latest sinks (layout
@@ -1522,9 +1486,8 @@ proc ct_place_store_macros {capture_lead min_lead earliest_macro limit pad_cell 
         set base [expr {$::ctw_arrival($macro_pin) + $shift - $::ct_feeder_delay($cell)}]
         set wanted [expr {max($earliest - $capture_lead, $earliest_macro)}]
         set highest [expr {$earliest - $min_lead}]
-        set sizes [expr {$resize ? [lsort [array names ::ct_feeder_delay]] : [list $cell]}]
         set best ""
-        foreach size $sizes {
+        foreach size [lsort [array names ::ct_feeder_delay]] {
             set raw [expr {($wanted - $base - $::ct_feeder_delay($size)) / $pad_delay}]
             set below [expr {int(floor(($highest - $base - $::ct_feeder_delay($size)) / $pad_delay))}]
             foreach count [list [expr {int(floor($raw))}] [expr {int(ceil($raw))}] $below] {
@@ -1566,13 +1529,14 @@ proc ct_place_store_macros {capture_lead min_lead earliest_macro limit pad_cell 
 # thousand registers arrive, at most `latest`. Delay buffers go in front of tree nodes from the top down so
 # that every register arrives between `spread` before the target and `margin` before it, the capture
 # registers of the store as late as they may (ct_shift_below); then each store macro is placed
-# `capture_lead` ahead of its capture registers, but no earlier than `skew` before the target and never
-# less than `min_lead` ahead (ct_place_store_macros), which is what sets the skew: the macros come
-# earliest. Each delay buffer and each net that it cuts moves its branch a little more than foreseen, so
-# that a first round keeps a margin below the target and later rounds close in; with `resize` 0 no macro
-# feeder changes size, which would reroute its long wire. Returns the number of delay buffers added or
-# removed and of buffers resized; the caller places and routes them.
-proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_lead min_lead skew latest margin spread resize {local 0}} {
+# `capture_lead` ahead of its capture registers, but no earlier than `skew` before the latest register
+# (or the target, where that is later) and never less than `min_lead` ahead (ct_place_store_macros), which
+# is what sets the skew: the macros come earliest. Each delay buffer and each net that it cuts moves its
+# branch a little more than foreseen, so that a first round keeps a margin below the target and later
+# rounds close in; with `local` 1 only leaves gain delay buffers, with 2 no register's branch does.
+# Returns the number of delay buffers added or removed and of buffers resized; the caller places and
+# routes them, after ct_destroy_touched_wires.
+proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_lead min_lead skew latest margin spread {local 0}} {
     set ::ct_local $local
     foreach name {sinks children latest earliest arrival parent shift top captures} {
         array unset ::ctw_$name
@@ -1637,7 +1601,7 @@ proc balance_routed_clock {root_net_name store_macro pad_cell pad_delay capture_
     # and their macros came 0.76 ns before the latest register (layout of this flow at a93d744 with the
     # store branches)
     set top_arrival [expr {max($target, [lindex $arrivals end])}]
-    incr moved [ct_place_store_macros $capture_lead $min_lead [expr {$top_arrival - $skew}] [expr {$top_arrival - $margin}] $pad_cell $pad_delay $resize]
+    incr moved [ct_place_store_macros $capture_lead $min_lead [expr {$top_arrival - $skew}] [expr {$top_arrival - $margin}] $pad_cell $pad_delay]
     puts "clock_tree: $moved delay buffers moved"
     return $moved
 }

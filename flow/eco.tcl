@@ -53,11 +53,7 @@ for {set pass 2} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
     set ::ct_touched {}
     global_route -start_incremental
     skew_repair sg13g2_buf_4 0.145 0.02 0.01 2.96
-    foreach net [lsort -unique $::ct_touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    ct_destroy_touched_wires
     detailed_placement
     tool_step eco_setup
     repair_timing -setup -setup_margin 0.05

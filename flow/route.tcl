@@ -23,7 +23,7 @@ source flow/clock_tree.tcl
 set core_clock [[[[[ord::get_db_block] findInst u_clock_reset.u_core_mux.u_merge] findITerm X] getNet] getName]
 set ::ct_touched {}
 global_route -start_incremental
-balance_routed_clock $core_clock $store_macro sg13g2_buf_4 0.145 0.42 0.37 0.52 2.75 0.1 0.25 1
+balance_routed_clock $core_clock $store_macro sg13g2_buf_4 0.145 0.42 0.37 0.52 2.75 0.1 0.25
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -66,16 +66,12 @@ set latest 2.92
 foreach {round margin local} {1 0.04 0 2 0.0 1 3 0.0 1 4 0.0 2} {
     set ::ct_touched {}
     global_route -start_incremental
-    set moved [balance_routed_clock $core_clock $store_macro sg13g2_buf_4 0.145 0.42 0.37 0.52 $latest $margin 0.25 1 $local]
+    set moved [balance_routed_clock $core_clock $store_macro sg13g2_buf_4 0.145 0.42 0.37 0.52 $latest $margin 0.25 $local]
     # later rounds keep the first routed round's target: taken afresh, it rose by 0.05 to 0.09 ns a round,
     # since the padded registers and the capture registers then lay at it (layout of this flow at a93d744
     # with the side roots of its own for the large gates)
     set latest $::ct_target
-    foreach net [lsort -unique $::ct_touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    ct_destroy_touched_wires
     detailed_placement
     global_route -end_incremental
     if {$moved == 0} {
