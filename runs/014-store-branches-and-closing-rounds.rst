@@ -201,3 +201,7 @@ What limits the figures and what is left
   simulation ran in continuous integration at ``e954cfa`` (``runs/runs.rst``, row 21), whose flow built a
   final DEF and netlist byte for byte equal to those of ``build/efec``: equivalent (0.1 minutes), and the
   scan shift simulation passes; continuous integration passed end to end in 29 minutes.
+* The layout scripts of ``36bdd6a`` put the far-leaf sink moves into the near-sink procedure, the
+  destruction of cut nets' wires into one helper and drop an argument that every call set alike; a build
+  with them from the clock tree stage gave a final DEF and netlist byte for byte equal to those of
+  ``build/efec``. Continuous integration was not run again after that commit.

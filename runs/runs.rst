@@ -276,3 +276,16 @@ were of layouts before).
      - as run 19
      - as run 19
      - 014
+   * - 22 the layout scripts of ``36bdd6a`` (the same behaviour in fewer procedures), built from the clock
+       tree stage of run 19: final DEF and netlist byte for byte equal to those of run 19, setup 0.00 after
+       the ECO
+     - ``a93d744``
+     - final layout
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - 014

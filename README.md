@@ -46,7 +46,10 @@ synthesized netlist with the RTL (2.0 minutes) and of the final netlist with the
 minutes), gate-level simulation of both netlists from every start (22 of 22), and the scan shift
 simulation through all sixteen chains. Its flow built a final DEF and netlist byte for byte equal to those
 of `build/efec`, so its equivalence and scan shift results hold for the signed-off layout. Later commits
-change records and documents only.
+change records and documents, and at `36bdd6a` the layout scripts' form without their behaviour (one
+procedure for near and far sink moves, one helper for destroying cut nets' wires, an unused argument
+gone): a build from the clock tree stage with them gave a final DEF and netlist byte for byte equal to
+those of `build/efec` (`runs/runs.rst`, row 22); continuous integration was not run again after it.
 
 Open (none of these is a sign-off check; `signoff/pending` is empty):
 - mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught with the bench of `3ea9374`
