@@ -37,3 +37,12 @@ BLOCK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 sim-xprop:
 	$(call run_sim,efec_xprop_tb,$(BLOCK_RTL) $(CELL_MODELS) $(SRAM_MODELS) tests/clocking/efec_xprop_tb.sv,--seed 1 -notimingchecks)
+
+# the clock switch run on the final netlist (design review R6), with the kit's cell models (tools/scan.mk)
+# and SRAM models; the netlist's clock tree is timed by sign-off, so its cells run without delays here
+NETLIST_CLOCKING ?= $(BUILD)/6_final.v
+.PHONY: sim-netlist-clocking
+sim-netlist-clocking: $(NETLIST_CLOCKING)
+	$(call run_sim,netlist_clock_switch_tb,tests/clocking/clock_watch.sv tests/clocking/netlist_clock_switch_tb.sv \
+		$(NETLIST_CLOCKING) $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS),\
+		-nospecify --seed 1 --threads 4 --build-threads 4)
