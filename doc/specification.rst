@@ -177,7 +177,9 @@ rs_decoder
    outer codeword, position and bit that each touches, and refuses a list whose codewords start their key
    equation too soon. It issues the accepted corrections, one a cycle, to a fold engine that computes
    their syndrome contribution and writes it over one of two buses, one for even and one for odd sets. A
-   bus held by a closing or parity write takes no fold in that cycle.
+   closing or parity write that wants a bus stops the dispatch of folds to that bus. The fold engine's
+   result reaches the bus four cycles after dispatch, and a fold already in the engine takes the bus ahead
+   of the write, which waits for the first free cycle. A closing write goes ahead of a parity write.
 
    ``rs_key_equation`` runs inversionless Berlekamp-Massey, one iteration a cycle for 16 cycles, and then
    forms the evaluator Omega = S Lambda mod x^16 in eight more cycles on the same multipliers, while the
@@ -902,8 +904,10 @@ output word and register against its own expectations or against vectors written
      - clock switches between both line clocks and scan in both directions at six phase offsets, with no
        pulse narrower than 3.72 ns at a mux output, the reset at its minimum length in each mode, each
        reset alone and both together, from a random start state, scan capture, and the whole block with
-       no control output unknown after reset
-     - targets ``sim-clocking`` and ``sim-xprop`` of ``tools/sim.mk``
+       no control output unknown after reset. The clock switches run again on the final netlist with the
+       kit's cell and SRAM models, watched at the three mux outputs and at six leaf clock pins after the
+       tree, each leaf checked for its clock's period after every switch
+     - targets ``sim-clocking``, ``sim-xprop`` and ``sim-netlist-clocking`` of ``tools/sim.mk``
    * - scan shift simulation
      - shifting through every chain of the stitched netlist, four-state with the kit's cell models and
        two-state in Verilator

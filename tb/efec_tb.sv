@@ -1,3 +1,8 @@
+// internal checks, bound into the RTL only in runs outside sign-off, whose bench must not reach inside
+`ifdef FOLD_BUS_CHECK
+`include "fold_bus_check.svh"
+`endif
+
 module efec_tb;
   import efec_tb_pkg::*;
   `include "locator_cases.svh"
