@@ -46,3 +46,20 @@ sim-netlist-clocking: $(NETLIST_CLOCKING)
 	$(call run_sim,netlist_clock_switch_tb,tests/clocking/clock_watch.sv tests/clocking/netlist_clock_switch_tb.sv \
 		$(NETLIST_CLOCKING) $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_CELL_MODELS)/sg13g2_udp.v $(SRAM_MODELS),\
 		-nospecify --seed 1 --threads 4 --build-threads 4)
+
+# the testbench runs again in poppy with internal checks that sign-off's bench may not hold
+# (tb/fold_bus_check.svh, included with FOLD_BUS_CHECK); a run passes on BENCH PASS and no BENCH FAIL
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RTL ?= $(BLOCK_RTL)
+BENCH_OUT ?= build/bench_internal
+.PHONY: bench-internal $(BENCH_TESTS:%=bench-internal-%)
+bench-internal: $(BENCH_TESTS:%=bench-internal-%)
+$(BENCH_TESTS:%=bench-internal-%): bench-internal-%:
+	@mkdir -p $(BENCH_OUT)
+	$(SIM) sim --timescale 1ns/1ps --seed 1 -notimingchecks --threads 2 --build-threads 2 -DFOLD_BUS_CHECK -Itb \
+		--top efec_tb $(SRAM_MODELS) $(wildcard tb/cells/*.sv) $(BENCH_RTL) $(BENCH_FILES) +test=$* +period_ns=7.4388 \
+		> $(BENCH_OUT)/$*.log 2>&1 || (tail -20 $(BENCH_OUT)/$*.log; false)
+	@grep -qx 'BENCH PASS' $(BENCH_OUT)/$*.log || (grep -m5 'BENCH FAIL' $(BENCH_OUT)/$*.log; echo "bench-internal $*: no BENCH PASS"; false)
+	@! grep -m5 'BENCH FAIL' $(BENCH_OUT)/$*.log || (echo "bench-internal $*: BENCH FAIL"; false)
+	@echo "bench-internal $*: pass"
