@@ -140,7 +140,7 @@ scan-sim: scan-sim-four-state
 	tests/scan/run.sh $(SCAN_NETLIST)
 
 # continuous integration: the test command of the README
-ci: ci-bench model-test sim-clocking sim-xprop check-floorplan early final views check-route ci-equivalence ci-gatesim scan-sim
+ci: ci-bench bench-internal model-test sim-clocking sim-xprop check-floorplan early final views check-route ci-equivalence ci-gatesim scan-sim sim-netlist-clocking
 
 # mutants stay out of continuous integration: their bench compile alone takes about 43 GB of this machine's 47
 ci-bench:
@@ -158,7 +158,7 @@ ci-equivalence: final
 # full sign-off from a clean checkout
 signoff: final views
 	signoff run signoff/efec.toml
-	$(MAKE) scan-sim equivalence
+	$(MAKE) scan-sim sim-netlist-clocking ci-equivalence
 	openroad -no_init -exit scripts/clock_report.tcl
 
 clean:

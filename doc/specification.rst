@@ -913,8 +913,10 @@ output word and register against its own expectations or against vectors written
        two-state in Verilator
      - ``tests/scan/run.sh`` and target ``scan-sim-four-state`` of ``tools/scan.mk``
    * - equivalence
-     - the final netlist against the RTL, with ``scan_en`` held low
-     - target ``equivalence`` of ``tools/equivalence.mk``
+     - the synthesized netlist against the RTL, then the final netlist against the synthesized one, both
+       with ``scan_en`` and ``scan_mode`` held low and the scan outputs left out
+     - targets ``equivalence`` and ``equivalence-layout`` of ``tools/equivalence.mk`` (``make
+       ci-equivalence``)
    * - sign-off
      - testbench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in every mode at
        the slow, typical and fast corners with 5% OCV, port budgets, electrical rules, placement, routing,
