@@ -48,3 +48,6 @@ bind rs_syndrome fold_bus_check u_fold_bus_check (
     .parity_grant       (parity_grant),
     .fold_valid         (fold_valid)
 );
+
+// internal checks of the inner decoder
+`include "inner_decoder_check.svh"
