@@ -77,6 +77,10 @@ First review
        simulation through all sixteen chains of the routed netlist, four-state and two-state, with zeros, ones and alternating bits: passes,
        on the layout of ``c138618`` (``runs/013``, and continuous integration at ``b4c5853``), and in
        continuous integration at ``e954cfa`` on the layout of ``55372c6`` (``runs/runs.rst``, row 21).
+       Four-state clock switch run on the final netlist of that layout, the same 36 switches between
+       both line clocks and scan, entering and leaving scan at six phases, watched at the three mux
+       outputs and at six leaf clock pins after the tree: passes (``runs/runs.rst``, row 23), and fails
+       with the core mux's scan-side clock gate held open.
    * - R7
      - After a reset in mid-traffic, open codewords were decoded with their missing symbols taken as
        zero, and a single wrong MFAS moved every open codeword.

@@ -3,9 +3,9 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``014`` in this folder. ``signoff.csv`` holds the figures that the whole
-sign-off run of row 20 wrote (``--record``); later whole runs are compared against it (rows 13, 15 and 17
-were of layouts before).
+sign-off run. Records: ``001`` to ``015`` in this folder. ``signoff.csv`` holds the figures that the whole
+sign-off runs of rows 20 and 24 wrote (``--record``, the same figures); later whole runs are compared
+against it (rows 13, 15 and 17 were of layouts before).
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +289,29 @@ were of layouts before).
      - as run 19
      - as run 19
      - 014
+   * - 23 the clock switch run on the final netlist of run 19: pass, and fails with the core mux's scan
+       clock gate held open; the final netlist against the RTL in one proof: no answer after 40.9 minutes;
+       the eleven bench runs with internal checks: pass, and mutants 107 and 109 fail three and nine runs
+     - ``a93d744``
+     - final netlist; bench
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - 015
+   * - 24 the whole sign-off run (``signoff run signoff/efec.toml --record -j 12``) on the layout of run 19,
+       at ``c002b7d`` with the bench of run 23: SIGNOFF PASS, 29 checks passed, every figure as in run 20
+     - ``a93d744``
+     - whole sign-off
+     - +0.018 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.045 sign-off (slow)
+     - none beyond raw tracks
+     - 0
+     - 245,751 synthesized, 286,157 placed
+     - die 9.52
+     - 015
+

@@ -11,24 +11,26 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `4c771d2`
-(29 checks passed; frozen, rebuilt, levels and faults not applicable; the record written to
-`runs/signoff.csv` at `e954cfa`, so not compared), in every mode (`otu3`, `otu2`, `shift`) at every corner,
-on the layout that the flow of `55372c6` builds from the RTL of `a93d744`
-(`runs/014-store-branches-and-closing-rounds.rst`). The project's own clock report
-(`scripts/clock_report.tcl` on that run's parasitics) meets the limits of 3.0 ns of insertion delay and
+The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `c002b7d`
+(29 checks passed; frozen, rebuilt, levels and faults not applicable; the record it wrote to
+`runs/signoff.csv` is the same as that of the run at `4c771d2`), in every mode (`otu3`, `otu2`, `shift`)
+at every corner, on the layout that the flow of `55372c6` builds from the RTL of `a93d744`
+(`runs/014-store-branches-and-closing-rounds.rst`, `runs/015-netlist-clocking-and-internal-checks.rst`).
+Later commits change no input of that run. The project's own clock report (`scripts/clock_report.tcl` on
+the parasitics of the run at `4c771d2`, the same layout) meets the limits of 3.0 ns of insertion delay and
 0.6 ns of skew in both functional modes at every corner: 2.890 ns and 0.546 ns at the slow corner in
 `otu3`. `signoff/pending` is empty. The layouts before it passed three whole runs, at `efd4e79`, `c889c02`
 and `b35fab9` (`runs/011` to `runs/013`), the last with 3.107 ns and 0.715 ns at the slow corner.
 
-The figures below are of that layout (`build/efec`), from the whole sign-off run at `4c771d2`, unless a
-row says otherwise.
+The figures below are of that layout (`build/efec`), from the whole sign-off runs at `4c771d2` and
+`c002b7d`, which gave the same figures, unless a row says otherwise.
 
 A whole run needs about 97 GB of memory and swap together (peaks of 48.3 GB in memory and 48.6 GB in
 swap, measured on an earlier layout): the mutant bench's compile alone takes about 43 GB in one compiler
 process, beside the DRC deck and the timing sessions. On this 47 GB machine it ran in 84 to 92 minutes at
-`-j 14` with 72 to 76 GB of swap, and in 84 minutes at `-j 12` with 64 GB at `4c771d2` (29 GB of it in
-use when looked at during the mutants), in files under `/var/cache`, which are no part of the repository.
+`-j 14` with 72 to 76 GB of swap, in 84 minutes at `-j 12` with 64 GB at `4c771d2` (29 GB of it in
+use when looked at during the mutants), and in 78 minutes at `-j 12` with 68 GB at `c002b7d`, in files
+under `/var/cache`, which are no part of the repository.
 
 What the sign-off run leaves out, as its notes say: the DRC deck runs without the kit's extra rules (as
 sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros are the kit's black boxes
@@ -52,20 +54,30 @@ gone): a build from the clock tree stage with them gave a final DEF and netlist 
 those of `build/efec` (`runs/runs.rst`, row 22); continuous integration was not run again after it.
 
 Open (none of these is a sign-off check; `signoff/pending` is empty):
-- mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught with the bench of `3ea9374`
-  (`runs/012`, and again in the whole runs at `b35fab9` and `4c771d2`; 28 of 30 before its case for the second
-  inner solver, which catches mutant 1). Five
-  survivors stay: two that no run keeping the specification and the ring protocol can see (a position
-  register that is never reset, and the core side's address capture), two that change nothing at the
-  specified load by reasoning (the inner dispatch's restart and the early end of a Chien pass), and one in
-  the outer fold's hold for parity writes, which by a reading of the RTL only delays a parity write while
-  folds to its bank come back to back, and which no run was made to reach (`runs/010`, `runs/011`);
+- mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught by sign-off's mutant check
+  with the bench of `3ea9374` (`runs/012`, and again in the whole runs at `b35fab9`, `4c771d2` and
+  `c002b7d`). Five survive there, since nothing changes at the block's outputs. Internal checks bound into
+  the RTL, which sign-off's bench may not hold, run the same eleven runs again (`make bench-internal`,
+  `runs/015`): they catch two of the five, the outer fold's hold for parity writes (mutant 107, three runs)
+  and the early end of a Chien pass (mutant 109, nine runs), but sign-off's count does not include them.
+  Three stay uncaught: two that no run keeping the specification and the ring protocol can see (a position
+  register that is never reset, and the core side's address capture), and the inner dispatch's restart
+  (mutant 90), whose condition, a dispatch still active 103 cycles after the next row's end, no run
+  reaches. Its check fires when the solvers are stalled by a stimulus that the bench cannot make from the
+  ports. The earlier reading of mutant 90, that the wrong bank feeds no solver, was wrong: the mutant would
+  dispatch codewords of the next row twice;
 - a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
   instead of zeros) failed 17 of 24 runs, while both netlists pass every run from random starts.
   Traced for a ring timeout: the simulator applies an asynchronous reset that is low from time zero only
   at a clock edge, so the ring clock mux's scan side kept a random 1 with `scan_clk` still, and the ring
   clock never started; cells and silicon take the reset as a level. An assertion in the outer decoder's
   Chien and Forney unit is not held off during reset and fires from such a start (`runs/010`);
+- weaknesses found by reading the inner decoder's RTL while writing the internal checks (`runs/015`), none
+  reached in any run: a Chien bank cut that comes while the bank waits is not kept, so that pass runs its
+  full 51 cycles (bank time only, no early end is specified); and in the syndrome unit's restart logic a
+  restart that falls in the same cycle as a row's last word would lose that row's restart, which needs a
+  dispatch about two rows long. No run reaches the specification's rule that a row still being
+  dispatched when the next row ends drops its remaining codewords (section Decoder timing, table Inner budgets), which needs 13 or more codewords still waiting at the dispatch budget;
 - a weakness found by running the flow: its setup after the ECO varies from build to build with small
   changes of the clock tree, with where the routed balance's 0.25 ns window puts the two ends of deep BCH
   and line input paths. Of the nine builds from `efec44` to `efec52`, five missed by 0.02 to 0.38 ns
@@ -83,8 +95,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout of `55372c6` (`build/efec`, RTL `a93d744`), from the whole sign-off run at `4c771d2` and from
-`scripts/clock_report.tcl` on that run's parasitics (`runs/014`):
+Layout of `55372c6` (`build/efec`, RTL `a93d744`), from the whole sign-off runs at `4c771d2` and `c002b7d`
+(the same figures) and from `scripts/clock_report.tcl` on the parasitics of the first (`runs/014`, `runs/015`):
 
 | target | limit | measured | met |
 |---|---|---|---|
@@ -109,7 +121,22 @@ Layout of `55372c6` (`build/efec`, RTL `a93d744`), from the whole sign-off run a
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | 22 of 22 pass | yes |
 | coverage | 90% of lines and branches | 98.1% lines (2,429 of 2,476), 95.4% branches (787 of 825) | yes |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | yes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `4c771d2`, 29 checks passed; `signoff/pending` empty | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `c002b7d` (and at `4c771d2`), 29 checks passed; `signoff/pending` empty | yes |
+
+Worst slack (WNS) and total negative slack (TNS) by mode and corner, from the same sign-off run
+(`report.json` of that run). TNS is 0 ns in every cell, since no end has negative slack.
+
+| mode | corner | setup WNS (ns) | setup TNS (ns) | hold WNS (ns) | hold TNS (ns) |
+|---|---|---|---|---|---|
+| `otu3` | slow 1.08 V 125 C | +0.018 | 0 | +0.045 | 0 |
+| `otu3` | typical 1.20 V 25 C | +2.761 | 0 | +0.066 | 0 |
+| `otu3` | fast 1.32 V -40 C | +3.163 | 0 | +0.054 | 0 |
+| `otu2` | slow | +5.184 | 0 | +0.045 | 0 |
+| `otu2` | typical | +5.873 | 0 | +0.066 | 0 |
+| `otu2` | fast | +6.266 | 0 | +0.054 | 0 |
+| `shift` | slow | +5.410 | 0 | +0.045 | 0 |
+| `shift` | typical | +6.052 | 0 | +0.066 | 0 |
+| `shift` | fast | +6.404 | 0 | +0.054 | 0 |
 
 ## Building and testing
 
@@ -120,12 +147,13 @@ the OpenROAD flow platform files under `$FLOW_HOME`, Python 3 with pytest, and t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, the eleven testbench runs and their coverage, model tests, four-state runs, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation of both netlists, and the scan shift simulation. Mutants are left out: their bench compile alone takes about 43 GB of memory |
+| `make ci` | the test command: lock, design, the eleven testbench runs and their coverage, the same runs again in the simulator with internal checks bound into the RTL, model tests, four-state runs, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation of both netlists, the scan shift simulation, and the clock switch run on the final netlist. Mutants are left out: their bench compile alone takes about 43 GB of memory |
 | `make route` | synthesis, floorplan, placement, clock tree and routing, each stage saving its database under `build/efec/` |
 | `make final` | fill, GDS, LEF, netlist and SPEF |
 | `make views` | Liberty timing views of the final layout for each mode and corner, under `build/efec/views` |
-| `make signoff` | everything from a clean checkout to GDS and the timing views, then `signoff run signoff/efec.toml`, the scan shift simulation, equivalence and the clock latency report; the sign-off run needs about 97 GB of memory and swap together (Status) |
+| `make signoff` | everything from a clean checkout to GDS and the timing views, then `signoff run signoff/efec.toml`, the scan shift simulation, the clock switch run on the final netlist, both equivalence proofs and the clock latency report; the sign-off run needs about 97 GB of memory and swap together (Status) |
 | `make model-test`, `make unit-test`, `make sim-clocking` | the model's tests, the unit benches and the clock and reset simulations |
+| `make bench-internal`, `make sim-netlist-clocking` | the testbench runs with internal checks, and the clock switch run on the final netlist |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`); every result is
 rebuilt from committed files, and a stage is redone when the content of its inputs changes.
