@@ -166,7 +166,7 @@ Decode timeline
 
 A word sampled at rising edge *t* leaves on ``tx_data`` from edge t + 512, in every mode, and ``tx_sof``
 follows ``rx_sof`` with the same delay. The in-side position bus shows the word at cycle t + 1, and the
-decoders are queried for its masks 496 cycles later (``QUERY_DELAY``), which is the deadline for every
+decoders are queried for its masks 505 cycles later (``QUERY_DELAY``), which is the deadline for every
 list that touches the word. All cycles below count from word 0 of row 0 of the multiframe on the in-side
 bus.
 

@@ -39,7 +39,7 @@ Normal operation
 ----------------
 
 After both resets have been released, the core runs on ``rx3_clk`` when ``mode_otu3`` is high and on
-``rx2_clk`` when it is low. Every word is sampled, written into the line store and read back 495 cycles
+``rx2_clk`` when it is low. Every word is sampled, written into the line store and read back 504 cycles
 later. While it waits, the inner decoder and the outer decoder compute its corrections from syndromes, so
 the store holds the raw stream and nothing is written back. As the word leaves the store the merge applies
 both codes' corrections and counts them, the re-encoder rewrites the redundancy, and the injector adds
@@ -101,9 +101,9 @@ Units and pipeline
      - Size driver
    * - ``line_input``
      - pin registers, flywheel, in-side and out-side position buses, ``rx_sof`` delay
-     - 2 x 320 registers, 496-bit delay
+     - 2 x 320 registers, 505-bit delay
    * - ``line_store``
-     - ten 512x32 two-port macros (``store_ram``), written every cycle, read 495 cycles later
+     - ten 512x32 two-port macros (``store_ram``), written every cycle, read 504 cycles later
      - macros
    * - ``bch_decoder``
      - inner decoder: ``bch_syndrome``, two ``bch_key_equation``, ``bch_chien``, ``bch_lists``
@@ -133,17 +133,17 @@ Units and pipeline
 
 line_input
    The pin registers take ``rx_data`` and ``rx_sof``, and the in-side bus register follows them. The
-   out-side bus shows the position of the word being queried, 496 cycles after it was on the in side.
+   out-side bus shows the position of the word being queried, 505 cycles after it was on the in side.
    Between changes of the count (lock, realignment) the out side advances exactly as the in side did, so
    only the positions that broke the count are queued, each with the cycle at which the out side must load
    it. The queue holds eight entries, and at most six changes fit into one query delay. ``rx_sof`` itself is
-   delayed in a 496-bit shift register, because ``tx_sof`` must follow it even where the flywheel ignored
+   delayed in a 505-bit shift register, because ``tx_sof`` must follow it even where the flywheel ignored
    it.
 
 line_store
    Macro *m* holds word bits 32m to 32m + 31. Each macro has its own write address, read address and write
    data registers at its pins, and its read data go straight into capture registers with no logic between.
-   The read pointer is 17 entries ahead of the write pointer, so a word is read 495 cycles after it was
+   The read pointer is 8 entries ahead of the write pointer, so a word is read 504 cycles after it was
    written.
 
 bch_decoder
@@ -160,8 +160,10 @@ bch_decoder
    one locator can end and the next begin in the same cycle. The roots of a codeword are counted, and its
    list is released (status 1) only if their number equals the locator's degree and the degree is not
    zero. Otherwise the codeword is uncorrectable (status 2). ``bch_lists`` offers one list at a time to the
-   outer fold, writes an accepted list into a store of five rows of 16 codewords, which shifts at word 0 of
-   every queried row, and decodes the lists of the queried word into ``inner_mask``. The mask is registered
+   outer fold, writes an accepted list into a store of five rows, which shifts at word 0 of every queried
+   row, and decodes the lists of the queried word into ``inner_mask``. A row of the store holds
+   min(ceil(16P/320) + 1, 16) lists, three at P = 40, one more than the specified load corrects, and a
+   released list that finds no free entry in its row is counted as inner overload (status 3). The mask is registered
    twice, so it is valid two cycles after the query.
 
 rs_decoder
@@ -210,7 +212,7 @@ Latency
 -------
 
 A word sampled at rising edge *t* of the line clock leaves on ``tx_data`` from edge t + 512, in every
-mode, and ``tx_sof`` takes the same path. The decoders are queried for a word's masks 496 cycles after it
+mode, and ``tx_sof`` takes the same path. The decoders are queried for a word's masks 505 cycles after it
 was on the in-side bus (``QUERY_DELAY`` in ``efec_pkg``), and every other stage is fixed, so the
 latency does not depend on the mode or on the decoders' load.
 
@@ -230,40 +232,38 @@ latency does not depend on the mode or on the decoders' load.
    * - t + 2, t + 3
      - 
      - store write registers, macro write
-   * - t + 497
-     - 496
+   * - t + 506
+     - 505
      - query to both decoders, out-side bus, store read address
-   * - t + 498
+   * - t + 507
      - 
      - macro read
-   * - t + 499
+   * - t + 508
      - 2
      - capture registers (raw word), ``inner_mask`` and ``outer_mask``
-   * - t + 500
+   * - t + 509
      - 1
      - merged word (``MERGE_LATENCY``)
-   * - t + 501
+   * - t + 510
      - 1
      - re-encoder output (``REENCODER_LATENCY``)
-   * - t + 502
+   * - t + 511
      - 1
      - injector output (``INJECTOR_LATENCY``)
-   * - t + 511
-     - 9
-     - padding registers (``OUTPUT_PADDING``)
    * - t + 512
      - 1
      - ``tx_data`` and ``tx_sof`` registers, reset to zero
 
-``OUTPUT_PADDING`` is derived in ``efec_pkg`` from the other stage counts, so the sum stays 512 when a
-unit's depth changes. The padding registers hold data only and have no reset, except for the ``tx_sof``
-bit.
+``OUTPUT_PADDING``, the number of data-only registers between the injector and the output registers, is
+derived in ``efec_pkg`` from the other stage counts, so the sum stays 512 when a unit's depth changes. At
+a query delay of 505 it is zero: the query took the nine cycles that padding held in the first plan, which
+gives the outer schedule its margin (Design review, findings C2 and C3).
 
 Decoder timing
 --------------
 
 All cycles in this section count on the in-side bus. The deadline of every list is the query of the first
-word that it corrects, 496 cycles after that word entered.
+word that it corrects, 505 cycles after that word entered.
 
 Inner decoder
 ~~~~~~~~~~~~~
@@ -869,6 +869,12 @@ Changes since the freeze:
 
 * ``a93d744``: the line and ring inputs are held at 0 while ``scan_en`` is high (section Scan). Sign-off's
   shift-mode hold check failed at the 340 data pins that these inputs reach, by 2.41 ns at the slow corner.
+* the inner syndrome unit writes a bank's row and multiframe tags at its row's last word, with its
+  deadline, instead of at its first word. Under sustained inner overload a row's last drops can wait
+  behind list events until 105 cycles after the row's end, while the next row but one rewrote the bank's
+  tags from its first word, 103 cycles after that end, so a dropped codeword was logged under the wrong
+  row. The testbench run ``uncorrectable`` with eleven overloaded rows failed on it (row 13 codeword 14
+  logged as row 15 codeword 14).
 
 
 Verification

@@ -404,11 +404,9 @@ module bch_syndrome
         bank_valid[0] <= '0;
         bank_valid[1] <= '0;
       end
-      if (word_q == 7'd0) begin
+      if (word_q == 7'd101) begin
         bank_row[bank_now] <= row_q;
         bank_mf[bank_now] <= mf_q;
-      end
-      if (word_q == 7'd101) begin
         bank_deadline[bank_now] <= now + 10'(INNER_BUDGET);
       end
     end

@@ -192,6 +192,16 @@ module efec_tb;
   int load_beyond_every = 0;
   int load_beyond_weight = 9;
 
+  // Overload rows: every inner codeword of rows in [overload_from, overload_to) gets errors in its parity
+  // zone alone, which the re-encoder rewrites, so the output stays exact whatever the decoder discards.
+  // Whether each codeword was corrected or discarded is taken from the log and checked against its errors.
+  int overload_from = -1;
+  int overload_to = -1;
+  int overload_key[$];
+  int overload_count[$];
+  int overload_ones[$];
+  int overload_zeros[$];
+
   // scheduled resets and mode change
   longint reset_assert_word[$];
   longint reset_release_word[$];
@@ -448,6 +458,48 @@ module efec_tb;
       add_error(row, 10 * (first + span * i / count + $urandom_range(span / count - 1, 0)) + $urandom_range(9, 0));
   endfunction
 
+  // count distinct bits among the last 40 of codeword k
+  function automatic void add_tail_errors(input int row, input int k, input int count);
+    int old_size;
+    while (count > 0) begin
+      old_size = line_errors[row % 8].size();
+      add_error(row, INNER_ZONE + 90 * k + 50 + $urandom_range(39, 0));
+      if (line_errors[row % 8].size() > old_size)
+        count--;
+    end
+  endfunction
+
+  // Errors on the parity zone of codeword k that have the syndromes of seven of its last 40 bits and of
+  // one bit ahead of its first (degree 2040, outside the shortened code): the seven bits plus the parity
+  // of x^2040. The decoder finds a degree-8 locator with seven roots, so the codeword is uncorrectable only
+  // at the end of a full Chien pass.
+  function automatic void add_outside_root_errors(input int row, input int k);
+    logic [INNER_PARITY:0] remainder;
+    logic [89:0] pattern;
+    bit chosen[40];
+    int degree;
+    int added;
+    remainder = 1;
+    for (int i = 0; i < 2040; i++) begin
+      remainder = remainder << 1;
+      if (remainder[INNER_PARITY])
+        remainder = {1'b0, remainder[INNER_PARITY-1:0] ^ line_code.bch_generator};
+    end
+    pattern = 90'(remainder[INNER_PARITY-1:0]);
+    added = 0;
+    while (added < 7) begin
+      degree = $urandom_range(39, 0);
+      if (!chosen[degree]) begin
+        chosen[degree] = 1'b1;
+        pattern[degree] ^= 1'b1;
+        added++;
+      end
+    end
+    for (int d = 0; d < 90; d++)
+      if (pattern[d])
+        add_error(row, INNER_ZONE + 90 * k + 89 - d);
+  endfunction
+
   function automatic void plan_errors(input int row);
     longint order;
     longint correcting;
@@ -464,6 +516,12 @@ module efec_tb;
         end
       end
     end
+    if (row >= overload_from && row < overload_to)
+      for (int k = 0; k < INNER_CODEWORDS; k++)
+        if (k == INNER_CODEWORDS - 1)
+          add_outside_root_errors(row, k);
+        else
+          add_tail_errors(row, k, k == 0 ? 4 : INNER_T);
     for (int i = 0; i < scheduled_row.size(); i++)
       if (scheduled_row[i] == row)
         add_error(row, scheduled_bit[i]);
@@ -488,9 +546,13 @@ module efec_tb;
     int position;
     longint symbol;
     int k;
+    int ones;
+    int zeros;
     bit locked;
+    bit overloaded;
 
     locked = row_locked[row % 64];
+    overloaded = locked && row >= overload_from && row < overload_to;
     foreach (count[i])
       count[i] = 0;
     foreach (line_errors[row % 8][i])
@@ -499,7 +561,7 @@ module efec_tb;
     post_inner[row % 8].delete();
     foreach (line_errors[row % 8][i]) begin
       k = inner_codeword_of(line_errors[row % 8][i]);
-      if (locked && count[k] <= INNER_T)
+      if (locked && count[k] <= INNER_T && !overloaded)
         count_bit(get_bit(clean_rows[row % 8], line_errors[row % 8][i]), INNER_ONES, INNER_ZEROS);
       else
         post_inner[row % 8].push_back(line_errors[row % 8][i]);
@@ -510,6 +572,22 @@ module efec_tb;
     for (int i = 0; i < INNER_CODEWORDS; i++) begin
       if (!locked || count[i] == 0)
         continue;
+      if (overloaded) begin
+        ones = 0;
+        zeros = 0;
+        foreach (line_errors[row % 8][j])
+          if (inner_codeword_of(line_errors[row % 8][j]) == i) begin
+            if (get_bit(clean_rows[row % 8], line_errors[row % 8][j]) == 1'b0)
+              ones++;
+            else
+              zeros++;
+          end
+        overload_key.push_back(int'({4'(floor_mod(row, MF_ROWS)), 4'(i), 16'(row_mf[row % 64])}));
+        overload_count.push_back(count[i]);
+        overload_ones.push_back(ones);
+        overload_zeros.push_back(zeros);
+        continue;
+      end
       if (count[i] <= INNER_T) begin
         expected_inner_log.push_back({1'b0, 2'd1, 4'(count[i]), 1'b0, 4'(floor_mod(row, MF_ROWS)), 4'(i),
                                       16'(row_mf[row % 64])});
@@ -942,6 +1020,58 @@ module efec_tb;
     expected_outer_log.delete();
   endtask
 
+  // Every codeword of the overload rows must leave exactly one inner entry: corrected with its own error
+  // count, uncorrectable only beyond t, or discarded. The entries then give the counters' expected values.
+  task automatic check_overload(input string where);
+    logic [15:0] count;
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [31:0] entry;
+    int index;
+    int discarded;
+
+    u_ring.write(REG_LOG_RELEASE, 16'h0001);
+    u_ring.read(REG_LOG_READ_COUNT, count);
+    if (count !== 16'(overload_key.size()))
+      fail($sformatf("%s: LOG_READ_COUNT %0d for %0d codewords with errors", where, count, overload_key.size()));
+    discarded = 0;
+    for (int i = 0; i < int'(count) && i < 256; i++) begin
+      u_ring.read(REG_LOG_DATA_HI, high);
+      u_ring.read(REG_LOG_DATA_LO, low);
+      entry = {high, low};
+      index = -1;
+      foreach (overload_key[j])
+        if (index < 0 && entry[31] == 1'b0 && entry[24] == 1'b0 && int'(entry[23:0]) == overload_key[j])
+          index = j;
+      if (index < 0) begin
+        fail($sformatf("%s: unexpected log entry 0x%08h", where, entry));
+        continue;
+      end
+      if (entry[30:29] == 2'd1 && overload_count[index] <= INNER_T && int'(entry[28:25]) == overload_count[index]) begin
+        expected_counter[INNER_ONES] += overload_ones[index];
+        expected_counter[INNER_ZEROS] += overload_zeros[index];
+      end else if (entry[30:29] == 2'd2 && overload_count[index] > INNER_T && entry[28:25] == 4'd0) begin
+        expected_counter[INNER_UNCORRECTABLE]++;
+      end else if (entry[30:29] == 2'd3 && entry[28:25] == 4'd0) begin
+        expected_counter[INNER_OVERLOAD]++;
+        discarded++;
+      end else begin
+        fail($sformatf("%s: log entry 0x%08h for a codeword with %0d errors", where, entry, overload_count[index]));
+      end
+      overload_key.delete(index);
+      overload_count.delete(index);
+      overload_ones.delete(index);
+      overload_zeros.delete(index);
+    end
+    foreach (overload_key[j])
+      fail($sformatf("%s: no log entry for row %0d codeword %0d of multiframe %0d", where, overload_key[j] >> 20,
+                     (overload_key[j] >> 16) % 16, overload_key[j] % 65536));
+    $display("BENCH %s: %0d of %0d codewords discarded", where, discarded, count);
+    if (discarded == 0)
+      fail($sformatf("%s: no codeword discarded in rows far beyond P = %0d", where, CHIEN_POSITIONS));
+    overload_key.delete();
+  endtask
+
   task automatic test_workload(input bit otu3, input int multiframes);
     logic [15:0] value;
     bit error;
@@ -1103,6 +1233,14 @@ module efec_tb;
     drain();
     check_counters("uncorrectable");
     check_log("uncorrectable");
+
+    // sustained inner overload, a Chien pass for every codeword of eleven rows
+    overload_from = stream_row + 2;
+    overload_to = overload_from + 11;
+    wait_row(overload_to + 2);
+    drain();
+    check_overload("overload");
+    check_counters("overload");
   endtask
 
   task automatic test_burst();
