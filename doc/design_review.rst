@@ -129,6 +129,10 @@ First review
        macro 4, slow corner, ``otu3``), and the clock report on sign-off's parasitics gives a largest
        latency of 2.890 ns in ``otu3`` and 2.879 ns in ``otu2`` and a spread of 0.546 ns at the slow
        corner (1.954 and 0.445 ns typical, 1.387 and 0.356 ns fast): within the limits at every corner.
+       On the layout of the corrected RTL of ``1d70602`` (``runs/016``), with the same flow, the worst
+       read path through ``B_DOUT`` has +0.177 ns at the slow corner in ``otu3`` (store macro 8), and the
+       clock report gives 2.864 ns in ``otu3``, 2.863 ns in ``otu2`` and 0.540 ns at the slow corner
+       (1.943 and 0.447 ns typical, 1.402 and 0.381 ns fast).
    * - R10
      - The outline was sized before the scan swap, which adds about 0.25 mm2 and raises utilization from
        about 59% to 65.5%.
@@ -164,7 +168,10 @@ First review
        layout of ``55372c6`` (``runs/014``) the route stage read -0.075 ns of hold before the ECO's
        repair, and sign-off's hold after it is +0.045 ns at the slow corner, +0.066 ns typical and
        +0.054 ns fast (``A_DIN`` of store macro 3 at the slow corner), every end met; sign-off's placement
-       check passes.
+       check passes. On the layout of ``1d70602`` (``runs/016``) the route stage read
+       +0.020 ns of hold before the ECO, and sign-off's hold at the macro inputs after it is +0.255 ns at
+       the slow corner (``A_DIN`` of store macro 3) and +0.067 ns at the fast one (``A_ADDR`` of store
+       macro 9), every end met.
 
 Second review
 -------------

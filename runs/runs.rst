@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``015`` in this folder. ``signoff.csv`` holds the figures that the whole
+sign-off run. Records: ``001`` to ``016`` in this folder. ``signoff.csv`` holds the figures that the whole
 sign-off runs of rows 20 and 24 wrote (``--record``, the same figures); later whole runs are compared
 against it (rows 13, 15 and 17 were of layouts before).
 
@@ -314,4 +314,41 @@ against it (rows 13, 15 and 17 were of layouts before).
      - 245,751 synthesized, 286,157 placed
      - die 9.52
      - 015
+   * - 25 the overload phase of ``uncorrectable`` on the RTL of ``a93d744``: fails, a dropped codeword logged
+       under the wrong row; passes with the bank tags written at the row's last word
+     - ``a93d744``
+     - bench
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
+     - 016
+   * - 26 two corrections of run 25, each built from synthesis by the flow of ``2ec0423``: tags at the row's
+       last word (kept, sign-off slack +0.140 ns) and tags held by the dispatch (+0.129 ns)
+     - ``1d70602``
+     - final layout; sign-off slack
+     - +0.140 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.064 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 244,661 synthesized
+     - die 9.49
+     - 016
+   * - 27 the whole sign-off run at ``1d70602`` on the kept layout of run 26: 28 checks pass, IR fails on the
+       earlier layout's power-sources file (regenerated at ``87c07d2``); continuous integration at
+       ``1d70602``: pass in 32.5 minutes, final DEF and netlist byte for byte equal
+     - ``1d70602``
+     - whole sign-off; continuous integration
+     - +0.140 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.064 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 244,661 synthesized
+     - die 9.49
+     - 016
 

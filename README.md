@@ -11,19 +11,25 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `c002b7d`
-(29 checks passed; frozen, rebuilt, levels and faults not applicable; the record it wrote to
-`runs/signoff.csv` is the same as that of the run at `4c771d2`), in every mode (`otu3`, `otu2`, `shift`)
-at every corner, on the layout that the flow of `55372c6` builds from the RTL of `a93d744`
-(`runs/014-store-branches-and-closing-rounds.rst`, `runs/015-netlist-clocking-and-internal-checks.rst`).
-Later commits change no input of that run. The project's own clock report (`scripts/clock_report.tcl` on
-the parasitics of the run at `4c771d2`, the same layout) meets the limits of 3.0 ns of insertion delay and
-0.6 ns of skew in both functional modes at every corner: 2.890 ns and 0.546 ns at the slow corner in
-`otu3`. `signoff/pending` is empty. The layouts before it passed three whole runs, at `efd4e79`, `c889c02`
-and `b35fab9` (`runs/011` to `runs/013`), the last with 3.107 ns and 0.715 ns at the slow corner.
+The RTL changed after the last signed-off layout: `1d70602` corrects the inner syndrome unit, which under
+sustained inner overload logged a dropped codeword under the wrong row, a fault that a new overload phase of
+the testbench found (`runs/016-dispatch-tags-and-new-layout.rst`). The flow built the corrected RTL's layout
+(`build/efec`), and continuous integration at `1d70602` rebuilt it byte for byte and passed. The whole
+sign-off run at `1d70602` passed 28 checks and failed the IR check alone: its power-sources file was still
+that of the earlier layout, and one VDD point lay on no wire of the new grid. The file is regenerated from
+the new DEF at `87c07d2`. Until a whole run on it passes, the new layout is **not signed off**. Its figures
+from that run: setup +0.140 ns and hold +0.064 ns worst over every mode and corner, `VSS` drop 0.102%,
+453.4 mW, 244,661 synthesized cells, die 3503.5 x 2709.8 um; the clock report on its parasitics gives
+2.864 ns of insertion and 0.540 ns of skew at the slow corner in `otu3`, within the limits at every corner.
 
-The figures below are of that layout (`build/efec`), from the whole sign-off runs at `4c771d2` and
-`c002b7d`, which gave the same figures, unless a row says otherwise.
+The last signed-off layout is that of the RTL of `a93d744`: `signoff run signoff/efec.toml --record` gave
+**SIGNOFF PASS** at `c002b7d` (29 checks passed; the same record as the run at `4c771d2`), on the layout
+that the flow of `55372c6` built (`runs/014`, `runs/015`), with 2.890 ns and 0.546 ns in the clock report.
+`signoff/pending` is empty. The layouts before it passed three whole runs, at `efd4e79`, `c889c02` and
+`b35fab9` (`runs/011` to `runs/013`).
+
+The table below holds the figures of the last signed-off layout (RTL `a93d744`), from the whole sign-off
+runs at `4c771d2` and `c002b7d`, unless a row says otherwise.
 
 A whole run needs about 97 GB of memory and swap together (peaks of 48.3 GB in memory and 48.6 GB in
 swap, measured on an earlier layout): the mutant bench's compile alone takes about 43 GB in one compiler
@@ -37,35 +43,31 @@ sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros
 in DRC and LVS; 5,568 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
 error injector stands under `[[retimed]]`; and glitch power is not in the power figure.
 
-Also run on this layout: the flow's route check (`make check-route`) passes with an empty
+Also run on the corrected RTL's layout: the flow's route check (`make check-route`) passes with an empty
 `signoff/pending`, and the nine Liberty timing views, one for each mode and corner, are built by
 `make views`.
 
-Continuous integration (`.ci/run`, `make ci`) passed end to end at `e954cfa` (the inputs of `4c771d2` and
-the record it wrote) from a clean checkout with no HOME in 29 minutes: bench (eleven runs) and coverage,
-the model's tests, the flow with its floorplan and route checks, the nine timing views, equivalence of the
-synthesized netlist with the RTL (2.0 minutes) and of the final netlist with the synthesized one (0.1
-minutes), gate-level simulation of both netlists from every start (22 of 22), and the scan shift
-simulation through all sixteen chains. Its flow built a final DEF and netlist byte for byte equal to those
-of `build/efec`, so its equivalence and scan shift results hold for the signed-off layout. Later commits
-change records and documents, and at `36bdd6a` the layout scripts' form without their behaviour (one
-procedure for near and far sink moves, one helper for destroying cut nets' wires, an unused argument
-gone): a build from the clock tree stage with them gave a final DEF and netlist byte for byte equal to
-those of `build/efec` (`runs/runs.rst`, row 22); continuous integration was not run again after it.
+Continuous integration (`.ci/run`, `make ci`) passed end to end at `1d70602` from a clean checkout with no
+HOME in 32.5 minutes: bench (eleven runs) and coverage, the same runs with the internal checks, the
+model's tests, the four-state runs, the flow with its floorplan and route checks, the nine timing views,
+equivalence of the synthesized netlist with the RTL (2.4 minutes) and of the final netlist with the
+synthesized one (0.1 minutes), gate-level simulation of both netlists from every start (22 of 22), the
+scan shift simulation through all sixteen chains, and the clock switch run on the final netlist. Its flow
+built a final DEF and netlist byte for byte equal to those of `build/efec`, and the same power-sources
+file as `87c07d2`. A proof of the final netlist against the RTL in one step gave no answer in 41 minutes,
+so the two steps stand (`tools/README.rst`, `runs/015`).
 
 Open (none of these is a sign-off check; `signoff/pending` is empty):
-- mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught by sign-off's mutant check
-  with the bench of `3ea9374` (`runs/012`, and again in the whole runs at `b35fab9`, `4c771d2` and
-  `c002b7d`). Five survive there, since nothing changes at the block's outputs. Internal checks bound into
-  the RTL, which sign-off's bench may not hold, run the same eleven runs again (`make bench-internal`,
-  `runs/015`): they catch two of the five, the outer fold's hold for parity writes (mutant 107, three runs)
-  and the early end of a Chien pass (mutant 109, nine runs), but sign-off's count does not include them.
-  Three stay uncaught: two that no run keeping the specification and the ring protocol can see (a position
-  register that is never reset, and the core side's address capture), and the inner dispatch's restart
-  (mutant 90), whose condition, a dispatch still active 103 cycles after the next row's end, no run
-  reaches. Its check fires when the solvers are stalled by a stimulus that the bench cannot make from the
-  ports. The earlier reading of mutant 90, that the wrong bank feeds no solver, was wrong: the mutant would
-  dispatch codewords of the next row twice;
+- mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught by sign-off's mutant check,
+  in every whole run since `b35fab9`. At `1d70602` the overload phase of `uncorrectable` catches mutant 90
+  (the inner dispatch's restart), and five survive, since nothing changes at the block's outputs
+  (`runs/016`). Internal checks bound into the RTL, which sign-off's bench may not hold, run the same
+  eleven runs again (`make bench-internal`, `runs/015`) and catch two of them, the outer fold's hold for
+  parity writes (mutant 107, three runs) and the early end of a Chien pass (mutant 109, nine runs), but
+  sign-off's count does not include them. Three stay uncaught, and no run keeping the specification and
+  the ring protocol can see them: a position register that is never reset (25), the core side's address
+  capture (104), and the inner key equation's step count never reset (110), which the solver loads with
+  0 at every start;
 - a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
   instead of zeros) failed 17 of 24 runs, while both netlists pass every run from random starts.
   Traced for a ring timeout: the simulator applies an asynchronous reset that is low from time zero only
@@ -76,22 +78,23 @@ Open (none of these is a sign-off check; `signoff/pending` is empty):
   reached in any run: a Chien bank cut that comes while the bank waits is not kept, so that pass runs its
   full 51 cycles (bank time only, no early end is specified); and in the syndrome unit's restart logic a
   restart that falls in the same cycle as a row's last word would lose that row's restart, which needs a
-  dispatch about two rows long. No run reaches the specification's rule that a row still being
-  dispatched when the next row ends drops its remaining codewords (section Decoder timing, table Inner budgets), which needs 13 or more codewords still waiting at the dispatch budget;
+  dispatch about two rows long;
 - a weakness found by running the flow: its setup after the ECO varies from build to build with small
   changes of the clock tree, with where the routed balance's 0.25 ns window puts the two ends of deep BCH
   and line input paths. Of the nine builds from `efec44` to `efec52`, five missed by 0.02 to 0.38 ns
   after the ECO, two of them with its clock repair (`efec51`, and `efec52` before the repair's hold margin
   went from 0.03 to 0.02 ns), and the repairs of their logic did not mend the worst path at any price of
-  area (`runs/014`). The signed-off layout meets with +0.018 ns, at a store read path; a change of the flow
-  that moves the tree may miss again;
-- size: 245,750 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's size check
-  passes, and an outline of 9.52 mm2 against about 5.9 mm2 (design review C1 and C9).
+  area (`runs/014`). The signed-off layout met with +0.018 ns, at a store read path, and the corrected
+  RTL's layout with +0.140 ns (`runs/016`); a change that moves the tree may miss again;
+- size: 244,661 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's size check
+  passes, and an outline of 9.49 mm2 against about 5.9 mm2 (design review C1 and C9).
 
 RTL freeze: the RTL was frozen at `ea4200e`. Since then `1240831` changed comments, table constants that no
 logic reads and the Chien segment rule for other values of P, and `a93d744` holds the line and ring
-inputs at 0 while shifting, for sign-off's shift-mode hold report (specification, section RTL freeze).
-Later RTL changes need a reason from a report, a review or a failing test.
+inputs at 0 while shifting, for sign-off's shift-mode hold report, and `1d70602` writes the inner
+syndrome unit's bank tags at the row's last word, for the failing overload phase of `uncorrectable`
+(specification, section RTL freeze). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
