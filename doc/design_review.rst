@@ -80,7 +80,8 @@ First review
        Four-state clock switch run on the final netlist of that layout, the same 36 switches between
        both line clocks and scan, entering and leaving scan at six phases, watched at the three mux
        outputs and at six leaf clock pins after the tree: passes (``runs/runs.rst``, row 23), and fails
-       with the core mux's scan-side clock gate held open.
+       with the core mux's scan-side clock gate held open. Both runs pass again on the final netlist of the
+       layout of ``1d70602`` (continuous integration at ``1d70602``, ``runs/016``).
    * - R7
      - After a reset in mid-traffic, open codewords were decoded with their missing symbols taken as
        zero, and a single wrong MFAS moved every open codeword.

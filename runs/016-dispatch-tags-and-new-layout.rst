@@ -135,3 +135,19 @@ incremental route; 18.28 m of wire and 2,251,675 vias after the ECO.
 Continuous integration at ``1d70602`` (``.ci/run`` from a clean checkout with no HOME) passed in 32.5
 minutes, with the internal-check runs and the netlist clock switch run, and its flow built a final DEF
 and netlist byte for byte equal to those of ``build/efec``.
+
+The whole run again at ``87c07d2``, with the regenerated file, 80 minutes at ``-j 12``::
+
+    PASS  mutants      2 of 2 items passed, 3055 s
+    PASS  clocks       21 of 21 items passed, 3754 s
+    PASS  ir           2 of 2 items passed, 3887 s
+            note: static, with ideal supplies: VDD at the 1782 points of power.sources; VSS at the 1794 points of power.sources
+    SIGNOFF PASS efec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup and hold as in the table above, IR drop 0.125% on ``VDD`` and 0.102% on ``VSS``,
+453.4 mW (102.2 mW in the clock network), 285,698 placed cells and 67.5% of the core, 244,661
+synthesized, 18.28 m of wire and 2,251,675 vias with 0 violations, opens or shorts of 286,727 nets,
+worst clock slew 87.4 ps, port skew at most 0.091 ns in the functional modes, coverage 98.3% of lines and
+95.9% of branches, mutants 29 of 30 and 16 of 20 (the same survivors as at ``1d70602``). The record is
+written to ``runs/signoff.csv``.
+

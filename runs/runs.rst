@@ -4,8 +4,7 @@ Runs
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
 sign-off run. Records: ``001`` to ``016`` in this folder. ``signoff.csv`` holds the figures that the whole
-sign-off runs of rows 20 and 24 wrote (``--record``, the same figures); later whole runs are compared
-against it (rows 13, 15 and 17 were of layouts before).
+sign-off run of row 28 wrote (``--record``); rows 20 and 24 wrote those of the layout before.
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +348,18 @@ against it (rows 13, 15 and 17 were of layouts before).
      - none beyond raw tracks
      - 0
      - 244,661 synthesized
+     - die 9.49
+     - 016
+   * - 28 the whole sign-off run at ``87c07d2`` on the layout of run 27 with the regenerated power sources:
+       SIGNOFF PASS, 29 checks passed, the record written; IR drop 0.125% ``VDD``, 0.102% ``VSS``
+     - ``1d70602``
+     - whole sign-off
+     - +0.140 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.064 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 244,661 synthesized, 285,698 placed
      - die 9.49
      - 016
 

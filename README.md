@@ -11,36 +11,33 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The RTL changed after the last signed-off layout: `1d70602` corrects the inner syndrome unit, which under
-sustained inner overload logged a dropped codeword under the wrong row, a fault that a new overload phase of
-the testbench found (`runs/016-dispatch-tags-and-new-layout.rst`). The flow built the corrected RTL's layout
-(`build/efec`), and continuous integration at `1d70602` rebuilt it byte for byte and passed. The whole
-sign-off run at `1d70602` passed 28 checks and failed the IR check alone: its power-sources file was still
-that of the earlier layout, and one VDD point lay on no wire of the new grid. The file is regenerated from
-the new DEF at `87c07d2`. Until a whole run on it passes, the new layout is **not signed off**. Its figures
-from that run: setup +0.140 ns and hold +0.064 ns worst over every mode and corner, `VSS` drop 0.102%,
-453.4 mW, 244,661 synthesized cells, die 3503.5 x 2709.8 um; the clock report on its parasitics gives
-2.864 ns of insertion and 0.540 ns of skew at the slow corner in `otu3`, within the limits at every corner.
+The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `87c07d2`
+(29 checks passed; frozen, rebuilt, levels and faults not applicable; the record written to
+`runs/signoff.csv`), in every mode (`otu3`, `otu2`, `shift`) at every corner, on the layout that the flow
+builds from the RTL of `1d70602` (`build/efec`, `runs/016-dispatch-tags-and-new-layout.rst`). That RTL
+corrects the inner syndrome unit, which under sustained inner overload logged a dropped codeword under the
+wrong row, a fault that a new overload phase of the testbench found. The project's own clock report
+(`scripts/clock_report.tcl` on sign-off's parasitics of this layout) meets the limits of 3.0 ns of
+insertion delay and 0.6 ns of skew in both functional modes at every corner: 2.864 ns and 0.540 ns at the
+slow corner in `otu3`. `signoff/pending` is empty. The whole run at `1d70602` before it had failed the IR
+check alone, on the earlier layout's power-sources file, which `87c07d2` regenerates. The layout of the
+RTL of `a93d744` was signed off at `4c771d2` and `c002b7d` (`runs/014`, `runs/015`), and the layouts
+before it at `efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/013`).
 
-The last signed-off layout is that of the RTL of `a93d744`: `signoff run signoff/efec.toml --record` gave
-**SIGNOFF PASS** at `c002b7d` (29 checks passed; the same record as the run at `4c771d2`), on the layout
-that the flow of `55372c6` built (`runs/014`, `runs/015`), with 2.890 ns and 0.546 ns in the clock report.
-`signoff/pending` is empty. The layouts before it passed three whole runs, at `efd4e79`, `c889c02` and
-`b35fab9` (`runs/011` to `runs/013`).
-
-The table below holds the figures of the last signed-off layout (RTL `a93d744`), from the whole sign-off
-runs at `4c771d2` and `c002b7d`, unless a row says otherwise.
+The figures below are of the corrected RTL's layout, from the whole sign-off run at `87c07d2`, unless a
+row says otherwise.
 
 A whole run needs about 97 GB of memory and swap together (peaks of 48.3 GB in memory and 48.6 GB in
 swap, measured on an earlier layout): the mutant bench's compile alone takes about 43 GB in one compiler
 process, beside the DRC deck and the timing sessions. On this 47 GB machine it ran in 84 to 92 minutes at
 `-j 14` with 72 to 76 GB of swap, in 84 minutes at `-j 12` with 64 GB at `4c771d2` (29 GB of it in
-use when looked at during the mutants), and in 78 minutes at `-j 12` with 68 GB at `c002b7d`, in files
-under `/var/cache`, which are no part of the repository.
+use when looked at during the mutants), in 78 minutes at `-j 12` with 68 GB at `c002b7d`, and in 80
+minutes at `-j 12` with 78 GB at `87c07d2`, in files under `/var/cache`, which are no part of the
+repository.
 
 What the sign-off run leaves out, as its notes say: the DRC deck runs without the kit's extra rules (as
 sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros are the kit's black boxes
-in DRC and LVS; 5,568 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
+in DRC and LVS; 5,545 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
 error injector stands under `[[retimed]]`; and glitch power is not in the power figure.
 
 Also run on the corrected RTL's layout: the flow's route check (`make check-route`) passes with an empty
@@ -98,48 +95,48 @@ test.
 
 ## Targets and results
 
-Layout of `55372c6` (`build/efec`, RTL `a93d744`), from the whole sign-off runs at `4c771d2` and `c002b7d`
-(the same figures) and from `scripts/clock_report.tcl` on the parasitics of the first (`runs/014`, `runs/015`):
+Layout of the RTL of `1d70602` (`build/efec`), from the whole sign-off run at `87c07d2` and from
+`scripts/clock_report.tcl` on sign-off's parasitics of this layout (`runs/016`):
 
 | target | limit | measured | met |
 |---|---|---|---|
-| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.018 ns `otu3` (store read path of macro 4), +5.184 ns `otu2`, +5.410 ns `shift`; TNS 0 | yes |
-| setup, typical and fast | as above | worst +2.761 ns (typical) and +3.163 ns (fast) in `otu3` | yes |
-| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.045 ns slow, +0.066 ns typical, +0.054 ns fast (write data into a store macro); TNS 0 | yes |
-| store read path (`B_DOUT` to capture) | met with the macros ahead | +0.018 ns at sign-off with each macro 0.37 to 0.42 ns ahead on a branch shared with its capture registers; +0.11 ns by the flow's extraction (`runs/014`) | yes |
-| insertion delay, functional modes | at most 3.0 ns | 2.890 ns `otu3`, 2.879 ns `otu2` (slow); 1.954 (typical); 1.387 (fast) | yes |
-| skew over every register and SRAM clock pin | at most 0.6 ns | 0.546 ns (slow), 0.445 ns (typical), 0.356 ns (fast), both modes | yes |
-| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 79.5 ps against 150 ps; port skew at most 0.091 ns in `otu3` against 0.5 ns); electrical passes | yes |
+| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.140 ns `otu3` (inner encoder input from the merge position), +2.775 ns `otu2`, +5.661 ns `shift`; TNS 0 | yes |
+| setup, typical and fast | as above | worst +2.327 ns (typical) and +2.873 ns (fast) in `otu3` | yes |
+| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.203 ns slow, +0.121 ns typical, +0.064 ns fast; TNS 0 | yes |
+| store read path (`B_DOUT` to capture) | met with the macros ahead | +0.177 ns at sign-off (store macro 8), each macro 0.37 to 0.42 ns ahead on a branch shared with its capture registers | yes |
+| insertion delay, functional modes | at most 3.0 ns | 2.864 ns `otu3`, 2.863 ns `otu2` (slow); 1.943 (typical); 1.402 (fast) | yes |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 0.540 ns (slow), 0.447 ns (typical), 0.381 ns (fast), both modes | yes |
+| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 87.4 ps against 150 ps; port skew at most 0.091 ns in `otu3` against 0.5 ns); electrical passes | yes |
 | through latency | fixed, at most 530 cycles | 512 cycles in `otu3` and `otu2` (testbench, `runs/008`) | yes |
 | throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (sign-off's goals check) | yes |
-| power | | 451.8 mW (typical corner, workload activity; 101.0 mW in the clock network) | |
-| static IR drop per rail | at most 3% | 0.144% `VDD`, 0.128% `VSS`, fed at the 1,807 and 1,863 TopMetal2 crossings of the assumed chip grid | yes |
+| power | | 453.4 mW (typical corner, workload activity; 102.2 mW in the clock network) | |
+| static IR drop per rail | at most 3% | 0.125% `VDD`, 0.102% `VSS`, fed at the 1,782 and 1,794 TopMetal2 crossings of the assumed chip grid | yes |
 | DRC and LVS | clean | clean (the kit's deck without its extra rules; density not checked) | yes |
-| router violations, unrouted nets | 0 | 0, 0 (flow of `55372c6`); sign-off's routing check passes (0 violations, opens or shorts of 287,189 nets) | yes |
-| overflow | 0 | none beyond the raw tracks; 5,076 global-route edges over the adjusted capacity by 9,851 tracks, all with free tracks, after the route stage's repairs (flow of `55372c6`, `build/efec/logs/5_route.log`) | yes |
-| utilization, cells | | 67.2% of the core, 286,157 placed cells; 245,751 synthesized (sign-off) | |
-| layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5 (18.45 m, 2,240,540 vias), supply pins on TopMetal1 | yes |
-| outline | about 5.9 mm2, 1.3:1 | 3508.8 x 2713.6 um, 9.52 mm2, 1.29:1 | no |
-| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist (continuous integration at `e954cfa`, whose final netlist equals that of `build/efec`) | yes |
+| router violations, unrouted nets | 0 | 0, 0 (flow); sign-off's routing check passes (0 violations, opens or shorts of 286,727 nets) | yes |
+| overflow | 0 | none beyond the raw tracks; 4,608 global-route edges over the adjusted capacity by 5,726 tracks, all with free tracks, after the route stage's repairs (`build/efec/logs/5_route.log`) | yes |
+| utilization, cells | | 67.5% of the core, 285,698 placed cells; 244,661 synthesized (sign-off) | |
+| layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5 (18.28 m, 2,251,675 vias), supply pins on TopMetal1 | yes |
+| outline | about 5.9 mm2, 1.3:1 | 3503.5 x 2709.8 um, 9.49 mm2, 1.29:1 | no |
+| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist (continuous integration at `1d70602`, whose final netlist equals that of `build/efec`) | yes |
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | 22 of 22 pass | yes |
-| coverage | 90% of lines and branches | 98.1% lines (2,429 of 2,476), 95.4% branches (787 of 825) | yes |
+| coverage | 90% of lines and branches | 98.3% lines, 95.9% branches | yes |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | yes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `c002b7d` (and at `4c771d2`), 29 checks passed; `signoff/pending` empty | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `87c07d2`, 29 checks passed; `signoff/pending` empty | yes |
 
 Worst slack (WNS) and total negative slack (TNS) by mode and corner, from the same sign-off run
 (`report.json` of that run). TNS is 0 ns in every cell, since no end has negative slack.
 
 | mode | corner | setup WNS (ns) | setup TNS (ns) | hold WNS (ns) | hold TNS (ns) |
 |---|---|---|---|---|---|
-| `otu3` | slow 1.08 V 125 C | +0.018 | 0 | +0.045 | 0 |
-| `otu3` | typical 1.20 V 25 C | +2.761 | 0 | +0.066 | 0 |
-| `otu3` | fast 1.32 V -40 C | +3.163 | 0 | +0.054 | 0 |
-| `otu2` | slow | +5.184 | 0 | +0.045 | 0 |
-| `otu2` | typical | +5.873 | 0 | +0.066 | 0 |
-| `otu2` | fast | +6.266 | 0 | +0.054 | 0 |
-| `shift` | slow | +5.410 | 0 | +0.045 | 0 |
-| `shift` | typical | +6.052 | 0 | +0.066 | 0 |
-| `shift` | fast | +6.404 | 0 | +0.054 | 0 |
+| `otu3` | slow 1.08 V 125 C | +0.140 | 0 | +0.203 | 0 |
+| `otu3` | typical 1.20 V 25 C | +2.327 | 0 | +0.121 | 0 |
+| `otu3` | fast 1.32 V -40 C | +2.873 | 0 | +0.064 | 0 |
+| `otu2` | slow | +2.775 | 0 | +0.203 | 0 |
+| `otu2` | typical | +4.423 | 0 | +0.121 | 0 |
+| `otu2` | fast | +5.334 | 0 | +0.064 | 0 |
+| `shift` | slow | +5.661 | 0 | +0.203 | 0 |
+| `shift` | typical | +6.196 | 0 | +0.121 | 0 |
+| `shift` | fast | +6.489 | 0 | +0.064 | 0 |
 
 ## Building and testing
 
