@@ -163,8 +163,8 @@ bch_decoder
    outer fold, writes an accepted list into a store of five rows, which shifts at word 0 of every queried
    row, and decodes the lists of the queried word into ``inner_mask``. A row of the store holds
    min(ceil(16P/320) + 1, 16) lists, three at P = 40, one more than the specified load corrects, and a
-   released list that finds no free entry in its row is counted as inner overload (status 3). The mask is registered
-   twice, so it is valid two cycles after the query.
+   released list that finds no free entry in its row is counted as inner overload (status 3). The mask is
+   registered twice, so it is valid two cycles after the query.
 
 rs_decoder
    ``rs_syndrome`` keeps the 16 syndromes S0 to S15 of every outer codeword from its first data symbol

@@ -302,7 +302,9 @@ sign-off run of row 28 wrote (``--record``); rows 20 and 24 wrote those of the l
      - as run 19
      - 015
    * - 24 the whole sign-off run (``signoff run signoff/efec.toml --record -j 12``) on the layout of run 19,
-       at ``c002b7d`` with the bench of run 23: SIGNOFF PASS, 29 checks passed, every figure as in run 20
+       at ``c002b7d`` with the bench of run 23: SIGNOFF PASS, 29 checks passed, every figure as in run 20;
+       continuous integration at ``2ec0423`` with the internal-check runs and the netlist clock switch run:
+       pass in 32 minutes, final DEF and netlist byte for byte equal to those of run 19
      - ``a93d744``
      - whole sign-off
      - +0.018 sign-off
