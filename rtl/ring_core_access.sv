@@ -149,10 +149,9 @@ module ring_core_access #(
     end
 
     // read data, held while the acknowledge is high
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            core_read_data <= '0;
-        end else if (state == ACCESS_START && access_local) begin
+    // no reset, because the ring side can still take it after a core reset has cleared the acknowledge
+    always_ff @(posedge clk) begin
+        if (state == ACCESS_START && access_local) begin
             case (access_address[2:0])
                 3'd0: core_read_data <= {15'd0, injector_enable};
                 3'd2: core_read_data <= injector_threshold[31:16];
