@@ -110,8 +110,9 @@ the block is switched to later must run before the switch, and so must the clock
 #. Set ``mode_otu3`` and hold ``scan_mode`` and ``scan_en`` low.
 #. Hold ``rst_n`` low for at least 120 ns and ``ring_rst_n`` low for at least 160 ns, together or apart.
 #. Release them. The core runs within 12 line clock cycles of the release of ``rst_n``. The ring node
-   serves headers from the ninth ``ring_clk`` edge after the release of ``ring_rst_n``, and its first core
-   access waits for recovery.
+   serves headers sampled from the eighth rising ``ring_clk`` edge after the release of ``ring_rst_n``
+   (the ninth where the release falls within the synchronizer's recovery time of an edge), and its first
+   core access waits for recovery.
 #. The flywheel locks on the line by itself. ``STATUS`` shows frame and multiframe lock.
 
 To change between OTU3 and OTU2, keep both line clocks running, change ``mode_otu3``, and then give a core
@@ -133,13 +134,14 @@ select registers and capture controllers are not on the chains.
 #. With every clock running, raise ``scan_mode`` and hold it for the whole test. Hold ``rst_n`` and
    ``ring_rst_n`` high. Set ``mode_otu3`` high to capture into the core or low to capture into the ring
    domain, one domain for each pattern.
-#. Raise ``scan_en`` and shift on ``scan_clk`` (25 MHz). The block reads the line and ring inputs as 0
-   while ``scan_en`` is high, so the tester may change them at any time during the shift; a pattern's
-   values on them count from the fall of ``scan_en``.
+#. Raise ``scan_en`` and shift on ``scan_clk`` (25 MHz). ``scan_en`` must stay high for at least two cycles
+   of the capture clock before it falls, so that the capture controller sees it. The block reads the line
+   and ring inputs as 0 while ``scan_en`` is high, so the tester may change them at any time during the
+   shift; a pattern's values on them count from the fall of ``scan_en``.
 #. Lower ``scan_en`` for at least 16 cycles of the capture clock, 120 ns for the core and 640 ns for the
    ring domain. The block gives itself one capture pulse, the 11th rising edge of ``rx3_clk`` or
-   ``ring_clk`` after ``scan_en`` falls. ``scan_clk`` should be held low around every change of
-   ``scan_en``.
+   ``ring_clk`` after ``scan_en`` falls. ``scan_en`` may change from a rising edge of ``scan_clk`` until
+   16 ns after it, and must be stable from 24 ns before the next rising edge until that edge.
 #. Raise ``scan_en`` and shift the response out while the next pattern goes in.
 #. To leave scan, lower ``scan_mode`` with every clock running, then reset both domains.
 

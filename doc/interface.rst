@@ -12,8 +12,11 @@ Ports
 -----
 
 Input delays and output delays are budgets of the neighbors' paths, taken against the mean arrival of
-the block's clock tree. In the ``shift`` mode every scan port is budgeted at 40% of the ``scan_clk``
-period against the clock pin, because the tester times them at the chip's pins. Every input is driven
+the block's clock tree. In the ``shift`` mode every scan port, ``scan_en`` included, is budgeted at 40% of
+the ``scan_clk`` period against the clock pin, because the tester times them at the chip's pins. An input
+such as ``scan_en`` may therefore change from a rising edge of ``scan_clk`` until 16 ns after it, and must
+be stable from 24 ns before the next rising edge until that edge (setup 24 ns, hold 0 ns at the pin).
+Every input is driven
 as by ``sg13g2_buf_4`` and every output sees 20 fF.
 
 .. list-table::
@@ -187,9 +190,9 @@ synchronizer on their own clock. While a reset is low, the clock of its domain i
        Core registers keep their values, and a core write already handed to the core is carried out
        exactly once with its own address and data, or not at all.
 
-The ring node leaves reset eight ``ring_clk`` cycles after ``ring_rst_n`` rises. A header sampled
-at the ninth rising edge of ``ring_clk`` after the rise, or later, is served, and flits that arrive
-earlier are ignored. A request to a core register in the first cycles after either reset is delayed
+A header sampled at the eighth rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, is
+served, and flits sampled at earlier edges are ignored. A rise within the reset synchronizer's recovery
+time of an edge can move that edge to the ninth. A request to a core register in the first cycles after either reset is delayed
 by recovery and then completes, provided the core clock runs.
 
 Ring protocol
@@ -229,7 +232,7 @@ complete packet, is a header. The second flit carries data.
    * - response to a read
      - read data
    * - response to a write
-     - the data written
+     - the write request's data flit as received, including bits that the register does not hold
    * - error response
      - error code
 
@@ -257,9 +260,14 @@ A request to a ring register, and any request that is refused with error 0x0001 
 replaced in place by its response, which therefore also leaves three cycles after the request. A
 request to a core register is taken off the ring, and both of its slots on ``ring_out`` stay empty.
 Its response is inserted later, in the first two consecutive output cycles that no forwarded flit
-occupies. With the ring otherwise idle, the response header leaves 9 ``ring_clk`` cycles after the
-request header in OTU3 and 11 cycles in OTU2, and never later than 132 cycles, which is the error
-response of a timeout.
+occupies. With the ring otherwise idle, the response header to an access of ``CONTROL``,
+``INJ_THRESHOLD_*`` or ``INJ_SEED_*`` leaves 9 ``ring_clk`` cycles after the request header in OTU3 and 11
+cycles in OTU2. Every other core register (``STATUS``, ``COUNTER_*`` and the ``LOG_*`` registers) is
+reached through the statistics unit, whose read takes four more core cycles, and answers in 10 and 14
+cycles. At the nominal clock frequencies these figures are exact at any phase between the clocks, because
+the core side's part of an access ends more than a nanosecond before the ``ring_clk`` edge that takes its
+acknowledge. Near the lowest ``rx2_clk`` frequency that margin is gone, and an OTU2 response can leave one
+cycle later. No response leaves later than 132 cycles, which is the error response of a timeout.
 
 The ring master keeps one request outstanding at a time. It must wait for the response before it
 sends the next request to this node, or that request is refused with error 0x0002.
@@ -499,7 +507,8 @@ are empty.
    * - [15:0]
      - multiframe count of the codeword
 
-A write to ``LOG_RELEASE`` swaps the banks if the active bank holds at least one entry. The active
+A write to ``LOG_RELEASE`` swaps the banks if the active bank holds at least one entry, counting an entry
+written in the cycle of the release. The active
 bank becomes the released bank with its count, the other bank becomes active and empty, and
 ``LOG_INDEX`` returns to 0. Entries of the former released bank that were not read are discarded. If
 the active bank is empty, the write has no effect.

@@ -74,10 +74,11 @@ Frame and multiframe flywheel
    * - every word while frame-locked
      - The position advances by one word, and the row wraps from 15 to 0.
    * - ``rx_sof`` on a word that is not a frame start
-     - A frame slip (counter 9). The position is kept as a candidate. If the next frame's ``rx_sof``
-       falls on the same candidate 408 words later, the frame realigns on it, multiframe lock is lost
-       and the candidate is cleared. A candidate position that arrives without ``rx_sof`` clears the
-       candidate, so a single misplaced ``rx_sof`` changes nothing but the slip count.
+     - A frame slip (counter 9). The position is kept as a candidate, and a later misplaced ``rx_sof``
+       at another position replaces it. If the next frame's ``rx_sof`` falls on the same candidate 408
+       words later, that ``rx_sof`` is counted as a frame slip too, the frame realigns on it, multiframe
+       lock is lost and the candidate is cleared. A candidate position that arrives without ``rx_sof``
+       clears the candidate, so a single misplaced ``rx_sof`` changes nothing but the slip count.
    * - frame start while not multiframe-locked
      - Multiframe lock rises when the previous frame start, 408 words earlier, carried MFAS low bits 3
        and this one carries 0. The lock rises on that word, which is row 0 word 0.
@@ -87,7 +88,8 @@ Frame and multiframe flywheel
        row never follows MFAS while locked.
    * - row 0 word 0 while multiframe-locked
      - The multiframe count increments, also on the word where the lock rises, so the first locked
-       multiframe after a reset has count 1.
+       multiframe after a reset has count 1. It also increments on a row 0 word 0 on which a third
+       mismatch drops the lock, and not on a word that becomes row 0 word 0 by a realignment.
 
 Units and pipeline
 ------------------
@@ -355,7 +357,9 @@ An inner codeword is valid if the flywheel was locked at every word of its row u
 syndromes. An outer syndrome set is valid if the flywheel was locked when its codeword's first symbol
 arrived and at every cycle until the key equation takes the set. Multiframe lock rises only at word 0 of
 row 0, so every locked row is locked from its first word. A codeword that is not valid passes unchanged,
-gives no event and is not counted.
+gives no event and is not counted. When the lock drops within the dispatch budget (90 cycles) after a row's
+last word, whether each inner codeword of that row is decoded is left open, and its output, counters and
+log entry agree with each other.
 
 Merge, counters and log
 -----------------------
@@ -380,7 +384,8 @@ never writes an information bit (row bits 0 to 30,591). In a locked row it write
 * the two zero bits and 88 parity bits of all 16 inner codewords, computed over the row as it leaves with
   the new outer field, in a row whose every word from word 0 was locked.
 
-The parity lanes of an outer codeword that began before the lock pass unchanged, because the re-encoder has
+In a row that a realignment cuts short, the words that leave before the cut are written as in a locked
+row. The parity lanes of an outer codeword that began before the lock pass unchanged, because the re-encoder has
 not seen all of its data. This rule is the re-encoder's own. It agrees with the decoders' validity except
 when lock is lost between a codeword's last data symbol and its key-equation start. In that window a
 codeword with errors leaves with parity over its uncorrected data, which is still a valid codeword.
@@ -462,6 +467,8 @@ scan sides (shift). When ``scan_en`` falls, the scan side of each mux shuts with
 period, and the capture controller of one domain gives exactly one functional pulse. The controller runs on
 the capture clock, synchronizes ``scan_en`` in two edges, waits eight and opens its functional gate for one
 cycle, so the capture pulse is the 11th rising edge of the capture clock after ``scan_en`` falls.
+``scan_en`` must stay high for at least two cycles of the capture clock before it falls, since a shorter
+high time may not reach the controller, whose count then does not start again.
 ``mode_otu3`` selects the domain.
 
 .. list-table:: Capture
@@ -521,8 +528,9 @@ are not flushed.
    * - ``ring_rst_n``
      - 160 ns
      - The ring node's registers return to their reset values and recovery starts. Nothing is forwarded or
-       answered, and a response still owed is lost. The node serves headers from the ninth ``ring_clk``
-       edge after the release. The core goes on decoding and counting, and its registers keep their values.
+       answered, and a response still owed is lost. The node serves headers sampled from the eighth rising
+       ``ring_clk`` edge after the release on, or from the ninth where the release falls within the reset
+       synchronizer's recovery time of an edge, and ignores earlier flits. The core goes on decoding and counting, and its registers keep their values.
 
 The minimum of ``rst_n`` covers two cycles of the slowest line clock (29.88 ns at 33.47 MHz), in which the
 gates of both muxes shut on a low phase of their clocks, and two more for the core reset synchronizer once
