@@ -35,8 +35,17 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 BLOCK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-sim-xprop:
+sim-xprop: sim-reset-release
 	$(call run_sim,efec_xprop_tb,$(BLOCK_RTL) $(CELL_MODELS) $(SRAM_MODELS) tests/clocking/efec_xprop_tb.sv,--seed 1 -notimingchecks)
+
+# line clock edges from the rise of rst_n to the last unit release and to the first sampled word, in both
+# modes over 25 phases of the rise; RESET_EDGES=n sets another limit, logged apart
+RESET_EDGES ?=
+.PHONY: sim-reset-release
+sim-reset-release:
+	$(call run_sim,efec_reset_release_tb,$(BLOCK_RTL) $(CELL_MODELS) $(SRAM_MODELS) tests/clocking/clock_watch.sv \
+		tests/clocking/efec_reset_release_tb.sv,--seed 1 -notimingchecks --threads 2 --build-threads 2 \
+		$(if $(RESET_EDGES),-DRESET_EDGES=$(RESET_EDGES)),$(if $(RESET_EDGES),_$(RESET_EDGES)))
 
 # the clock switch run on the final netlist (design review R6), with the kit's cell models (tools/scan.mk)
 # and SRAM models; the netlist's clock tree is timed by sign-off, so its cells run without delays here
