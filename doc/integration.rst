@@ -109,10 +109,10 @@ the block is switched to later must run before the switch, and so must the clock
 
 #. Set ``mode_otu3`` and hold ``scan_mode`` and ``scan_en`` low.
 #. Hold ``rst_n`` low for at least 120 ns and ``ring_rst_n`` low for at least 160 ns, together or apart.
-#. Release them. The core runs within 12 line clock cycles of the release of ``rst_n``. The ring node
-   serves headers sampled from the eighth rising ``ring_clk`` edge after the release of ``ring_rst_n``
-   (the ninth where the release falls within the synchronizer's recovery time of an edge), and its first
-   core access waits for recovery.
+#. Release them. The core samples its first line word at the 15th rising edge of the line clock after
+   the release of ``rst_n``. The ring node serves headers sampled from the eighth rising ``ring_clk`` edge
+   after the release of ``ring_rst_n``, and its first core access waits for recovery. A release within the
+   synchronizers' recovery time of an edge moves either figure by one edge.
 #. The flywheel locks on the line by itself. ``STATUS`` shows frame and multiframe lock.
 
 To change between OTU3 and OTU2, keep both line clocks running, change ``mode_otu3``, and then give a core

@@ -179,8 +179,9 @@ synchronizer on their own clock. While a reset is low, the clock of its domain i
      - 120 ns
      - Every core register returns to its reset value: control, injector and log registers, all
        counters and snapshots, both log bank counts and the flywheels. ``tx_data`` is zero and
-       ``tx_sof`` low. The core reset is released at most 12 line clock cycles after ``rst_n``
-       rises. The ring domain goes on, so its own registers answer and core registers time out as
+       ``tx_sof`` low. The first line word sampled after the rise of ``rst_n`` is the one at the 15th
+       rising edge of the selected line clock, or the 16th where the rise falls within the reset
+       synchronizers' recovery time of an edge. The ring domain goes on, so its own registers answer and core registers time out as
        described below.
    * - ``ring_rst_n``
      - 160 ns

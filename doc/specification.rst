@@ -521,8 +521,10 @@ are not flushed.
      - 120 ns
      - Every core register with a reset returns to its reset value: flywheels, decoder control, counters,
        snapshots, log counts, control and injector registers. ``tx_data`` is zero and ``tx_sof`` low. No
-       line word is sampled while the core clock is stopped. ``rst_n_core`` is released at most 12 line
-       clock cycles after ``rst_n`` rises. The store is not flushed, so ``tx_data`` is undefined until the
+       line word is sampled while the core clock is stopped. Counted in rising edges of the selected line
+       clock from the rise of ``rst_n``, ``rst_n_core`` is released at the 12th, the units' own reset
+       stages at the 14th, and the first line word is sampled at the 15th. A rise within the reset
+       synchronizers' recovery time of an edge moves each by one edge. The store is not flushed, so ``tx_data`` is undefined until the
        first word sampled after the release leaves. The ring domain goes on, ring registers answer, and a
        core register access ends with a timeout error and recovery, as :doc:`interface` states.
    * - ``ring_rst_n``
