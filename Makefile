@@ -132,7 +132,7 @@ early: $(BUILD)/3_place.def
 	signoff run signoff/efec.toml --early $(BUILD)/3_place.def
 
 check-route: $(BUILD)/6_final.def
-	python3 scripts/check_route.py $(BUILD)/reports/5_route_summary.txt signoff/pending \
+	python3 scripts/check_route.py $(BUILD)/reports/6_final_summary.txt signoff/pending \
 	    $(BUILD)/reports/6_final_setup.rpt $(BUILD)/reports/6_final_hold.rpt
 
 # scan shift through every chain, four-state and two-state

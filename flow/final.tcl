@@ -24,3 +24,27 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/6_final_hold.rpt
 write_sdc $build/6_final.sdc
+
+# router violations and unrouted nets of the database as handed off, after the routing of every ECO
+drt::check_drc -output_file $build/reports/6_final_drc.rpt
+set violations 0
+set report [open $build/reports/6_final_drc.rpt]
+foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+}
+close $report
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set summary [open $build/reports/6_final_summary.txt w]
+puts $summary "router_violations $violations"
+puts $summary "unrouted_nets $unrouted"
+close $summary

@@ -5,9 +5,9 @@ A slack miss is listed either by sign-off's own row (efec:slack:...) or, where t
 sign-off's meets on the same layout, by a row of the project's own (flow:slack:...) that gives both figures,
 which sign-off does not read.
 
-Usage: check_route.py ROUTE_SUMMARY PENDING [FINAL_SETUP_REPORT FINAL_HOLD_REPORT]
-Router violations and unrouted nets come from the route stage's summary. Slack comes from the final
-stage's setup and hold reports where they are given (the layout after the ECO), else from the summary.
+Usage: check_route.py FINAL_SUMMARY PENDING FINAL_SETUP_REPORT FINAL_HOLD_REPORT
+Router violations and unrouted nets come from the final stage's summary, which counts them on the final
+database after the routing of every ECO. Slack comes from the final stage's setup and hold reports.
 """
 import re
 import sys
@@ -46,28 +46,26 @@ def worst_slack(path):
     return min(slacks) if slacks else None
 
 
-def main(summary_path, pending_path, setup_report=None, hold_report=None):
+def main(summary_path, pending_path, setup_report, hold_report):
     try:
         figures = dict(line.split()[:2] for line in open(summary_path) if line.strip())
     except (FileNotFoundError, ValueError) as error:
         print(f"check_route: cannot read {summary_path}: {error}")
         return 1
-    needed = ["setup_wns", "hold_wns", "router_violations", "unrouted_nets"]
-    missing = [name for name in needed if name not in figures]
+    missing = [name for name in ("router_violations", "unrouted_nets") if name not in figures]
     if missing:
         print("check_route: summary lacks " + ", ".join(missing))
         return 1
-    if setup_report and hold_report:
-        for name, path in (("setup_wns", setup_report), ("hold_wns", hold_report)):
-            try:
-                value = worst_slack(path)
-            except FileNotFoundError as error:
-                print(f"check_route: cannot read {path}: {error}")
-                return 1
-            if value is None:
-                print(f"check_route: no slack in {path}")
-                return 1
-            figures[name] = str(value)
+    for name, path in (("setup_wns", setup_report), ("hold_wns", hold_report)):
+        try:
+            value = worst_slack(path)
+        except FileNotFoundError as error:
+            print(f"check_route: cannot read {path}: {error}")
+            return 1
+        if value is None:
+            print(f"check_route: no slack in {path}")
+            return 1
+        figures[name] = str(value)
     keys = pending_keys(pending_path)
     misses = []
     if int(float(figures["router_violations"])) > 0 and not listed(keys, "efec:routing"):
@@ -87,4 +85,7 @@ def main(summary_path, pending_path, setup_report=None, hold_report=None):
 
 
 if __name__ == "__main__":
+    if len(sys.argv) != 5:
+        print(__doc__)
+        sys.exit(1)
     sys.exit(main(*sys.argv[1:5]))
