@@ -33,8 +33,9 @@ if {$efec_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 0 [mux_gate u_core_mux.u_gate_a]
     set_case_analysis 0 [mux_gate u_ring_mux.u_gate_a]
-    # shift alone is timed here, because the capture pulse runs through the functional tree as in otu3 and otu2
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free, so that its paths to the shift enables, clock gates, input gating and mux gates are
+    # timed against scan_clk. The capture paths that it opens are timed at scan_clk's period here, while the
+    # capture pulse itself runs through the functional tree and is timed in otu3 and otu2.
     # the tester holds both reset pins high through a pattern, so the bypassed resets carry no edge while shifting
     set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 } else {
@@ -64,12 +65,17 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
 if {$efec_mode eq "shift"} {
     # every other port at 40% of scan_clk against the pin as well
-    set shift_inputs [get_ports {rx_data[*] rx_sof ring_in_data[*] ring_in_valid}]
+    set shift_inputs [get_ports {rx_data[*] rx_sof ring_in_data[*] ring_in_valid scan_en}]
     set shift_outputs [get_ports {tx_data[*] tx_sof ring_out_data[*] ring_out_valid}]
     set_input_delay -clock scan_clk -max 16.0 $shift_inputs
     set_input_delay -clock scan_clk -min 0.0 $shift_inputs
     set_output_delay -clock scan_clk -max 16.0 $shift_outputs
     set_output_delay -clock scan_clk -min 0.0 $shift_outputs
+
+    # scan_en also starts the capture pulse of each mux through a two-flop synchronizer on the line clock or
+    # ring_clk. The bound counts from the scan_clk edge, 16 ns in which the tester may move the pin and 10 ns
+    # for the block's own buffers.
+    set_max_delay -ignore_clock_latency 26.0 -from [get_ports scan_en] -to [get_clocks {rx3_clk ring_clk}]
 } else {
     # line interface
     set line_period [expr {$efec_mode eq "otu2" ? 28.84 : 7.4388}]
