@@ -102,7 +102,9 @@
       "+test=vectors",
       "+test=capacity",
       "+test=outer_once",
-      "+test=outer_parity"
+      "+test=outer_parity",
+      "+test=reset_read",
+      "+test=reset_read_otu2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1979,6 +1979,61 @@ module efec_tb;
     check_log("outer parity");
   endtask
 
+  // A core reset falls every 5 ns across a ring read of INJ_THRESHOLD_HI. The response must carry the value
+  // written or error 0x0003. A read that the core serves after the reset returns the reset value, but its
+  // response cannot leave earlier than two ring cycles after rst_n rose.
+  task automatic test_reset_read(input bit otu3);
+    logic [15:0] header;
+    logic [15:0] data;
+    longint sent_cycle;
+    longint header_cycle;
+    longint release_cycle;
+    bit timed_out;
+    int span;
+    int written;
+    int refused;
+    int reset_value;
+
+    clear_expectations();
+    bring_up(otu3, 30);
+    wait_words(64);
+    span = otu3 ? 560 : 680;
+    written = 0;
+    refused = 0;
+    reset_value = 0;
+    for (int offset = 0; offset <= span; offset += 5) begin
+      u_ring.write(REG_INJ_THRESHOLD_HI, 16'hABCD);
+      u_ring.received_data.delete();
+      u_ring.received_cycle.delete();
+      fork
+        u_ring.send({4'd1, 2'b00, REG_INJ_THRESHOLD_HI}, 16'h0000, sent_cycle);
+        begin
+          @(negedge ring_clk);
+          #(offset);
+          pulse_reset(1'b1, 1'b0);
+          release_cycle = u_ring.cycle;
+        end
+      join
+      u_ring.receive(header, data, header_cycle, timed_out);
+      if (timed_out) begin
+        fail($sformatf("core reset %0d ns into a read: no response", offset));
+      end else if (header == {4'd1, 2'b10, REG_INJ_THRESHOLD_HI} && data == 16'hABCD) begin
+        written++;
+      end else if (header == {4'd1, 2'b11, REG_INJ_THRESHOLD_HI} && data == 16'h0003) begin
+        refused++;
+      end else if (header == {4'd1, 2'b10, REG_INJ_THRESHOLD_HI} && data == 16'h0000 &&
+                   header_cycle >= release_cycle + 2) begin
+        reset_value++;
+      end else begin
+        fail($sformatf("core reset %0d ns into a read: answered 0x%04h 0x%04h at ring cycle %0d, rst_n rose at %0d",
+                       offset, header, data, header_cycle - sent_cycle, release_cycle - sent_cycle));
+      end
+      u_ring.idle(4);
+    end
+    $display("BENCH reset during a read: %0d answered 0xABCD, %0d error 0x0003, %0d the reset value after the reset",
+             written, refused, reset_value);
+  endtask
+
   // model vectors
   localparam int VECTOR_WORDS = 5 * MF_WORDS;
   localparam int VECTOR_LOG = 256;
@@ -2079,6 +2134,8 @@ module efec_tb;
       "capacity": test_capacity();
       "outer_once": test_outer_once();
       "outer_parity": test_outer_parity();
+      "reset_read": test_reset_read(1'b1);
+      "reset_read_otu2": test_reset_read(1'b0);
       default: known = 1'b0;
     endcase
     if (!known)
