@@ -99,7 +99,12 @@
       "+test=injector",
       "+test=resets",
       "+test=otu2",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=capacity",
+      "+test=outer_once",
+      "+test=outer_parity",
+      "+test=reset_read",
+      "+test=reset_read_otu2"
     ]
   },
   "spec": "doc/specification.rst",

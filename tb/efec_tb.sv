@@ -64,7 +64,9 @@ module efec_tb;
   logic ring_out_valid;
   logic [15:0] scan_out;
 
-  efec dut (
+  efec #(
+      .CHIEN_POSITIONS (CHIEN_POSITIONS)
+  ) dut (
       .rx3_clk,
       .rx2_clk,
       .rx_data,
@@ -1880,6 +1882,158 @@ module efec_tb;
     scan_clock_on = 1'b0;
   endtask
 
+  // load at the specified limit: P/320 of the inner codewords, 1 to 8 errors each and then exactly 8
+  task automatic test_capacity();
+    int exact_from;
+    clear_expectations();
+    load_from = FIRST_ERROR_ROW;
+    exact_from = load_from + 10;
+    load_to = exact_from + 6;
+    load_numerator = CHIEN_POSITIONS;
+    bring_up(1'b1, 30);
+    expect_lock();
+
+    wait_row(exact_from);
+    load_min = INNER_T;
+    wait_row(load_to + 1);
+    drain();
+    check_counters("capacity");
+    if (expected_counter[INNER_ONES] + expected_counter[INNER_ZEROS] == 0)
+      fail("capacity: bench put no inner errors on the line");
+  endtask
+
+  // a random nonzero error value on a lane
+  function automatic void add_lane_error(input int row, input int lane);
+    logic [9:0] pattern;
+    pattern = 10'($urandom_range(1023, 1));
+    for (int b = 0; b < 10; b++)
+      if (pattern[9 - b]) begin
+        scheduled_row.push_back(row);
+        scheduled_bit.push_back(10 * lane + b);
+      end
+  endfunction
+
+  // twelve errors in the parity of inner codeword k, so that only the outer code corrects its symbols
+  function automatic void break_inner(input int row, input int k);
+    for (int i = 0; i < 12; i++) begin
+      scheduled_row.push_back(row);
+      scheduled_bit.push_back(INNER_ZONE + 90 * k + 2 + 7 * i);
+    end
+  endfunction
+
+  // count symbols of an outer codeword, spread over inner codeword k of a row, which is then made uncorrectable
+  function automatic void add_codeword_symbols(input int row, input int k, input longint target, input int count);
+    int lanes[$];
+    int codeword;
+    int position;
+    for (int lane = INNER_INFO / 10 * k; lane < INNER_INFO / 10 * (k + 1) && lane < DATA_LANES - 1; lane++)
+      if (line_code.outer_codeword_of(row, lane, codeword, position) && codeword == target)
+        lanes.push_back(lane);
+    if (lanes.size() < count)
+      $fatal(1, "row %0d codeword %0d holds %0d symbols of outer codeword %0d", row, k, lanes.size(), target);
+    for (int i = 0; i < count; i++)
+      add_lane_error(row, lanes[i * lanes.size() / count]);
+    break_inner(row, k);
+  endfunction
+
+  // Outer codeword 20 of multiframe 2 gets eight wrong data symbols in two uncorrectable inner codewords,
+  // one a row to stay within the load of P = 40, and the line is error-free for nine multiframes after it.
+  localparam int ONCE_MULTIFRAME = 2;
+  localparam int ONCE_CODEWORD = 20;
+
+  task automatic test_outer_once();
+    longint codeword;
+    clear_expectations();
+    codeword = longint'(OUTER_CODEWORDS) * ONCE_MULTIFRAME + ONCE_CODEWORD;
+    add_codeword_symbols(MF_ROWS * ONCE_MULTIFRAME + 6, 6, codeword, 5);
+    add_codeword_symbols(MF_ROWS * ONCE_MULTIFRAME + 7, 5, codeword, 3);
+    bring_up(1'b1, 30);
+    expect_lock();
+
+    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 1) + 4);
+    drain();
+    check_counters("outer codeword corrected");
+    check_log("outer codeword corrected");
+
+    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 9) + 4);
+    drain();
+    check_counters("eight multiframes later");
+    expect_read(REG_LOG_ACTIVE_COUNT, 16'd0, "eight multiframes later");
+  endtask
+
+  // parity symbols 12 to 15 of outer codeword 12 and a data symbol of codeword 18, all in inner codeword 15
+  // of row 5
+  task automatic test_outer_parity();
+    int row;
+    clear_expectations();
+    row = MF_ROWS * ONCE_MULTIFRAME + line_code.parity_row[12][12];
+    for (int i = 12; i < OUTER_PARITY; i++)
+      add_lane_error(row, line_code.parity_lane[12][i]);
+    add_codeword_symbols(row, INNER_CODEWORDS - 1, longint'(OUTER_CODEWORDS) * ONCE_MULTIFRAME + 18, 1);
+    bring_up(1'b1, 30);
+    expect_lock();
+
+    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 1) + 4);
+    drain();
+    check_counters("outer parity");
+    check_log("outer parity");
+  endtask
+
+  // A core reset falls every 5 ns across a ring read of INJ_THRESHOLD_HI. The response must carry the value
+  // written or error 0x0003. A read that the core serves after the reset returns the reset value, but its
+  // response cannot leave earlier than two ring cycles after rst_n rose.
+  task automatic test_reset_read(input bit otu3);
+    logic [15:0] header;
+    logic [15:0] data;
+    longint sent_cycle;
+    longint header_cycle;
+    longint release_cycle;
+    bit timed_out;
+    int span;
+    int written;
+    int refused;
+    int reset_value;
+
+    clear_expectations();
+    bring_up(otu3, 30);
+    wait_words(64);
+    span = otu3 ? 560 : 680;
+    written = 0;
+    refused = 0;
+    reset_value = 0;
+    for (int offset = 0; offset <= span; offset += 5) begin
+      u_ring.write(REG_INJ_THRESHOLD_HI, 16'hABCD);
+      u_ring.received_data.delete();
+      u_ring.received_cycle.delete();
+      fork
+        u_ring.send({4'd1, 2'b00, REG_INJ_THRESHOLD_HI}, 16'h0000, sent_cycle);
+        begin
+          @(negedge ring_clk);
+          #(offset);
+          pulse_reset(1'b1, 1'b0);
+          release_cycle = u_ring.cycle;
+        end
+      join
+      u_ring.receive(header, data, header_cycle, timed_out);
+      if (timed_out) begin
+        fail($sformatf("core reset %0d ns into a read: no response", offset));
+      end else if (header == {4'd1, 2'b10, REG_INJ_THRESHOLD_HI} && data == 16'hABCD) begin
+        written++;
+      end else if (header == {4'd1, 2'b11, REG_INJ_THRESHOLD_HI} && data == 16'h0003) begin
+        refused++;
+      end else if (header == {4'd1, 2'b10, REG_INJ_THRESHOLD_HI} && data == 16'h0000 &&
+                   header_cycle >= release_cycle + 2) begin
+        reset_value++;
+      end else begin
+        fail($sformatf("core reset %0d ns into a read: answered 0x%04h 0x%04h at ring cycle %0d, rst_n rose at %0d",
+                       offset, header, data, header_cycle - sent_cycle, release_cycle - sent_cycle));
+      end
+      u_ring.idle(4);
+    end
+    $display("BENCH reset during a read: %0d answered 0xABCD, %0d error 0x0003, %0d the reset value after the reset",
+             written, refused, reset_value);
+  endtask
+
   // model vectors
   localparam int VECTOR_WORDS = 5 * MF_WORDS;
   localparam int VECTOR_LOG = 256;
@@ -1977,6 +2131,11 @@ module efec_tb;
       "injector": test_injector();
       "resets": test_resets();
       "vectors": test_vectors();
+      "capacity": test_capacity();
+      "outer_once": test_outer_once();
+      "outer_parity": test_outer_parity();
+      "reset_read": test_reset_read(1'b1);
+      "reset_read_otu2": test_reset_read(1'b0);
       default: known = 1'b0;
     endcase
     if (!known)
