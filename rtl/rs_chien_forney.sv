@@ -373,7 +373,7 @@ module rs_chien_forney
 
   assign root_total = (count_first ? 4'd0 : roots) + cycle_roots;
   assign open_valid = load_valid;
-  assign open_record = record_of(load_codeword, load_mf[0]);
+  assign open_record = record_of(load_codeword[2:0], load_mf[2:0]);
   assign open_codeword = load_codeword;
   assign open_mf = load_mf[2:0];
 

@@ -37,17 +37,30 @@ module rs_lists
 );
 
   localparam int FIELD_FIRST_WORD = LAST_DATA_WORD;
+  localparam logic [0:OUTER_CODEWORDS-1][7:0] RECORD_LIVES = record_lives();
 
-  // a record is opened when its search starts, filled by the Forney values and marked when the root
-  // count is known. Only a marked record is applied.
-  record_t [0:RECORD_COUNT-1] records;
+  // a record is opened with its locator, filled by the Forney values and marked when the root count is
+  // known. Only a marked record is applied. The mark is dropped after the last query that reads the record,
+  // because a later codeword with the same tag that starts no search would otherwise find it.
+  record_t [0:RECORD_COUNT-1]   records;
+  logic [0:RECORD_COUNT-1][7:0] lives;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       records <= '0;
+      lives <= '0;
     end else begin
+      for (int r = 0; r < RECORD_COUNT; r++) begin
+        if (lives[r] != '0) begin
+          lives[r] <= lives[r] - 8'd1;
+        end
+        if (lives[r] == 8'd1) begin
+          records[r].corrected <= 1'b0;
+        end
+      end
       if (open_valid) begin
         records[open_record] <= '{corrected: 1'b0, codeword: open_codeword, multiframe: open_mf, entries: '0};
+        lives[open_record] <= RECORD_LIVES[open_codeword];
       end
       if (entry_valid) begin
         records[entry_record].entries[entry_number] <= entry;
@@ -171,7 +184,7 @@ module rs_lists
         end
         slot_codeword[k] <= 6'(owner);
         slot_multiframe[k] <= 3'(owner_multiframe);
-        slot_record[k] <= record_of(6'(owner), 1'(owner_multiframe));
+        slot_record[k] <= record_of(3'(owner), 3'(owner_multiframe));
       end
     end
   end
@@ -240,7 +253,7 @@ module rs_lists
       owner = owner + OUTER_CODEWORDS;
       owner_multiframe = owner_multiframe - 1;
     end
-    record = records[record_of(6'(owner), 1'(owner_multiframe))];
+    record = records[record_of(3'(owner), 3'(owner_multiframe))];
     if (record.corrected && record.codeword == 6'(owner) && record.multiframe == 3'(owner_multiframe)) begin
       for (int e = 0; e < OUTER_T; e++) begin
         if (record.entries[e].position == 10'(OUTER_DATA) + 10'(shifted[3:0])) begin
@@ -297,5 +310,8 @@ module rs_lists
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(open_valid && lives[open_record] != '0))
+  else $error("record reopened while a query still needs it");
 
 endmodule

@@ -2,6 +2,8 @@ package rs_pkg;
 
   import gf10_pkg::*;
   import efec_tables_pkg::*;
+  import efec_pkg::ROW_WORDS;
+  import efec_pkg::QUERY_DELAY;
 
   // code geometry
   localparam int OUTER_CODEWORDS = 51;
@@ -20,9 +22,10 @@ package rs_pkg;
   localparam int SET_COUNT = 14;
   localparam int SET_MULTIFRAME_STEP = OUTER_CODEWORDS % SET_COUNT;
 
-  // a list record lives from the start of its search to the query of its last parity symbol, at most
-  // about 180 cycles, so six records of codewords 32 cycles apart are enough
-  localparam int RECORD_COUNT = 6;
+  // records are taken in start order, one every 32 cycles. A record is opened with its locator, 18 cycles
+  // after the start, and read for at most 193 cycles, so eight records reused every 256 cycles are enough.
+  localparam int RECORD_COUNT = 8;
+  localparam int RECORD_OPEN = 18;
 
   typedef symbol_t [0:OUTER_SYNDROMES-1] syndromes_t;
   typedef symbol_t [0:OUTER_T] locator_t;
@@ -59,9 +62,36 @@ package rs_pkg;
     return set_add(base, int'(codeword) - back * SET_MULTIFRAME_STEP);
   endfunction
 
-  // 51 is 3 modulo 6, so the record follows from the codeword and the multiframe's lowest bit
-  function automatic logic [2:0] record_of(logic [5:0] codeword, logic multiframe);
-    return 3'((3 * int'(multiframe) + int'(codeword)) % RECORD_COUNT);
+  // 51 is 3 modulo 8, so the record follows from the low three bits of the codeword and of the multiframe
+  function automatic logic [2:0] record_of(logic [2:0] codeword, logic [2:0] multiframe);
+    return codeword + {multiframe[1:0], 1'b0} + multiframe;
+  endfunction
+
+  // cycles from the open of a codeword's record to the read of the last query that needs it, which is the
+  // word of its last data symbol or the gather of its last parity lane, whichever comes later. The query
+  // stage reads the records a cycle after the query.
+  function automatic logic [0:OUTER_CODEWORDS-1][7:0] record_lives();
+    logic [0:OUTER_CODEWORDS-1][12:0] last;
+    logic [0:OUTER_CODEWORDS-1][7:0]  lives;
+    int                               gather;
+    int                               opened;
+    for (int c = 0; c < OUTER_CODEWORDS; c++) begin
+      last[c] = 13'(OUTER_LAST_DATA[c]);
+    end
+    for (int i = 0; i < 16 * FIELD_LANES; i++) begin
+      if (OUTER_FIELD_USED[i] == 1'b1 && OUTER_FIELD_PARITY[i] == 4'd15) begin
+        gather = ROW_WORDS * (i / FIELD_LANES) + i % FIELD_LANES
+               + MULTIFRAME_WORDS * int'(OUTER_FIELD_PREVIOUS_MF[i]);
+        if (gather > int'(last[OUTER_FIELD_CODEWORD[i]])) begin
+          last[OUTER_FIELD_CODEWORD[i]] = 13'(gather);
+        end
+      end
+    end
+    for (int c = 0; c < OUTER_CODEWORDS; c++) begin
+      opened = int'(OUTER_KE_START[c]) + MULTIFRAME_WORDS * int'(OUTER_KE_START_MF[c]) + RECORD_OPEN;
+      lives[c] = 8'(int'(last[c]) + QUERY_DELAY + 1 - opened);
+    end
+    return lives;
   endfunction
 
   // syndromes times alpha^(step j), j = 0..15
