@@ -100,6 +100,33 @@ def _peak(intervals):
     return max(counts[period:2 * period])
 
 
+# A list record opens with the locator and is read up to the query of the codeword's last data symbol or the
+# gather of its last parity lane, whichever is later. The gather takes a row's outer field one lane a word
+# from word 0 of the row's query. Records are taken in start order.
+RECORD_COUNT = 8
+
+
+def field_gather(codeword):
+    return max(layout.ROW_WORDS * row + lane - layout.OUTER_FIELD_FIRST_LANE
+               for row, lane in layout.PARITY_LANES[codeword])
+
+
+def record_lives(timings):
+    return [(t.start + OUTER_KE_CYCLES, max(t.last_data, field_gather(t.codeword)) + QUERY_DELAY)
+            for t in timings]
+
+
+# Cycles from a record's last query to its next open, count starts later. A query in the cycle of the open
+# already finds the new record, so the margin must be positive.
+def record_margins(timings, count):
+    lives = record_lives(timings)
+    margins = []
+    for codeword, (_, last) in enumerate(lives):
+        later, index = divmod(codeword + count, len(lives))
+        margins.append(lives[index][0] + layout.MF_WORDS * later - last)
+    return margins
+
+
 # The key-equation schedule in the RTL was built for a query delay of 496, so the wait stays where that delay put
 # it and the later query only adds margin.
 OUTER_WAIT = 209
@@ -251,6 +278,12 @@ def report():
     print(f"start after last parity {min(t.start - t.last_parity for t in timings)}"
           f" to {max(t.start - t.last_parity for t in timings)}")
     print(f"open syndrome sets {open_sets(timings)}, key-equation queue {key_equation_queue(timings)}")
+    lives = [last - opened for opened, last in record_lives(timings)]
+    margins = record_margins(timings, RECORD_COUNT)
+    print(f"records {RECORD_COUNT}, open to last query {min(lives)} to {max(lives)} cycles,"
+          f" longest at codewords {[c for c, life in enumerate(lives) if life == max(lives)]}")
+    print(f"record reuse margin {min(margins)} cycles"
+          f" at codewords {[c for c, m in enumerate(margins) if m == min(margins)]}")
     for positions, load in ((320, 1.0), (160, 0.5), (120, 120 / 320), (96, 96 / 320), (120, 1.0)):
         overloads, latest, peak = chien_load(positions, 64, load)
         print(f"chien P {positions} load {load:.3f}: overloads {overloads} in 1024 codewords,"

@@ -35,6 +35,23 @@ def test_syndrome_sets_and_queue():
     assert schedule.key_equation_queue(timings) == 10
 
 
+def test_records_are_free_before_they_are_opened_again():
+    timings = schedule.outer_schedule(schedule.OUTER_WAIT)
+    lives = [last - opened for opened, last in schedule.record_lives(timings)]
+    assert max(lives) == 192 and lives.index(192) == 12
+    assert min(schedule.record_margins(timings, schedule.RECORD_COUNT)) == 64
+    assert min(n for n in range(1, 12) if min(schedule.record_margins(timings, n)) > 0) == 7
+    for t, (opened, last) in zip(timings, schedule.record_lives(timings)):
+        assert opened < t.start + schedule.OUTER_LIST_DELAY <= t.deadline <= last
+
+
+def test_record_follows_from_low_bits():
+    for multiframe in range(24):
+        for codeword in range(layout.OUTER_CODEWORDS):
+            slot = layout.OUTER_CODEWORDS * multiframe + codeword
+            assert slot % schedule.RECORD_COUNT == (codeword + 3 * (multiframe % 8)) % 8
+
+
 def test_generated_package_is_current():
     import importlib.util
     root = pathlib.Path(__file__).resolve().parents[2]
