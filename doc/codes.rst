@@ -175,7 +175,13 @@ max(last parity + ``OUTER_WAIT``, start of codeword j - 1 + 32), and its list is
 (18 cycles of key equation, 31 of Chien and Forney search at 32 positions a cycle, 4 of pipeline). Because
 51 codewords of 32 cycles fill the 1632-cycle multiframe exactly, the steady-state starts are evenly
 spaced at 436 + 32j. ``OUTER_WAIT`` is the largest value for which every list is usable by its deadline,
-which is the query of the codeword's first data symbol.
+which is the query of the codeword's first data symbol. A list record opens with the locator, 18 cycles after
+the start, and is needed until the query of the codeword's last data symbol or the gather of its last parity
+lane, whichever is later. The gather takes the outer field of a row one lane a word while words 0 to 59 of
+the row are queried. The records are taken in start order, so a record is opened again 32 cycles times the
+number of records later, and that open must come after the last query of the record's previous codeword.
+Seven records would leave 32 cycles. Eight are used, because 51 is 3 modulo 8 and the record then follows
+from the codeword and the low three bits of the multiframe count.
 
 .. list-table:: Outer schedule
    :header-rows: 1
@@ -187,13 +193,19 @@ which is the query of the codeword's first data symbol.
    * - key-equation start after last parity symbol
      - 209 to 307 cycles
    * - worst margin to the deadline
-     - 0 cycles (codewords 19 and 35)
+     - 9 cycles (codewords 19 and 35)
    * - open syndrome sets (first data symbol to key-equation start)
      - 14
    * - codewords complete and waiting for the key equation
      - 10
    * - starts falling in the next multiframe
      - codewords 38 to 50
+   * - list records
+     - 8
+   * - record open to last query
+     - 172 to 192 cycles (longest for codeword 12)
+   * - last query to the next open of the record
+     - 64 cycles (codeword 12)
 
 The inner decoder solves a row's 16 codewords once their parity is in, starting with codeword 15, which
 holds the outer field. Its Chien bank scans ``CHIEN_POSITIONS`` (P) positions a cycle and runs on from

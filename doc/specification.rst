@@ -190,9 +190,10 @@ rs_decoder
    and computes the Forney value of one root a cycle in a six-stage pipeline. The key equation, the Chien
    search and the Forney pipeline each run behind a clock gate.
 
-   ``rs_lists`` holds six records, since a record lives at most about 180 cycles and codewords start 32
-   cycles apart. It scatters the corrections of up to five codewords into ``outer_mask`` for the queried
-   word, with the outer-field lanes taken from a 60-lane buffer filled from the records.
+   ``rs_lists`` holds eight list records, taken in start order. Since 51 is 3 modulo 8, the record of
+   codeword c of multiframe m is (c + 3m) mod 8. The unit scatters the corrections of up to five codewords
+   into ``outer_mask`` for the queried word, with the outer-field lanes taken from a 60-lane buffer that is
+   filled from the records while words 0 to 59 of the row are queried.
 
 merge_stats
    The merged word is the raw word XOR both masks, registered once. The popcounts run in 20 groups of 16
@@ -317,15 +318,29 @@ to 50 therefore start in the following multiframe. The schedule does not wait fo
      - edge ending S + 1
    * - key equation (16 iterations), Chien search (31 cycles)
      - S + 1 to S + 49
+   * - list record opened with the locator, entries and mark cleared
+     - S + 18
    * - list marked corrected, visible to a query
-     - S + 50
+     - S + 52
    * - Forney values written
      - one root a cycle, each before the query of its position
+   * - last query that reads the record
+     - S + 190 to S + 210
+   * - mark dropped
+     - edge ending the cycle after that query
 
-The model allows 53 cycles from the start to a usable list and finds the worst codewords (19 and 35) with
-no margin at that figure. The RTL marks the list at S + 50, which leaves 3 cycles. At most 14 codewords are
-open at once (first data symbol to key-equation start), which is the number of sets, and at most 10 are
-complete and waiting for their start.
+The model allows 53 cycles from the start to a usable list and finds the worst codewords (19 and 35) 9
+cycles inside their deadlines. The RTL marks the list a cycle sooner. At most 14 codewords are open at once
+(first data symbol to key-equation start), which is the number of sets, and at most 10 are complete and
+waiting for their start.
+
+A record is read by the data slots while the codeword's data symbols are queried, and by the outer-field
+gather while words 0 to 59 of a parity row are queried, one lane a word. Its last query is therefore the
+word of its last data symbol or the gather of its last parity lane, whichever is later, and the record is
+applied only from its mark until that query. The mark is then dropped, so a codeword of a later multiframe
+with the same tag that starts no search (zero syndromes, or not valid) finds no record. A record must not be
+opened by the next codeword that takes it before that last query. The number of records follows from this
+rule and is derived in :doc:`codes` (Decode timeline).
 
 ``rs_fold`` refuses an inner list (``fold_accept`` low) if any outer codeword that it touches starts its key
 equation less than ``FOLD_MARGIN`` = 64 cycles after the cycle in which the fold decodes the list's
