@@ -100,7 +100,9 @@
       "+test=resets",
       "+test=otu2",
       "+test=vectors",
-      "+test=capacity"
+      "+test=capacity",
+      "+test=outer_once",
+      "+test=outer_parity"
     ]
   },
   "spec": "doc/specification.rst",

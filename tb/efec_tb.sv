@@ -1902,6 +1902,83 @@ module efec_tb;
       fail("capacity: bench put no inner errors on the line");
   endtask
 
+  // a random nonzero error value on a lane
+  function automatic void add_lane_error(input int row, input int lane);
+    logic [9:0] pattern;
+    pattern = 10'($urandom_range(1023, 1));
+    for (int b = 0; b < 10; b++)
+      if (pattern[9 - b]) begin
+        scheduled_row.push_back(row);
+        scheduled_bit.push_back(10 * lane + b);
+      end
+  endfunction
+
+  // twelve errors in the parity of inner codeword k, so that only the outer code corrects its symbols
+  function automatic void break_inner(input int row, input int k);
+    for (int i = 0; i < 12; i++) begin
+      scheduled_row.push_back(row);
+      scheduled_bit.push_back(INNER_ZONE + 90 * k + 2 + 7 * i);
+    end
+  endfunction
+
+  // count symbols of an outer codeword, spread over inner codeword k of a row, which is then made uncorrectable
+  function automatic void add_codeword_symbols(input int row, input int k, input longint target, input int count);
+    int lanes[$];
+    int codeword;
+    int position;
+    for (int lane = INNER_INFO / 10 * k; lane < INNER_INFO / 10 * (k + 1) && lane < DATA_LANES - 1; lane++)
+      if (line_code.outer_codeword_of(row, lane, codeword, position) && codeword == target)
+        lanes.push_back(lane);
+    if (lanes.size() < count)
+      $fatal(1, "row %0d codeword %0d holds %0d symbols of outer codeword %0d", row, k, lanes.size(), target);
+    for (int i = 0; i < count; i++)
+      add_lane_error(row, lanes[i * lanes.size() / count]);
+    break_inner(row, k);
+  endfunction
+
+  // Outer codeword 20 of multiframe 2 gets eight wrong data symbols in two uncorrectable inner codewords,
+  // one a row to stay within the load of P = 40, and the line is error-free for nine multiframes after it.
+  localparam int ONCE_MULTIFRAME = 2;
+  localparam int ONCE_CODEWORD = 20;
+
+  task automatic test_outer_once();
+    longint codeword;
+    clear_expectations();
+    codeword = longint'(OUTER_CODEWORDS) * ONCE_MULTIFRAME + ONCE_CODEWORD;
+    add_codeword_symbols(MF_ROWS * ONCE_MULTIFRAME + 6, 6, codeword, 5);
+    add_codeword_symbols(MF_ROWS * ONCE_MULTIFRAME + 7, 5, codeword, 3);
+    bring_up(1'b1, 30);
+    expect_lock();
+
+    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 1) + 4);
+    drain();
+    check_counters("outer codeword corrected");
+    check_log("outer codeword corrected");
+
+    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 9) + 4);
+    drain();
+    check_counters("eight multiframes later");
+    expect_read(REG_LOG_ACTIVE_COUNT, 16'd0, "eight multiframes later");
+  endtask
+
+  // parity symbols 12 to 15 of outer codeword 12 and a data symbol of codeword 18, all in inner codeword 15
+  // of row 5
+  task automatic test_outer_parity();
+    int row;
+    clear_expectations();
+    row = MF_ROWS * ONCE_MULTIFRAME + line_code.parity_row[12][12];
+    for (int i = 12; i < OUTER_PARITY; i++)
+      add_lane_error(row, line_code.parity_lane[12][i]);
+    add_codeword_symbols(row, INNER_CODEWORDS - 1, longint'(OUTER_CODEWORDS) * ONCE_MULTIFRAME + 18, 1);
+    bring_up(1'b1, 30);
+    expect_lock();
+
+    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 1) + 4);
+    drain();
+    check_counters("outer parity");
+    check_log("outer parity");
+  endtask
+
   // model vectors
   localparam int VECTOR_WORDS = 5 * MF_WORDS;
   localparam int VECTOR_LOG = 256;
@@ -2000,6 +2077,8 @@ module efec_tb;
       "resets": test_resets();
       "vectors": test_vectors();
       "capacity": test_capacity();
+      "outer_once": test_outer_once();
+      "outer_parity": test_outer_parity();
       default: known = 1'b0;
     endcase
     if (!known)
