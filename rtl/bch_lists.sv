@@ -149,133 +149,160 @@ module bch_lists
 
   assign shift = query_word == 7'd0;
 
-  // fold handshake
+  // lists at the fold, oldest first
+  // A list is taken from the bank straight into the fold, and it waits here for its answer and its write.
+  localparam int OUTSTANDING = 4;
 
-  typedef enum logic [1:0] {
-    EMPTY,
-    OFFER,
-    WAIT,
-    COMMIT
-  } fold_state_t;
-
-  fold_state_t           fold_state;
-  logic [3:0]            fold_row;
-  logic [15:0]           fold_mf;
-  logic [3:0]            fold_codeword;
-  list_t                 fold_list;
-  logic                  fold_accepted;
-  logic                  fold_completes;
-  logic                  write_stage;
-  logic                  write_found;
-  logic [ENTRY_BITS-1:0] write_entry;
-  logic                  room;
-  logic                  offer_room;
-  logic                  withdraw;
-  logic                  take_list;
-
-  // entry for a list of row {mf, row} and codeword k in stage 0 or 1, if there is one
-  function automatic logic [ENTRY_BITS+1:0] place(input logic [1:0] mf, input logic [3:0] row,
-                                                  input logic [3:0] codeword);
-    logic                  found_stage;
-    logic                  which;
-    logic                  free;
+  typedef struct packed {
+    logic [3:0]            row;
+    logic [15:0]           mf;
+    logic [3:0]            codeword;
     logic [ENTRY_BITS-1:0] entry;
-    found_stage = 1'b0;
-    which = 1'b0;
-    free = 1'b0;
-    entry = '0;
+    list_t                 list;
+    logic                  answered;
+    logic                  accepted;
+  } outstanding_t;
+
+  outstanding_t [OUTSTANDING-1:0] queue;
+  logic [OUTSTANDING-1:0]         queue_valid;
+  logic                           queue_full;
+  logic                           room;
+  logic [ENTRY_BITS-1:0]          room_entry;
+  logic                           take_list;
+  logic                           commit;
+  logic                           write_found;
+  logic                           write_stage;
+  logic                           write_list;
+
+  // stage holding row {mf, row}, stage 1 if both do
+  function automatic logic [1:0] stage_of(input logic [1:0] mf, input logic [3:0] row);
+    logic [1:0] found;
+    found = '0;
     for (int stage = 1; stage >= 0; stage--) begin
       if (stage_valid[stage] && stage_tag[stage] == {mf, row}) begin
-        found_stage = 1'b1;
-        which = 1'(stage);
+        found = {1'b1, 1'(stage)};
       end
     end
+    return found;
+  endfunction
+
+  // A list goes to the fold only if it can be stored, because a folded list must be applied. An entry
+  // is reserved when its list is taken, and a row in stage 1 takes lists only early in the stage, so
+  // every answer comes before the row moves on.
+  logic [1:0][ENTRIES-1:0] occupied;
+  logic [1:0][ENTRIES-1:0] occupied_next;
+  logic                    take_stage;
+
+  always_comb begin
+    logic [1:0] target;
+    logic       free;
+    target = stage_of(result_mf[1:0], result_row);
+    take_stage = target[0];
+    free = 1'b0;
+    room_entry = '0;
     if (DIRECT) begin
-      entry = ENTRY_BITS'(codeword);
-      free = stored_count[32'(which)][32'(codeword)] == '0;
+      room_entry = ENTRY_BITS'(result_codeword);
+      free = !occupied[target[0]][32'(result_codeword)];
     end else begin
       for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (stored_count[32'(which)][e] == '0) begin
+        if (!occupied[target[0]][e]) begin
           free = 1'b1;
-          entry = ENTRY_BITS'(e);
+          room_entry = ENTRY_BITS'(e);
         end
       end
     end
-    return {found_stage && free, which, entry};
-  endfunction
-
-  // A list is offered to the fold only if it can be stored, because a folded list must be applied.
-  // A row in stage 1 takes lists only early in the stage, so the fold always answers before it moves on.
-  always_comb begin
-    logic [ENTRY_BITS+1:0] target;
-    target = place(result_mf[1:0], result_row, result_codeword);
-    room = target[ENTRY_BITS+1] && (!target[ENTRY_BITS] || query_word < 7'd70);
-    target = place(fold_mf[1:0], fold_row, fold_codeword);
-    write_found = target[ENTRY_BITS+1];
-    write_stage = target[ENTRY_BITS];
-    write_entry = target[ENTRY_BITS-1:0];
-    offer_room = write_found && (!write_stage || query_word < 7'd70);
+    room = target[1] && free && (!target[0] || (query_word < 7'd70 && !shift));
   end
 
-  // an offer that the fold has not taken while its row moved on is withdrawn as overload
-  assign withdraw = fold_state == OFFER && !list_ready && !offer_room;
-
-  assign take_list = result_valid && result_status == 2'd1 && fold_state == EMPTY && room;
-  assign list_valid = fold_state == OFFER;
-  assign list_row = fold_row;
-  assign list_mf = fold_mf[1:0];
-  assign list_count = fold_list.count;
+  assign queue_full = queue_valid[OUTSTANDING - 1];
+  assign list_valid = result_valid && result_status == 2'd1 && room && !queue_full;
+  assign take_list = list_valid && list_ready;
+  assign list_row = result_row;
+  assign list_mf = result_mf[1:0];
+  assign list_count = result_count;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      list_pos[i] = to_row_bit(fold_codeword, fold_list.positions[i]);
+      list_pos[i] = to_row_bit(result_codeword, result_positions[i]);
     end
   end
 
-  // a list is written when no shift moves the stages under it
-  assign fold_completes = fold_state == COMMIT && !shift;
+  // the oldest list is written once answered, when no shift moves the stages under it
+  assign commit = queue_valid[0] && queue[0].answered && !shift;
+  assign {write_found, write_stage} = stage_of(queue[0].mf[1:0], queue[0].row);
+  assign write_list = commit && queue[0].accepted && write_found;
+
+  outstanding_t [OUTSTANDING-1:0] queue_next;
+  logic [OUTSTANDING-1:0]         queue_valid_next;
+
+  always_comb begin
+    logic                           marked;
+    logic [$clog2(OUTSTANDING)-1:0] tail;
+    queue_next = queue;
+    queue_valid_next = queue_valid;
+
+    // answers come in the order the lists were taken
+    marked = 1'b0;
+    for (int q = 0; q < OUTSTANDING; q++) begin
+      if (fold_done && !marked && queue_valid[q] && !queue[q].answered) begin
+        queue_next[q].answered = 1'b1;
+        queue_next[q].accepted = fold_accept;
+        marked = 1'b1;
+      end
+    end
+
+    if (commit) begin
+      for (int q = 0; q < OUTSTANDING - 1; q++) begin
+        queue_next[q] = queue_next[q + 1];
+        queue_valid_next[q] = queue_valid_next[q + 1];
+      end
+      queue_valid_next[OUTSTANDING - 1] = 1'b0;
+    end
+
+    tail = '0;
+    for (int q = OUTSTANDING - 1; q >= 0; q--) begin
+      if (!queue_valid_next[q]) begin
+        tail = q[$clog2(OUTSTANDING)-1:0];
+      end
+    end
+    if (take_list) begin
+      queue_next[tail] = '{row: result_row, mf: result_mf, codeword: result_codeword, entry: room_entry,
+                            list: '{count: result_count, positions: result_positions}, answered: 1'b0,
+                            accepted: 1'b0};
+      queue_valid_next[tail] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fold_state <= EMPTY;
-      fold_accepted <= 1'b0;
+      queue <= '0;
+      queue_valid <= '0;
     end else begin
-      case (fold_state)
-        EMPTY: begin
-          if (take_list) begin
-            fold_state <= OFFER;
-          end
-        end
-        OFFER: begin
-          if (withdraw) begin
-            fold_state <= EMPTY;
-            fold_accepted <= 1'b0;
-          end else if (list_ready) begin
-            fold_state <= fold_done ? COMMIT : WAIT;
-            fold_accepted <= fold_accept;
-          end
-        end
-        WAIT: begin
-          if (fold_done) begin
-            fold_state <= COMMIT;
-            fold_accepted <= fold_accept;
-          end
-        end
-        default: begin
-          if (fold_completes) begin
-            fold_state <= EMPTY;
-          end
-        end
-      endcase
+      queue <= queue_next;
+      queue_valid <= queue_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // an entry is freed again only if its list was refused
+  always_comb begin
+    occupied_next = occupied;
     if (take_list) begin
-      fold_row <= result_row;
-      fold_mf <= result_mf;
-      fold_codeword <= result_codeword;
-      fold_list <= '{count: result_count, positions: result_positions};
+      occupied_next[take_stage][room_entry] = 1'b1;
+    end
+    if (commit && write_found && !queue[0].accepted) begin
+      occupied_next[write_stage][queue[0].entry] = 1'b0;
+    end
+    if (shift) begin
+      occupied_next[1] = occupied_next[0];
+      occupied_next[0] = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else begin
+      occupied <= occupied_next;
     end
   end
 
@@ -297,12 +324,9 @@ module bch_lists
     end
   end
 
-  logic write_list;
-  assign write_list = fold_completes && fold_accepted && write_found;
-
-  // the fold answers well within the 32 cycles that a row in stage 1 still takes lists
-  folded_list_stored: assert property (@(posedge clk) disable iff (!rst_n) fold_completes && fold_accepted |-> write_found)
-    else $error("bch_lists: folded list of row %0d codeword %0d has no entry", fold_row, fold_codeword);
+  // the fold answers within 14 cycles, well within the 32 cycles that a row in stage 1 still takes lists
+  folded_list_stored: assert property (@(posedge clk) disable iff (!rst_n) commit && queue[0].accepted |-> write_found)
+    else $error("bch_lists: folded list of row %0d codeword %0d has no entry", queue[0].row, queue[0].codeword);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,7 +339,7 @@ module bch_lists
         end
       end
     end else if (write_list) begin
-      stored_count[3'(write_stage)][write_entry] <= fold_list.count;
+      stored_count[3'(write_stage)][queue[0].entry] <= queue[0].list.count;
     end
   end
 
@@ -327,7 +351,7 @@ module bch_lists
         end
       end
     end else if (write_list) begin
-      stored_positions[3'(write_stage)][write_entry] <= fold_list.positions;
+      stored_positions[3'(write_stage)][queue[0].entry] <= queue[0].list.positions;
     end
   end
 
@@ -340,7 +364,7 @@ module bch_lists
           end
         end
       end else if (write_list) begin
-        stored_codeword[3'(write_stage)][write_entry] <= fold_codeword;
+        stored_codeword[3'(write_stage)][queue[0].entry] <= queue[0].codeword;
       end
     end
   end else begin : no_tags
@@ -351,12 +375,10 @@ module bch_lists
   // The fold outcome goes first, then direct outcomes, then dropped codewords.
 
   logic direct_event;
-  logic fold_event;
 
-  assign fold_event = fold_completes || withdraw;
-  assign direct_event = result_valid && !fold_event && (result_status != 2'd1 || (fold_state == EMPTY && !room));
+  assign direct_event = result_valid && !commit && (result_status != 2'd1 || !room);
   assign result_ready = take_list || direct_event;
-  assign drop_ready = !fold_event && !direct_event;
+  assign drop_ready = !commit && !direct_event;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,13 +389,13 @@ module bch_lists
       inner_event_codeword <= '0;
       inner_event_mf <= '0;
     end else begin
-      inner_event_valid <= fold_event || direct_event || drop_valid;
-      if (fold_event) begin
+      inner_event_valid <= commit || direct_event || drop_valid;
+      if (commit) begin
         inner_event_status <= write_list ? 2'd1 : 2'd3;
-        inner_event_count <= write_list ? fold_list.count : 4'd0;
-        inner_event_row <= fold_row;
-        inner_event_codeword <= fold_codeword;
-        inner_event_mf <= fold_mf;
+        inner_event_count <= write_list ? queue[0].list.count : 4'd0;
+        inner_event_row <= queue[0].row;
+        inner_event_codeword <= queue[0].codeword;
+        inner_event_mf <= queue[0].mf;
       end else if (direct_event) begin
         inner_event_status <= result_status == 2'd1 ? 2'd3 : result_status;
         inner_event_count <= '0;

@@ -27,8 +27,9 @@ module rs_fold
 );
 
   // a list is accepted only if every codeword it touches starts its key equation at least this many
-  // cycles after the last decode step. That covers the previous list's dispatch (8), its own (8), bus
-  // holds for closing and parity writes (up to 20) and the engine (4), with the rest kept as reserve.
+  // cycles after the position leaves the decode. On one bus that covers the rest of the decode and the
+  // answer (4), the folds of the three older slots (24) and its own (8), bus holds for closing and parity
+  // writes (up to 20) and the engine (4), with the rest kept as reserve.
   localparam int FOLD_MARGIN = 64;
 
   typedef struct packed {
@@ -253,23 +254,74 @@ module rs_fold
     return target;
   endfunction
 
-  // list intake and decode, two positions a cycle
+  // list slots, taken, answered and released in ring order
+  localparam int SLOTS = 4;
+
+  typedef struct packed {
+    logic [1:0] slot;
+    logic       last;
+    logic [1:0] present;
+    logic [1:0] pair;
+    logic [1:0] multiframe;
+  } context_t;
+
+  logic [2:0]       take_pointer;
+  logic [2:0]       answer_pointer;
+  logic [2:0]       release_pointer;
+  logic [1:0][2:0]  bus_pointer;
+  target_t [SLOTS-1:0][0:7] targets;
+  logic [SLOTS-1:0][7:0]    pending;
+  logic [SLOTS-1:0]         decoded;
+  logic             take;
+  logic             answer;
+  logic             accept;
+
+  // list intake, two positions a cycle into the decode
   logic              busy;
-  logic              decoded;
+  logic [1:0]        slot;
   row_info_t         row;
   logic [7:0]        row_offset;
   logic [1:0]        multiframe;
   logic [3:0]        count;
   logic [0:7][14:0]  positions;
   logic [2:0]        step;
-  target_t [0:7]     targets;
-  logic              dispatch_empty;
-  logic [7:0]        pending;
-  target_t [0:7]     issued;
-  logic              accept;
+  logic              last_pair;
 
+  assign list_ready = !busy && (take_pointer - release_pointer) != 3'(SLOTS);
+  assign take = list_valid && list_ready;
+  assign last_pair = {1'b0, step, 1'b0} + 5'd2 >= {1'b0, count};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      slot <= '0;
+      row <= '0;
+      row_offset <= '0;
+      multiframe <= '0;
+      count <= '0;
+      positions <= '0;
+      step <= '0;
+    end else if (take) begin
+      busy <= 1'b1;
+      slot <= take_pointer[1:0];
+      row <= row_info_of(list_row);
+      row_offset <= row_offset_of(list_row);
+      multiframe <= list_mf;
+      count <= list_count;
+      positions <= list_pos;
+      step <= '0;
+    end else if (busy) begin
+      busy <= !last_pair;
+      step <= step + 3'd1;
+      positions <= {positions[2:7], 30'd0};
+    end
+  end
+
+  // decode pipeline, each pair with its list's constants
   logic [7:0]              stage_valid;
-  logic [7:0][1:0]         stage_pair;
+  context_t [7:0]          stage_context;
+  logic [3:0][7:0]         stage_row_offset;
+  row_info_t [5:0]         stage_row;
   product_step_t [1:0]     product_values;
   rest_step_t [1:0]        rest_values;
   divide_step_t [1:0]      divide_values;
@@ -278,24 +330,23 @@ module rs_fold
   block_step_t [1:0]       block_values;
   owner_step_t [1:0]       owner_values;
   schedule_step_t [1:0]    schedule_values;
-  logic                    issuing;
-
-  assign list_ready = !busy;
-  assign issuing = busy && !decoded && ({1'b0, step, 1'b0} < {1'b0, count});
+  context_t                issue_context;
 
   always_comb begin
-    accept = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      if (targets[i].late) begin
-        accept = 1'b0;
-      end
-    end
+    issue_context.slot = slot;
+    issue_context.last = last_pair;
+    issue_context.present[0] = {1'b0, step, 1'b0} < {1'b0, count};
+    issue_context.present[1] = {1'b0, step, 1'b1} < {1'b0, count};
+    issue_context.pair = step[1:0];
+    issue_context.multiframe = multiframe;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
-      stage_pair <= '0;
+      stage_context <= '0;
+      stage_row_offset <= '0;
+      stage_row <= '0;
       product_values <= '0;
       rest_values <= '0;
       divide_values <= '0;
@@ -305,117 +356,171 @@ module rs_fold
       owner_values <= '0;
       schedule_values <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:0], issuing};
-      stage_pair <= {stage_pair[6:0], step[1:0]};
+      stage_valid <= {stage_valid[6:0], busy};
+      stage_context <= {stage_context[6:0], issue_context};
+      stage_row_offset <= {stage_row_offset[2:0], row_offset};
+      stage_row <= {stage_row[4:0], row};
       for (int h = 0; h < 2; h++) begin
         product_values[h] <= product_step(positions[h]);
         rest_values[h] <= rest_step(product_values[h]);
         divide_values[h] <= divide_step(rest_values[h]);
         lane_values[h] <= lane_step(divide_values[h]);
-        quad_values[h] <= quad_step(lane_values[h], row_offset);
+        quad_values[h] <= quad_step(lane_values[h], stage_row_offset[3]);
         block_values[h] <= block_step(quad_values[h]);
-        owner_values[h] <= owner_step(block_values[h], row);
-        schedule_values[h] <= schedule_step(owner_values[h], now_mf - multiframe, now_base);
+        owner_values[h] <= owner_step(block_values[h], stage_row[5]);
+        schedule_values[h] <= schedule_step(owner_values[h], now_mf - stage_context[6].multiframe, now_base);
+      end
+    end
+  end
+
+  // targets of each slot; a slot is decoded once its last pair is through
+  context_t done_context;
+
+  assign done_context = stage_context[7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      targets <= '0;
+      decoded <= '0;
+    end else begin
+      if (take) begin
+        decoded[take_pointer[1:0]] <= 1'b0;
+        for (int i = 0; i < 8; i++) begin
+          targets[take_pointer[1:0]][i].fold <= 1'b0;
+          targets[take_pointer[1:0]][i].late <= 1'b0;
+        end
+      end
+      if (stage_valid[7]) begin
+        for (int h = 0; h < 2; h++) begin
+          if (done_context.present[h]) begin
+            targets[done_context.slot][{done_context.pair, 1'(h)}] <=
+                deadline_step(schedule_values[h], now_mf - done_context.multiframe, now_cycle, now_locked);
+          end
+        end
+        if (done_context.last) begin
+          decoded[done_context.slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // answers in the order the lists were taken
+  assign answer = answer_pointer != take_pointer && decoded[answer_pointer[1:0]];
+
+  always_comb begin
+    accept = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      if (targets[answer_pointer[1:0]][i].late) begin
+        accept = 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      decoded <= 1'b0;
-      row <= '0;
-      row_offset <= '0;
-      multiframe <= '0;
-      count <= '0;
-      positions <= '0;
-      step <= '0;
-      targets <= '0;
       fold_done <= 1'b0;
       fold_accept <= 1'b0;
     end else begin
-      fold_done <= 1'b0;
-      if (list_valid && !busy) begin
-        busy <= 1'b1;
-        decoded <= 1'b0;
-        row <= row_info_of(list_row);
-        row_offset <= row_offset_of(list_row);
-        multiframe <= list_mf;
-        count <= list_count;
-        positions <= list_pos;
-        step <= '0;
-        targets <= '0;
-      end else if (busy && !decoded) begin
-        if (issuing) begin
-          step <= step + 3'd1;
-          positions <= {positions[2:7], 30'd0};
-        end
-        if (stage_valid[7]) begin
-          for (int h = 0; h < 2; h++) begin
-            if ({1'b0, stage_pair[7], 1'(h)} < count) begin
-              targets[{stage_pair[7], 1'(h)}] <= deadline_step(schedule_values[h], now_mf - multiframe, now_cycle,
-                                                               now_locked);
-            end
-          end
-        end
-        decoded <= !issuing && (stage_valid == '0);
-      end else if (busy && dispatch_empty) begin
-        busy <= 1'b0;
-        fold_done <= 1'b1;
+      fold_done <= answer;
+      if (answer) begin
         fold_accept <= accept;
       end
     end
   end
 
-  // dispatch, one fold a cycle, none to a bus held for a closing or parity write
-  logic       engine_valid;
-  logic [2:0] engine_entry;
-
-  assign dispatch_empty = pending == 8'd0;
+  // dispatch, one fold a cycle on each bus from the oldest slot that still has folds for it,
+  // none to a bus held for a closing or parity write
+  logic [1:0]      engine_valid;
+  logic [1:0][2:0] engine_entry;
+  logic [1:0]      bus_advance;
+  logic            release_slot;
 
   always_comb begin
-    engine_valid = 1'b0;
-    engine_entry = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (pending[i] && !hold[issued[i].set[0]]) begin
-        engine_valid = 1'b1;
-        engine_entry = 3'(i);
+    for (int b = 0; b < 2; b++) begin
+      logic [7:0] waiting;
+      logic [7:0] left;
+      for (int i = 0; i < 8; i++) begin
+        waiting[i] = pending[bus_pointer[b][1:0]][i] && targets[bus_pointer[b][1:0]][i].set[0] == 1'(b);
       end
+      engine_valid[b] = 1'b0;
+      engine_entry[b] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (waiting[i] && !hold[b]) begin
+          engine_valid[b] = 1'b1;
+          engine_entry[b] = 3'(i);
+        end
+      end
+      left = waiting;
+      if (engine_valid[b]) begin
+        left[engine_entry[b]] = 1'b0;
+      end
+      bus_advance[b] = bus_pointer[b] != answer_pointer && left == '0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-      issued <= '0;
-    end else if (busy && decoded && dispatch_empty) begin
-      for (int i = 0; i < 8; i++) begin
-        pending[i] <= accept && targets[i].fold;
+    end else begin
+      if (answer) begin
+        for (int i = 0; i < 8; i++) begin
+          pending[answer_pointer[1:0]][i] <= accept && targets[answer_pointer[1:0]][i].fold;
+        end
       end
-      issued <= targets;
-    end else if (engine_valid) begin
-      pending[engine_entry] <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        if (engine_valid[b]) begin
+          pending[bus_pointer[b][1:0]][engine_entry[b]] <= 1'b0;
+        end
+      end
     end
   end
 
-  logic       engine_out_valid;
-  logic [4:0] engine_out_set;
-  syndromes_t engine_out_value;
+  // a slot is free once both buses are past it
+  assign release_slot = release_pointer != bus_pointer[0] && release_pointer != bus_pointer[1];
 
-  rs_fold_engine u_engine (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .in_valid    (engine_valid),
-      .in_set      (issued[engine_entry].set),
-      .in_exponent (issued[engine_entry].exponent),
-      .in_bit      (issued[engine_entry].bit_index),
-      .out_valid   (engine_out_valid),
-      .out_set     (engine_out_set),
-      .out_value   (engine_out_value)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_pointer <= '0;
+      answer_pointer <= '0;
+      release_pointer <= '0;
+      bus_pointer <= '0;
+    end else begin
+      if (take) begin
+        take_pointer <= take_pointer + 3'd1;
+      end
+      if (answer) begin
+        answer_pointer <= answer_pointer + 3'd1;
+      end
+      if (release_slot) begin
+        release_pointer <= release_pointer + 3'd1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (bus_advance[b]) begin
+          bus_pointer[b] <= bus_pointer[b] + 3'd1;
+        end
+      end
+    end
+  end
 
+  // one fold engine for each bus
   for (genvar b = 0; b < 2; b++) begin : g_bus
-    assign fold_valid[b] = engine_out_valid && (engine_out_set[0] == 1'(b));
+    logic       engine_out_valid;
+    logic [4:0] engine_out_set;
+    syndromes_t engine_out_value;
+
+    rs_fold_engine u_engine (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .in_valid    (engine_valid[b]),
+        .in_set      (targets[bus_pointer[b][1:0]][engine_entry[b]].set),
+        .in_exponent (targets[bus_pointer[b][1:0]][engine_entry[b]].exponent),
+        .in_bit      (targets[bus_pointer[b][1:0]][engine_entry[b]].bit_index),
+        .out_valid   (engine_out_valid),
+        .out_set     (engine_out_set),
+        .out_value   (engine_out_value)
+    );
+
+    assign fold_valid[b] = engine_out_valid;
     assign fold_set[b] = engine_out_set;
     assign fold_value[b] = engine_out_value;
   end
