@@ -186,7 +186,7 @@ class Analyzer:
         return codewords
 
     def _fold(self):
-        fold_free = 0
+        path = schedule.FoldPath()
         self.folded = {row: 0 for row in self.raw}
         stored = {row: 0 for row in self.raw}
         for row, k in sorted(self.lists, key=lambda key: self.inner_results[key]["locator"].release):
@@ -195,18 +195,16 @@ class Analyzer:
             codewords = self.touched(row, result["bits"])
             accepted = True
             finish = release
-            begin = max(release, fold_free)
+            begin = path.earliest(release)
             if stored[row] == schedule.lists_per_row(self.chien_positions) or begin >= schedule.list_window(self.row_start[row]):
                 accepted = False
-            elif not codewords:
-                fold_free = begin + schedule.FOLD_PERIOD_UNTOUCHED
             else:
-                fold_free = begin + schedule.FOLD_PERIOD + len(result["bits"])
-                finish = begin + schedule.FOLD_LATENCY + len(result["bits"])
                 for codeword in codewords:
                     times = self.outer_start_cycle(codeword)
                     if times is not None and begin + schedule.FOLD_DECISION >= times[1]:
                         accepted = False
+                buses = schedule.fold_buses(row, result["bits"]) if accepted else []
+                finish = path.take(begin, len(result["bits"]), buses).answer + schedule.FOLD_EVENT
             mf_count = self.positions[self.row_start[row]].mf_count
             if accepted:
                 stored[row] += 1

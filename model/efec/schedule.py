@@ -115,11 +115,6 @@ LIST_LATENCY = 5
 CHIEN_QUEUE = 4
 DISPATCH_BUDGET = 90
 INNER_BUDGET = 150
-# one list outstanding at the fold, which takes one correction a cycle
-FOLD_LATENCY = 11
-FOLD_DECISION = 2
-FOLD_PERIOD = 14
-FOLD_PERIOD_UNTOUCHED = 3
 INNER_SOLVE_ORDER = [layout.INNER_CODEWORDS - 1] + list(range(layout.INNER_CODEWORDS - 1))
 
 
@@ -218,29 +213,145 @@ def row_locators(row_start, outcomes):
     return locators
 
 
-# every correcting pass scans all 2040 positions unless worst is false
+# outer fold
+
+FOLD_SLOTS = 4
+FOLD_DECODE_STEPS = 8
+FOLD_ENGINE = 4
+FOLD_MARGIN = 64
+FOLD_DECISION = 2
+FOLD_EVENT = 2
+
+
+# outer codeword that a row bit folds into, counted on from multiframe 0, or None
+def fold_owner(row, bit):
+    lane = bit // layout.LANE_BITS
+    if lane < layout.DATA_LANES:
+        return layout.outer_position(row, lane)[0]
+    if lane < layout.OUTER_FIELD_FIRST_LANE + layout.OUTER_FIELD_LANES:
+        owner = layout.outer_lane_owner(row, lane)
+        if owner is not None:
+            return owner[0]
+    return None
+
+
+# set bus of each correction that folds: sets go round in codeword order and their number is even
+def fold_buses(row, bits):
+    return [owner % 2 for owner in (fold_owner(row, bit) for bit in bits) if owner is not None]
+
+
+# key-equation start of the outer codeword, or None if its data began before cycle 0
+def ke_start(timings, codeword):
+    multiframe, index = divmod(codeword, layout.OUTER_CODEWORDS)
+    if layout.MF_WORDS * multiframe + timings[index].first_data < 0:
+        return None
+    return layout.MF_WORDS * multiframe + timings[index].start
+
+
+@dataclass
+class FoldTiming:
+    take: int
+    answer: int
+    folded: int
+
+
+# A list is taken once the decode's intake and a slot are free. Its positions enter the decode two a
+# cycle, the answer comes after the eight decode steps, and its folds then leave one a cycle on each bus
+# behind those of older slots. A bus spends one cycle on a slot with no fold for it. Bus holds for closing
+# and parity writes are left out.
+class FoldPath:
+
+    def __init__(self):
+        self.intake_free = 0
+        self.slot_free = [0] * FOLD_SLOTS
+        self.bus_free = [0, 0]
+        self.slot = 0
+
+    def earliest(self, release):
+        return max(release, self.intake_free, self.slot_free[self.slot])
+
+    # the decode step in which the fold checks position i of a list taken at cycle
+    @staticmethod
+    def decision(cycle, i):
+        return cycle + 1 + i // 2 + FOLD_DECODE_STEPS
+
+    def take(self, cycle, count, buses):
+        pairs = max(1, -(-count // 2))
+        self.intake_free = cycle + 1 + pairs
+        answer = cycle + pairs + FOLD_DECODE_STEPS + 2
+        folded = answer
+        for bus in range(2):
+            folds = buses.count(bus)
+            start = max(answer, self.bus_free[bus])
+            self.bus_free[bus] = start + max(folds, 1)
+            if folds:
+                folded = max(folded, start + folds - 1 + FOLD_ENGINE)
+        self.slot_free[self.slot] = max(self.bus_free) + 1
+        self.slot = (self.slot + 1) % FOLD_SLOTS
+        return FoldTiming(cycle, answer, folded)
+
+
+@dataclass
+class InnerLoad:
+    overloads: int
+    latest: int
+    latest_answer: int
+    latest_fold: int
+    queue: int
+    check_lead: int
+    fold_lead: int
+
+
+# Every correcting pass scans all 2040 positions unless worst is false. Each list holds eight corrections
+# at random positions of its codeword. A list that the fold takes after its row's window, or that touches
+# an outer codeword starting its key equation less than FOLD_MARGIN cycles after the check, is overload.
 def chien_load(positions, rows, load, worst=True, seed=1):
     rng = random.Random(seed)
     decoder = InnerDecoder(positions)
+    fold = FoldPath()
+    timings = outer_schedule(OUTER_WAIT)
     overloads = 0
-    latest = 0
+    latest = latest_answer = latest_fold = 0
+    check_lead = fold_lead = 10 ** 9
     index = 0
     for row in range(rows):
         row_start = layout.ROW_WORDS * row
+        row_end = row_start + layout.ROW_WORDS - 1
         outcomes = {}
+        bits = {}
         for k in range(layout.INNER_CODEWORDS):
             if math.floor((index + 1) * load) > math.floor(index * load):
-                exponents = [0] if worst else rng.sample(range(layout.INNER_LENGTH), 8)
+                errors = rng.sample(range(layout.INNER_LENGTH), 8)
+                exponents = [0] if worst else errors
                 outcomes[k] = (True, exponents)
+                bits[k] = [layout.inner_bit(k, e) for e in errors]
             index += 1
         locators = row_locators(row_start, outcomes)
         decoder.solve(locators)
-        for locator in locators:
+        for locator in sorted(locators, key=lambda locator: locator.release):
             if locator.overload:
                 overloads += 1
-            else:
-                latest = max(latest, locator.release - (row_start + layout.ROW_WORDS - 1))
-    return overloads, latest, decoder.queue_peak
+                continue
+            take = fold.earliest(locator.release)
+            if take >= list_window(row_start):
+                overloads += 1
+                continue
+            row_bits = sorted(bits[locator.key])
+            starts = [ke_start(timings, owner) if owner is not None else None
+                      for owner in (fold_owner(row, bit) for bit in row_bits)]
+            if any(start is not None and start - FoldPath.decision(take, i) < FOLD_MARGIN
+                   for i, start in enumerate(starts)):
+                overloads += 1
+                continue
+            timing = fold.take(take, len(row_bits), fold_buses(row, row_bits))
+            for i, start in enumerate(starts):
+                if start is not None:
+                    check_lead = min(check_lead, start - FoldPath.decision(take, i))
+                    fold_lead = min(fold_lead, start - timing.folded)
+            latest = max(latest, locator.release - row_end)
+            latest_answer = max(latest_answer, timing.answer - row_end)
+            latest_fold = max(latest_fold, timing.folded - row_end)
+    return InnerLoad(overloads, latest, latest_answer, latest_fold, decoder.queue_peak, check_lead, fold_lead)
 
 
 def report():
@@ -252,9 +363,11 @@ def report():
           f" to {max(t.start - t.last_parity for t in timings)}")
     print(f"open syndrome sets {open_sets(timings)}, key-equation queue {key_equation_queue(timings)}")
     for positions, load in ((320, 1.0), (160, 0.5), (120, 120 / 320), (96, 96 / 320), (120, 1.0)):
-        overloads, latest, peak = chien_load(positions, 64, load)
-        print(f"chien P {positions} load {load:.3f}: overloads {overloads} in 1024 codewords,"
-              f" last list {latest} cycles after row end, queue {peak}")
+        result = chien_load(positions, 64, load)
+        print(f"chien P {positions} load {load:.3f}: overloads {result.overloads} in 1024 codewords,"
+              f" last list {result.latest}, answer {result.latest_answer} and fold {result.latest_fold}"
+              f" cycles after row end, queue {result.queue}, key-equation start at least {result.check_lead}"
+              f" after the fold's check and {result.fold_lead} after the last fold")
 
 
 if __name__ == "__main__":

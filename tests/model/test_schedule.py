@@ -22,11 +22,12 @@ def test_key_equation_starts_every_32_cycles():
 
 def test_parity_row_lists_fold_in_time():
     timings = schedule.outer_schedule(schedule.OUTER_WAIT)
-    overloads, latest, _ = schedule.chien_load(320, 32, 1.0)
-    assert overloads == 0
+    result = schedule.chien_load(320, 32, 1.0)
+    assert result.overloads == 0
+    assert result.check_lead >= schedule.FOLD_MARGIN
     for t in timings:
         row_end = (t.last_parity // layout.ROW_WORDS + 1) * layout.ROW_WORDS - 1
-        assert row_end + latest + 4 + schedule.FOLD_LATENCY < t.start
+        assert row_end + result.latest_fold < t.start
 
 
 def test_syndrome_sets_and_queue():
