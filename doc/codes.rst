@@ -200,8 +200,12 @@ holds the outer field. Its Chien bank scans ``CHIEN_POSITIONS`` (P) positions a 
 one locator into the next at a boundary of gcd(2040, P) positions, and a pass ends once it has found as
 many roots as the locator's degree. The model assumes two cycles from the last parity word to the
 syndromes, ten cycles a codeword in each of the two key-equation solvers and three cycles of Chien
-pipeline. The table gives the latest list after the row's last word over 64 rows, with every correcting
-pass scanning all 2040 positions and the correcting codewords spread evenly.
+pipeline. The lists then pass to the outer fold, which takes a list of n corrections in 1 + ceil(n/2)
+cycles into one of four slots, answers it ceil(n/2) + 10 cycles after taking it and writes its folds one a
+cycle on each of the two set buses, four cycles after dispatch. Bus holds for closing and parity writes
+are left out. The table gives the latest list, answer and fold after the row's last word over 64 rows,
+with every correcting pass scanning all 2040 positions, the correcting codewords spread evenly and eight
+corrections at random positions in each list.
 
 .. list-table:: Inner Chien bank
    :header-rows: 1
@@ -210,39 +214,55 @@ pass scanning all 2040 positions and the correcting codewords spread evenly.
      - Codewords corrected
      - Overloads
      - Latest list after row end
+     - Latest answer
+     - Latest fold
      - Largest queue
    * - 320
      - all
      - 0
-     - 113 cycles
+     - 127 cycles
+     - 141 cycles
+     - 152 cycles
      - 4
    * - 160
      - 1 in 2
      - 0
-     - 114 cycles
-     - 5
+     - 127 cycles
+     - 141 cycles
+     - 152 cycles
+     - 4
    * - 120
      - 3 in 8
      - 0
-     - 114 cycles
+     - 127 cycles
+     - 141 cycles
+     - 151 cycles
      - 4
    * - 96
      - 3 in 10
      - 0
-     - 130 cycles
+     - 144 cycles
+     - 158 cycles
+     - 168 cycles
      - 4
    * - 120
      - all
-     - 619 of 1024
-     - 470 cycles
-     - 62
+     - 639 of 1024
+     - 144 cycles
+     - 158 cycles
+     - 168 cycles
+     - 4
 
 Since the outer key equation of a codeword starts at least 209 cycles after its last parity symbol, and
 that symbol lies in word 95 to 97 of its row, the inner lists of the parity row have at least 203 cycles
-after the row's last word to reach the fold. At P = 320 with every codeword corrected they need at most
-113 cycles and 6 more to be folded, which leaves 84 cycles of margin. The deadline margin of the outer
-lists is given up for this, so ``OUTER_WAIT`` must drop by any cycles that the outer pipeline adds to
-the 53 above. The figures come from ``python3 -m efec.schedule``, run in ``model``.
+after the row's last word to reach the fold. At P = 320 with every codeword corrected the last list leaves
+the bank 127 cycles after the row's last word and the last fold is written 152 cycles after it, which
+leaves 51 cycles of margin. The fold refuses a list whose outer codewords start their key equation less than
+``FOLD_MARGIN`` = 64 cycles after it checks the positions. In the table's run at P = 320 every start comes
+at least 160 cycles after the check of a position that touches its codeword, so no list is refused. The
+deadline margin of the outer lists is given up for this, so ``OUTER_WAIT`` must drop by any cycles that
+the outer pipeline adds to the 53 above. The figures come from ``python3 -m efec.schedule``, run in
+``model``.
 
 Codeword validity
 -----------------

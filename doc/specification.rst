@@ -159,8 +159,9 @@ bch_decoder
    locators and evaluates P positions a cycle in groups of gcd(2040, P) positions (40 at P = 320), so that
    one locator can end and the next begin in the same cycle. The roots of a codeword are counted, and its
    list is released (status 1) only if their number equals the locator's degree and the degree is not
-   zero. Otherwise the codeword is uncorrectable (status 2). ``bch_lists`` offers one list at a time to the
-   outer fold, writes an accepted list into a store of five rows, which shifts at word 0 of every queried
+   zero. Otherwise the codeword is uncorrectable (status 2). ``bch_lists`` hands each released list
+   straight to the outer fold and keeps up to four lists that the fold has taken until they are answered
+   and written. It writes an accepted list into a store of five rows, which shifts at word 0 of every queried
    row, and decodes the lists of the queried word into ``inner_mask``. A row of the store holds
    min(ceil(16P/320) + 1, 16) lists, three at P = 40, one more than the specified load corrects, and a
    released list that finds no free entry in its row is counted as inner overload (status 3). The mask is
@@ -177,11 +178,21 @@ rs_decoder
 
    ``rs_fold`` decodes the positions of an inner list, two a cycle in an eight-step pipeline, into the
    outer codeword, position and bit that each touches, and refuses a list whose codewords start their key
-   equation too soon. It issues the accepted corrections, one a cycle, to a fold engine that computes
-   their syndrome contribution and writes it over one of two buses, one for even and one for odd sets. A
-   closing or parity write that wants a bus stops the dispatch of folds to that bus. The fold engine's
-   result reaches the bus four cycles after dispatch, and a fold already in the engine takes the bus ahead
-   of the write, which waits for the first free cycle. A closing write goes ahead of a parity write.
+   equation too soon. A list occupies one of four slots from the cycle it is taken until its last fold
+   has left, and the next list is taken as soon as the previous one has entered the pipeline, so a list of
+   n corrections holds the intake for 1 + ceil(n/2) cycles (five for eight). Lists are answered in the
+   order they were taken, ceil(n/2) + 10 cycles after they were taken. Each of the two set buses, one for
+   even and one for odd sets, has its own fold engine, which computes the syndrome contribution of one
+   correction a cycle. A bus takes the accepted corrections for its sets from the oldest slot that still
+   has any. A closing or parity write that wants a bus stops the dispatch of folds to that bus. The fold
+   engine's result reaches the bus four cycles after dispatch, and a fold already in the engine takes the
+   bus ahead of the write, which waits for the first free cycle. A closing write goes ahead of a parity
+   write.
+
+   At P = 320 a row of 16 lists with eight corrections each needs 80 cycles of intake and about 64
+   folds on each bus, within the row's 102 cycles. Corrections of one list go to the sets of its outer
+   codewords, which alternate between the buses. A load whose corrections all fall into sets of one
+   parity gets only that bus, one fold a cycle.
 
    ``rs_key_equation`` runs inversionless Berlekamp-Massey, one iteration a cycle for 16 cycles, and then
    forms the evaluator Omega = S Lambda mod x^16 in eight more cycles on the same multipliers, while the
@@ -293,11 +304,12 @@ equation starts, so the inner deadlines are set by the fold, not by the query.
      - A full queue stops the key-equation solvers, and the dispatch budget then drops the codewords
        that wait.
 
-A list is handed to the outer fold by a valid and ready handshake. The inner side keeps one list
-outstanding until the fold answers ``fold_done`` with ``fold_accept``. An accepted list is written into
-the list store and applied at the merge. A refused list is neither folded nor applied, and it is counted as
-inner overload. A list whose positions all lie in the inner parity zone or in unused outer-field lanes
-touches no outer codeword and is accepted at once.
+A list is handed to the outer fold by a valid and ready handshake. The fold answers every list that it
+has taken with ``fold_done`` and ``fold_accept``, in the order it took them, and the inner side keeps up to
+four lists outstanding. A list goes to the fold only if its row has a store entry that no outstanding list
+has reserved. An accepted list is written into the list store and applied at the merge. A refused list is
+neither folded nor applied, and it is counted as inner overload. A list whose positions all lie in the
+inner parity zone or in unused outer-field lanes touches no outer codeword and is always accepted.
 
 Outer decoder
 ~~~~~~~~~~~~~
@@ -328,19 +340,23 @@ open at once (first data symbol to key-equation start), which is the number of s
 complete and waiting for their start.
 
 ``rs_fold`` refuses an inner list (``fold_accept`` low) if any outer codeword that it touches starts its key
-equation less than ``FOLD_MARGIN`` = 64 cycles after the cycle in which the fold decodes the list's
-positions. While the flywheel is unlocked every list is accepted. The outer decoder itself never overloads,
-because the key equation takes a codeword every 32 cycles and codewords complete at the same mean rate, so
-the outer overload counter (7) stays at zero. A list is released only if every root lies within the 976
-positions and their number equals the locator's degree. Otherwise the codeword is uncorrectable.
+equation less than ``FOLD_MARGIN`` = 64 cycles after the decode step of the position that touches it.
+While the flywheel is unlocked every list is accepted. On one bus the margin covers the rest of the decode
+and the answer (4 cycles), the folds of the three older slots (24) and of the list itself (8), bus holds
+for closing and parity writes (up to 20) and the fold engine (4), and 4 cycles are kept in reserve. The
+outer decoder itself never overloads, because the key equation takes a codeword every 32 cycles and
+codewords complete at the same mean rate, so the outer overload counter (7) stays at zero. A list is
+released only if every root lies within the 976 positions and their number equals the locator's degree.
+Otherwise the codeword is uncorrectable.
 
 Inner and outer budgets together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The last parity symbol of an outer codeword lies in word 95, 96 or 97 of its row, so its key equation
 starts at least 209 - 6 = 203 cycles after that row's last word. An inner list of that row is released
-within 150 cycles, and the fold answers it within 32 more. It is then at least 203 - 182 = 21 cycles ahead
-of the start. The outer fold, not this budget, makes the final decision on a late list.
+within 150 cycles, and the fold checks its last position at most 12 cycles after taking it. A list taken
+as it is released at the budget is therefore checked only 203 - 162 = 41 cycles ahead of the start, less
+than ``FOLD_MARGIN``, so the outer fold, not this budget, makes the final decision on a late list.
 
 At P = 40 a load of one codeword in eight gives two correcting codewords a row, and their passes fill
 the bank's 102 cycles a row exactly, so the bank never idles and its lag behind the rows stays constant.
@@ -846,7 +862,9 @@ Sizing parameter
 ``CHIEN_POSITIONS`` (P) sets the number of positions that the inner Chien bank evaluates a cycle and is the
 only sizing parameter. A row needs 16 x 2040 = 32,640 Chien positions in 102 cycles, so P = 320 corrects
 every inner codeword and a smaller P corrects P/320 of them at full rate. The bank works in groups of
-gcd(2040, P) positions, and values with a larger common divisor need fewer scaling constants.
+gcd(2040, P) positions, and values with a larger common divisor need fewer scaling constants. The path of
+the lists to the outer fold does not depend on P and takes a list of eight corrections every five cycles,
+so it carries the 16 lists a row of P = 320.
 
 P is set by trial synthesis to the value that comes nearest the planned 115,000 placed cells within 96 to
 320. It goes below 96 only if P = 96 still gives more than about 150,000 synthesized cells, which this
@@ -875,6 +893,13 @@ Changes since the freeze:
   tags from its first word, 103 cycles after that end, so a dropped codeword was logged under the wrong
   row. The testbench run ``uncorrectable`` with eleven overloaded rows failed on it (row 13 codeword 14
   logged as row 15 codeword 14).
+* the outer fold takes inner lists in a pipeline. ``bch_lists`` held one list until the fold had answered
+  it, and ``rs_fold`` took the next list only after the previous one's decode and dispatch, so a list
+  reached the fold at most every 15 cycles. At P = 320 only six or seven lists of a row were folded and the
+  rest were counted as inner overload. A list of eight corrections now holds the fold's intake for five
+  cycles, four lists can wait in the fold for their answers and folds, and each set bus has its own fold
+  engine. A testbench run at P = 320 with every inner codeword in error failed on it (counter 6 at 324
+  instead of zero).
 
 
 Verification
