@@ -99,7 +99,8 @@
       "+test=injector",
       "+test=resets",
       "+test=otu2",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=capacity"
     ]
   },
   "spec": "doc/specification.rst",

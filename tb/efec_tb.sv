@@ -64,7 +64,9 @@ module efec_tb;
   logic ring_out_valid;
   logic [15:0] scan_out;
 
-  efec dut (
+  efec #(
+      .CHIEN_POSITIONS (CHIEN_POSITIONS)
+  ) dut (
       .rx3_clk,
       .rx2_clk,
       .rx_data,
@@ -1880,6 +1882,26 @@ module efec_tb;
     scan_clock_on = 1'b0;
   endtask
 
+  // load at the specified limit: P/320 of the inner codewords, 1 to 8 errors each and then exactly 8
+  task automatic test_capacity();
+    int exact_from;
+    clear_expectations();
+    load_from = FIRST_ERROR_ROW;
+    exact_from = load_from + 10;
+    load_to = exact_from + 6;
+    load_numerator = CHIEN_POSITIONS;
+    bring_up(1'b1, 30);
+    expect_lock();
+
+    wait_row(exact_from);
+    load_min = INNER_T;
+    wait_row(load_to + 1);
+    drain();
+    check_counters("capacity");
+    if (expected_counter[INNER_ONES] + expected_counter[INNER_ZEROS] == 0)
+      fail("capacity: bench put no inner errors on the line");
+  endtask
+
   // model vectors
   localparam int VECTOR_WORDS = 5 * MF_WORDS;
   localparam int VECTOR_LOG = 256;
@@ -1977,6 +1999,7 @@ module efec_tb;
       "injector": test_injector();
       "resets": test_resets();
       "vectors": test_vectors();
+      "capacity": test_capacity();
       default: known = 1'b0;
     endcase
     if (!known)

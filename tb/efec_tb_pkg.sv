@@ -26,8 +26,12 @@ package efec_tb_pkg;
   localparam int OUTER_PARITY = 16;
   localparam int OUTER_T = 8;
 
-  // must equal CHIEN_POSITIONS in the specification
+  // the block under test is built with this value
+`ifdef BENCH_CHIEN_POSITIONS
+  localparam int CHIEN_POSITIONS = `BENCH_CHIEN_POSITIONS;
+`else
   localparam int CHIEN_POSITIONS = 40;
+`endif
 
   typedef logic [WORD_BITS-1:0] word_t;
   typedef word_t row_t [ROW_WORDS];
