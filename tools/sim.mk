@@ -63,3 +63,18 @@ $(BENCH_TESTS:%=bench-internal-%): bench-internal-%:
 	@grep -qx 'BENCH PASS' $(BENCH_OUT)/$*.log || (grep -m5 'BENCH FAIL' $(BENCH_OUT)/$*.log; echo "bench-internal $*: no BENCH PASS"; false)
 	@! grep -m5 'BENCH FAIL' $(BENCH_OUT)/$*.log || (echo "bench-internal $*: BENCH FAIL"; false)
 	@echo "bench-internal $*: pass"
+
+# the capacity run with the block and the testbench built at both ends of the specified range of P,
+# where a load of P/320 of the inner codewords must be corrected in full
+BENCH_POSITIONS := 96 320
+.PHONY: bench-positions $(BENCH_POSITIONS:%=bench-positions-%)
+bench-positions: $(BENCH_POSITIONS:%=bench-positions-%)
+$(BENCH_POSITIONS:%=bench-positions-%): bench-positions-%:
+	@mkdir -p $(BENCH_OUT)
+	$(SIM) sim --timescale 1ns/1ps --seed 1 -notimingchecks --threads 2 --build-threads 2 -DFOLD_BUS_CHECK \
+		-DBENCH_CHIEN_POSITIONS=$* -Itb --top efec_tb $(SRAM_MODELS) $(wildcard tb/cells/*.sv) $(BENCH_RTL) $(BENCH_FILES) \
+		+test=capacity +period_ns=7.4388 > $(BENCH_OUT)/capacity_$*.log 2>&1 || (tail -20 $(BENCH_OUT)/capacity_$*.log; false)
+	@grep -q 'CHIEN_POSITIONS $*$$' $(BENCH_OUT)/capacity_$*.log || (echo "bench-positions $*: testbench not built at P = $*"; false)
+	@grep -qx 'BENCH PASS' $(BENCH_OUT)/capacity_$*.log || (grep -m5 'BENCH FAIL' $(BENCH_OUT)/capacity_$*.log; echo "bench-positions $*: no BENCH PASS"; false)
+	@! grep -m5 'BENCH FAIL' $(BENCH_OUT)/capacity_$*.log || (echo "bench-positions $*: BENCH FAIL"; false)
+	@echo "bench-positions $*: pass"
