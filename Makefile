@@ -140,7 +140,7 @@ scan-sim: scan-sim-four-state
 	tests/scan/run.sh $(SCAN_NETLIST)
 
 # continuous integration: the test command of the README
-ci: ci-bench bench-internal model-test sim-clocking sim-xprop check-floorplan early final views check-route ci-equivalence ci-gatesim scan-sim sim-netlist-clocking
+ci: ci-bench bench-internal bench-positions model-test sim-clocking sim-xprop check-floorplan early final views check-route ci-equivalence ci-gatesim scan-sim sim-netlist-clocking
 
 # mutants stay out of continuous integration: their bench compile alone takes about 43 GB of this machine's 47
 ci-bench:
