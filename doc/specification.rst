@@ -160,9 +160,10 @@ bch_decoder
    one locator can end and the next begin in the same cycle. The roots of a codeword are counted, and its
    list is released (status 1) only if their number equals the locator's degree and the degree is not
    zero. Otherwise the codeword is uncorrectable (status 2). ``bch_lists`` hands each released list
-   straight to the outer fold and keeps up to four lists that the fold has taken until they are answered
-   and written. It writes an accepted list into a store of five rows, which shifts at word 0 of every queried
-   row, and decodes the lists of the queried word into ``inner_mask``. A row of the store holds
+   straight to the outer fold and keeps the lists that the fold has taken until they are answered and
+   written, up to four, or two with a store row of at most eight lists (P up to 140). It writes an
+   accepted list into a store of five rows, which shifts at word 0 of every queried row, and decodes the
+   lists of the queried word into ``inner_mask``. A row of the store holds
    min(ceil(16P/320) + 1, 16) lists, three at P = 40, one more than the specified load corrects, and a
    released list that finds no free entry in its row is counted as inner overload (status 3). The mask is
    registered twice, so it is valid two cycles after the query.
@@ -306,10 +307,11 @@ equation starts, so the inner deadlines are set by the fold, not by the query.
 
 A list is handed to the outer fold by a valid and ready handshake. The fold answers every list that it
 has taken with ``fold_done`` and ``fold_accept``, in the order it took them, and the inner side keeps up to
-four lists outstanding. A list goes to the fold only if its row has a store entry that no outstanding list
-has reserved. An accepted list is written into the list store and applied at the merge. A refused list is
-neither folded nor applied, and it is counted as inner overload. A list whose positions all lie in the
-inner parity zone or in unused outer-field lanes touches no outer codeword and is always accepted.
+four lists outstanding (two for P up to 140). A list goes to the fold only if its row has a store entry
+that no outstanding list has reserved. An accepted list is written into the list store and applied at the
+merge. A refused list is neither folded nor applied, and it is counted as inner overload. A list whose
+positions all lie in the inner parity zone or in unused outer-field lanes touches no outer codeword and is
+always accepted.
 
 Outer decoder
 ~~~~~~~~~~~~~

@@ -151,7 +151,8 @@ module bch_lists
 
   // lists at the fold, oldest first
   // A list is taken from the bank straight into the fold, and it waits here for its answer and its write.
-  localparam int OUTSTANDING = 4;
+  // Two waiting lists carry up to seven lists a row (a store of up to eight entries, P up to 140).
+  localparam int OUTSTANDING = ENTRIES > 8 ? 4 : 2;
 
   typedef struct packed {
     logic [3:0]            row;
