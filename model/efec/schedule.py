@@ -258,7 +258,7 @@ class FoldTiming:
 # A list is taken once the decode's intake and a slot are free. Its positions enter the decode two a
 # cycle, the answer comes after the eight decode steps, and its folds then leave one a cycle on each bus
 # behind those of older slots. A bus spends one cycle on a slot with no fold for it. Bus holds for closing
-# and parity writes are left out.
+# and parity writes are left out, and so is the inner side's limit of two waiting lists up to P = 140.
 class FoldPath:
 
     def __init__(self):
