@@ -174,8 +174,8 @@ The outer key equation takes a new codeword every 32 cycles on a fixed schedule.
 max(last parity + ``OUTER_WAIT``, start of codeword j - 1 + 32), and its list is usable 53 cycles later
 (18 cycles of key equation, 31 of Chien and Forney search at 32 positions a cycle, 4 of pipeline). Because
 51 codewords of 32 cycles fill the 1632-cycle multiframe exactly, the steady-state starts are evenly
-spaced at 436 + 32j. ``OUTER_WAIT`` is the largest value for which every list is usable by its deadline,
-which is the query of the codeword's first data symbol. A list record opens with the locator, 18 cycles after
+spaced at 436 + 32j. With ``OUTER_WAIT`` = 209 every list is usable by its deadline, which is the query
+of the codeword's first data symbol, at least 9 cycles ahead of it (codewords 19 and 35). A list record opens with the locator, 18 cycles after
 the start, and is needed until the query of the codeword's last data symbol or the gather of its last parity
 lane, whichever is later. The gather takes the outer field of a row one lane a word while words 0 to 59 of
 the row are queried. The records are taken in start order, so a record is opened again 32 cycles times the
@@ -271,9 +271,9 @@ after the row's last word to reach the fold. At P = 320 with every codeword corr
 the bank 127 cycles after the row's last word and the last fold is written 152 cycles after it, which
 leaves 51 cycles of margin. The fold refuses a list whose outer codewords start their key equation less than
 ``FOLD_MARGIN`` = 64 cycles after it checks the positions. In the table's run at P = 320 every start comes
-at least 160 cycles after the check of a position that touches its codeword, so no list is refused. The
-deadline margin of the outer lists is given up for this, so ``OUTER_WAIT`` must drop by any cycles that
-the outer pipeline adds to the 53 above. The figures come from ``python3 -m efec.schedule``, run in
+at least 160 cycles after the check of a position that touches its codeword, so no list is refused. A
+larger ``OUTER_WAIT`` would give the inner lists more time, but the outer lists' deadline margin of 9
+cycles bounds it, and any cycles that the outer pipeline adds to the 53 above come out of that margin. The figures come from ``python3 -m efec.schedule``, run in
 ``model``.
 
 Codeword validity

@@ -346,9 +346,9 @@ to 50 therefore start in the following multiframe. The schedule does not wait fo
      - edge ending the cycle after that query
 
 The model allows 53 cycles from the start to a usable list and finds the worst codewords (19 and 35) 9
-cycles inside their deadlines. The RTL marks the list a cycle sooner. At most 14 codewords are open at once
-(first data symbol to key-equation start), which is the number of sets, and at most 10 are complete and
-waiting for their start.
+cycles inside their deadlines. The RTL marks the list a cycle sooner, which leaves 10 cycles. At most 14
+codewords are open at once (first data symbol to key-equation start), which is the number of sets, and at
+most 10 are complete and waiting for their start.
 
 A record is read by the data slots while the codeword's data symbols are queried, and by the outer-field
 gather while words 0 to 59 of a parity row are queried, one lane a word. Its last query is therefore the
