@@ -46,6 +46,53 @@ if {$efec_mode eq "shift"} {
     set_case_analysis 0 [mux_gate u_ring_mux.u_gate_b]
 }
 
+# each load of an input, past its buffers and inverters, is a gate whose other input comes from scan_en through buffers
+# and inverters alone: {gate input output} for each
+proc scan_driver_is_enable {pin} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            return [expr {[llength [get_ports -quiet -of_objects $net]] && [get_full_name [get_ports -of_objects $net]] eq "scan_en"}]
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+            return 0
+        }
+        set pin [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return 0
+}
+proc scan_gate_arcs {port} {
+    set arcs {}
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+    while {[llength $loads]} {
+        set load [lindex $loads 0]
+        set loads [lrange $loads 1 end]
+        set cell [get_cells -of_objects $load]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {![llength $output]} {
+            # antenna diode
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+            lappend loads {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            continue
+        }
+        set enabled 0
+        foreach other [get_pins -of_objects $cell -filter "direction == input"] {
+            if {$other ne $load && [scan_driver_is_enable [get_full_name $other]]} {
+                set enabled 1
+            }
+        }
+        if {!$enabled || [llength $output] != 1} {
+            error "no scan_en gate for $port at [get_full_name $cell]"
+        }
+        lappend arcs [get_full_name $cell] [get_property $load lib_pin_name] [get_property $output lib_pin_name]
+    }
+    return $arcs
+}
+
 # drive, load and derates
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -76,6 +123,15 @@ if {$efec_mode eq "shift"} {
     # ring_clk. The bound counts from the scan_clk edge, 16 ns in which the tester may move the pin and 10 ns
     # for the block's own buffers.
     set_max_delay -ignore_clock_latency 26.0 -from [get_ports scan_en] -to [get_clocks {rx3_clk ring_clk}]
+
+    # the line and ring inputs reach their registers only through gates that scan_en holds at 0, and scan_clk
+    # clocks those registers only while scan_en is high, so each input's arc through its gate is disabled
+    # here. The gates' arcs from scan_en stay timed. A gate not found stops the read.
+    foreach port [get_ports {rx_data[*] rx_sof ring_in_data[*] ring_in_valid}] {
+        foreach {gate from to} [scan_gate_arcs [get_full_name $port]] {
+            set_disable_timing -from $from -to $to [get_cells $gate]
+        }
+    }
 } else {
     # line interface
     set line_period [expr {$efec_mode eq "otu2" ? 28.84 : 7.4388}]
