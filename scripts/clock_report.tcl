@@ -80,6 +80,10 @@ if {[info exists ::env(CLOCK_REPORT_MODE)]} {
         puts [format "FIGURE %s %s %s %s %d %.3f %.3f %s %s" $mode $corner $clock $group [llength $arrivals($key)] \
             [lindex $latest 1] $skew [lindex $latest 2] [lindex $middles 0 1]]
     }
+    # the registers' mean arrival, from which the port budgets count
+    foreach clock [list [expr {$mode eq "otu3" ? "rx3_clk" : "rx2_clk"}] ring_clk] {
+        puts [format "MEAN %s %s %s %.3f" $mode $corner $clock [mean_clock_arrival $clock]]
+    }
     puts "UNREAD_COUNT $unread"
     exit 0
 }
@@ -98,6 +102,7 @@ puts $report "insertion: latest rising arrival at a sink, from the clock pin, la
 puts $report "skew: spread of the sinks' mean arrivals (midway between early and late) in one tree\n"
 puts $report [format "%-6s %-16s %-9s %-7s %6s %10s %8s  %-4s %s" mode corner clock group sinks insertion skew "" "latest sink"]
 set failures 0
+set mean_lines {}
 foreach mode $modes {
     foreach corner $corners {
         set ::env(CLOCK_REPORT_MODE) $mode
@@ -118,6 +123,12 @@ foreach mode $modes {
             puts "clock report: $mode $corner has trees of {$trees}, not {$expected}, or an unread sink, see $log"
             incr failures
         }
+        set means [regexp -all -inline -line "^MEAN $mode $corner \\S+ \\S+$" $text]
+        if {[llength $means] != 2} {
+            puts "clock report: $mode $corner gives [llength $means] mean arrivals, not 2, see $log"
+            incr failures
+        }
+        lappend mean_lines {*}$means
         foreach {line insertion skew} [regexp -all -inline -line {^FIGURE \S+ \S+ \S+ \S+ \d+ ([-\d.]+) ([-\d.]+) .*$} $text] {
             set verdict ok
             if {$insertion > $max_insertion || $skew > $max_skew} {
@@ -128,6 +139,12 @@ foreach mode $modes {
             puts $report [format "%-6s %-16s %-9s %-7s %6d %10.3f %8.3f  %-4s %s" $mode $corner $clock $group $count $insertion $skew $verdict $latest]
         }
     }
+}
+puts $report "\nmean arrival of the registers (macros and clock gates left out), which the port budgets count from\n"
+puts $report [format "%-6s %-16s %-9s %8s" mode corner clock mean]
+foreach line $mean_lines {
+    lassign $line _ mode corner clock mean
+    puts $report [format "%-6s %-16s %-9s %8.3f" $mode $corner $clock $mean]
 }
 close $report
 puts [read [set handle [open $out]]]
