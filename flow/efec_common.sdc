@@ -46,26 +46,27 @@ if {$efec_mode eq "shift"} {
     set_case_analysis 0 [mux_gate u_ring_mux.u_gate_b]
 }
 
-# each load of an input, past its buffers and inverters, is a gate whose other input comes from scan_en through buffers
-# and inverters alone: {gate input output} for each
+# each load of an input, past its buffers and inverters, is a gate whose other input comes from scan_en
+# through buffers and inverters alone: {gate input output} for each
 proc scan_driver_is_enable {pin} {
     for {set depth 0} {$depth < 100} {incr depth} {
-        set net [get_nets -of_objects [get_pins $pin]]
+        set net [get_nets -of_objects $pin]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {![llength $driver]} {
-            return [expr {[llength [get_ports -quiet -of_objects $net]] && [get_full_name [get_ports -of_objects $net]] eq "scan_en"}]
+            return [expr {[get_full_name $net] eq "scan_en"}]
         }
         set cell [get_cells -of_objects $driver]
         if {![regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
             return 0
         }
-        set pin [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
     }
     return 0
 }
 proc scan_gate_arcs {port} {
     set arcs {}
-    set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+    # a port's net bears its name
+    set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
     while {[llength $loads]} {
         set load [lindex $loads 0]
         set loads [lrange $loads 1 end]
@@ -81,7 +82,7 @@ proc scan_gate_arcs {port} {
         }
         set enabled 0
         foreach other [get_pins -of_objects $cell -filter "direction == input"] {
-            if {$other ne $load && [scan_driver_is_enable [get_full_name $other]]} {
+            if {[get_full_name $other] ne [get_full_name $load] && [scan_driver_is_enable $other]} {
                 set enabled 1
             }
         }
