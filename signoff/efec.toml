@@ -35,8 +35,8 @@ stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan, and compared in functional mode"
 
 [[retimed]]
-registers = ["u_error_injector.*"]
-reason = "the register comparison found the next states of the injector's decision registers (hit) and of the data bits they flip (data_out) different from the RTL, while the equivalence checker proves the synthesized netlist equal to the RTL from reset and the equiv check proves the final netlist equal to that; synthesis optimizes by what holds from reset on, which a register-by-register comparison from arbitrary states does not follow, though the exact cause in this module was not found. What the module's registers feed rests on the check's random runs"
+registers = ["u_error_injector.hit"]
+reason = "hit is an unpacked array of single-bit registers (logic hit [SLOTS]). The check reads the RTL with slot 0 of it in the top bit, so the RTL's hit[0] is slot 3, while synthesis names each flop by its slot. Paired by name, the netlist's hit[0] and hit[3] and its hit[1] and hit[2] then meet each other's slots, and the four hit registers and the 320 data_out bits that they flip read as different, whatever state they start from. Paired by slot, every injector register's next state in the synthesized and in the final netlist equals the RTL's from every state, the unreachable positions of 80 to 127 included (scripts/injector_next_state.py). Listed here, hit is not paired by its name. Declared packed in the RTL, it would pair by name and need no entry"
 
 [[allow]]
 what = "latch"
