@@ -78,10 +78,15 @@ $(BENCH_TESTS:%=bench-internal-%): bench-internal-%:
 BENCH_POSITIONS := 96 320
 .PHONY: bench-positions $(BENCH_POSITIONS:%=bench-positions-%)
 bench-positions: $(BENCH_POSITIONS:%=bench-positions-%)
+# the block is built from a copy of efec.sv whose default P is changed, since sign-off's bench keeps to a
+# plain instance
 $(BENCH_POSITIONS:%=bench-positions-%): bench-positions-%:
-	@mkdir -p $(BENCH_OUT)
+	@mkdir -p $(BENCH_OUT)/positions_$*
+	sed 's/parameter int CHIEN_POSITIONS = [0-9]*/parameter int CHIEN_POSITIONS = $*/' rtl/efec.sv > $(BENCH_OUT)/positions_$*/efec.sv
+	@grep -q 'parameter int CHIEN_POSITIONS = $*$$' $(BENCH_OUT)/positions_$*/efec.sv || (echo "bench-positions $*: block not built at P = $*"; false)
 	$(SIM) sim --timescale 1ns/1ps --seed 1 -notimingchecks --threads 2 --build-threads 2 -DFOLD_BUS_CHECK \
-		-DBENCH_CHIEN_POSITIONS=$* -Itb --top efec_tb $(SRAM_MODELS) $(wildcard tb/cells/*.sv) $(BENCH_RTL) $(BENCH_FILES) \
+		-DBENCH_CHIEN_POSITIONS=$* -Itb --top efec_tb $(SRAM_MODELS) $(wildcard tb/cells/*.sv) \
+		$(patsubst rtl/efec.sv,$(BENCH_OUT)/positions_$*/efec.sv,$(BENCH_RTL)) $(BENCH_FILES) \
 		+test=capacity +period_ns=7.4388 > $(BENCH_OUT)/capacity_$*.log 2>&1 || (tail -20 $(BENCH_OUT)/capacity_$*.log; false)
 	@grep -q 'CHIEN_POSITIONS $*$$' $(BENCH_OUT)/capacity_$*.log || (echo "bench-positions $*: testbench not built at P = $*"; false)
 	@grep -qx 'BENCH PASS' $(BENCH_OUT)/capacity_$*.log || (grep -m5 'BENCH FAIL' $(BENCH_OUT)/capacity_$*.log; echo "bench-positions $*: no BENCH PASS"; false)
