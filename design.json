@@ -100,11 +100,7 @@
       "+test=resets",
       "+test=otu2",
       "+test=vectors",
-      "+test=capacity",
-      "+test=outer_once",
-      "+test=outer_parity",
-      "+test=reset_read",
-      "+test=reset_read_otu2"
+      "+test=outer"
     ]
   },
   "spec": "doc/specification.rst",

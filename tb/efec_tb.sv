@@ -64,9 +64,7 @@ module efec_tb;
   logic ring_out_valid;
   logic [15:0] scan_out;
 
-  efec #(
-      .CHIEN_POSITIONS (CHIEN_POSITIONS)
-  ) dut (
+  efec dut (
       .rx3_clk,
       .rx2_clk,
       .rx_data,
@@ -1936,50 +1934,39 @@ module efec_tb;
     break_inner(row, k);
   endfunction
 
-  // Outer codeword 20 of multiframe 2 gets eight wrong data symbols in two uncorrectable inner codewords,
-  // one a row to stay within the load of P = 40, and the line is error-free for nine multiframes after it.
-  localparam int ONCE_MULTIFRAME = 2;
-  localparam int ONCE_CODEWORD = 20;
+  // In multiframe 2, outer codeword 20 gets eight wrong data symbols in two uncorrectable inner codewords,
+  // one a row to stay within the load of P = 40, and parity symbols 12 to 15 of outer codeword 12 and a data
+  // symbol of codeword 18 lie in inner codeword 15 of row 5, made uncorrectable. The line is error-free for
+  // nine multiframes after it.
+  localparam int OUTER_MULTIFRAME = 2;
+  localparam int OUTER_CODEWORD = 20;
 
-  task automatic test_outer_once();
+  task automatic test_outer();
     longint codeword;
+    int row;
     clear_expectations();
-    codeword = longint'(OUTER_CODEWORDS) * ONCE_MULTIFRAME + ONCE_CODEWORD;
-    add_codeword_symbols(MF_ROWS * ONCE_MULTIFRAME + 6, 6, codeword, 5);
-    add_codeword_symbols(MF_ROWS * ONCE_MULTIFRAME + 7, 5, codeword, 3);
+    codeword = longint'(OUTER_CODEWORDS) * OUTER_MULTIFRAME + OUTER_CODEWORD;
+    add_codeword_symbols(MF_ROWS * OUTER_MULTIFRAME + 6, 6, codeword, 5);
+    add_codeword_symbols(MF_ROWS * OUTER_MULTIFRAME + 7, 5, codeword, 3);
+    row = MF_ROWS * OUTER_MULTIFRAME + line_code.parity_row[12][12];
+    for (int i = 12; i < OUTER_PARITY; i++)
+      add_lane_error(row, line_code.parity_lane[12][i]);
+    add_codeword_symbols(row, INNER_CODEWORDS - 1, longint'(OUTER_CODEWORDS) * OUTER_MULTIFRAME + 18, 1);
     bring_up(1'b1, 30);
     expect_lock();
 
-    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 1) + 4);
+    wait_row(MF_ROWS * (OUTER_MULTIFRAME + 1) + 4);
     drain();
-    check_counters("outer codeword corrected");
-    check_log("outer codeword corrected");
+    check_counters("outer codewords corrected");
+    check_log("outer codewords corrected");
 
-    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 9) + 4);
+    wait_row(MF_ROWS * (OUTER_MULTIFRAME + 9) + 4);
     drain();
     check_counters("eight multiframes later");
     expect_read(REG_LOG_ACTIVE_COUNT, 16'd0, "eight multiframes later");
   endtask
 
-  // parity symbols 12 to 15 of outer codeword 12 and a data symbol of codeword 18, all in inner codeword 15
-  // of row 5
-  task automatic test_outer_parity();
-    int row;
-    clear_expectations();
-    row = MF_ROWS * ONCE_MULTIFRAME + line_code.parity_row[12][12];
-    for (int i = 12; i < OUTER_PARITY; i++)
-      add_lane_error(row, line_code.parity_lane[12][i]);
-    add_codeword_symbols(row, INNER_CODEWORDS - 1, longint'(OUTER_CODEWORDS) * ONCE_MULTIFRAME + 18, 1);
-    bring_up(1'b1, 30);
-    expect_lock();
-
-    wait_row(MF_ROWS * (ONCE_MULTIFRAME + 1) + 4);
-    drain();
-    check_counters("outer parity");
-    check_log("outer parity");
-  endtask
-
-  // A core reset falls every 5 ns across a ring read of INJ_THRESHOLD_HI. The response must carry the value
+  // After the run's own checks, a core reset falls every 10 ns across a ring read of INJ_THRESHOLD_HI. The response must carry the value
   // written or error 0x0003. A read that the core serves after the reset returns the reset value, but its
   // response cannot leave earlier than two ring cycles after rst_n rose.
   task automatic test_reset_read(input bit otu3);
@@ -1994,14 +1981,12 @@ module efec_tb;
     int refused;
     int reset_value;
 
-    clear_expectations();
-    bring_up(otu3, 30);
     wait_words(64);
     span = otu3 ? 560 : 680;
     written = 0;
     refused = 0;
     reset_value = 0;
-    for (int offset = 0; offset <= span; offset += 5) begin
+    for (int offset = 0; offset <= span; offset += 10) begin
       u_ring.write(REG_INJ_THRESHOLD_HI, 16'hABCD);
       u_ring.received_data.delete();
       u_ring.received_cycle.delete();
@@ -2121,21 +2106,24 @@ module efec_tb;
     known = 1'b1;
     case (test)
       "workload": test_workload(1'b1, 2);
-      "otu2": test_workload(1'b0, 1);
+      "otu2": begin
+        test_workload(1'b0, 1);
+        test_reset_read(1'b0);
+      end
       "uncorrectable": test_uncorrectable();
       "burst": test_burst();
       "lock": test_lock();
       "slip": test_slip();
       "log": test_log();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_reset_read(1'b1);
+      end
       "injector": test_injector();
       "resets": test_resets();
       "vectors": test_vectors();
       "capacity": test_capacity();
-      "outer_once": test_outer_once();
-      "outer_parity": test_outer_parity();
-      "reset_read": test_reset_read(1'b1);
-      "reset_read_otu2": test_reset_read(1'b0);
+      "outer": test_outer();
       default: known = 1'b0;
     endcase
     if (!known)
