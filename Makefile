@@ -28,7 +28,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/scan.mk
 
-.PHONY: ci-bench ci-gatesim ci-equivalence eco scan-sim views all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route signoff early clean FORCE
+.PHONY: ci-bench ci-gatesim ci-equivalence eco scan-sim views all ci lint model-test unit-test bench synth floorplan place cts route final check-floorplan check-route injector-check signoff early clean FORCE
 all: final
 
 # content stamps
@@ -135,12 +135,17 @@ check-route: $(BUILD)/6_final.def
 	python3 scripts/check_route.py $(BUILD)/reports/6_final_summary.txt signoff/pending \
 	    $(BUILD)/reports/6_final_setup.rpt $(BUILD)/reports/6_final_hold.rpt
 
+# every error injector register of both netlists against the RTL, from every state, paired by slot
+injector-check: final
+	python3 scripts/injector_next_state.py $(BUILD)/synth/synth.v
+	python3 scripts/injector_next_state.py $(BUILD)/6_final.v
+
 # scan shift through every chain, four-state and two-state
 scan-sim: scan-sim-four-state
 	tests/scan/run.sh $(SCAN_NETLIST)
 
 # continuous integration: the test command of the README
-ci: ci-bench bench-internal bench-positions model-test sim-clocking sim-xprop check-floorplan early final views check-route ci-equivalence ci-gatesim scan-sim sim-netlist-clocking
+ci: ci-bench bench-internal bench-positions model-test sim-clocking sim-xprop check-floorplan early final views check-route injector-check ci-equivalence ci-gatesim scan-sim sim-netlist-clocking
 
 # mutants stay out of continuous integration: their bench compile alone takes about 43 GB of this machine's 47
 ci-bench:

@@ -920,13 +920,16 @@ Changes since the freeze:
   tags from its first word, 103 cycles after that end, so a dropped codeword was logged under the wrong
   row. The testbench run ``uncorrectable`` with eleven overloaded rows failed on it (row 13 codeword 14
   logged as row 15 codeword 14).
-* the outer fold takes inner lists in a pipeline. ``bch_lists`` held one list until the fold had answered
-  it, and ``rs_fold`` took the next list only after the previous one's decode and dispatch, so a list
-  reached the fold at most every 15 cycles. At P = 320 only six or seven lists of a row were folded and the
-  rest were counted as inner overload. A list of eight corrections now holds the fold's intake for five
-  cycles, four lists can wait in the fold for their answers and folds, and each set bus has its own fold
-  engine. A testbench run at P = 320 with every inner codeword in error failed on it (counter 6 at 324
-  instead of zero).
+* the outer fold takes inner lists in a pipeline. A list of eight corrections holds the fold's intake for
+  five cycles, four lists can wait in the fold for their answers and folds, and each set bus has its own
+  fold engine. The testbench run ``capacity`` with the block built at P = 320 failed without it (counter 6
+  at 165 instead of zero).
+* the outer list records are eight, taken in start order, and each is cleared after the last query that
+  reads it. The testbench run ``outer`` failed without it (a corrected codeword corrected again eight
+  multiframes later, and a record opened again before its codeword's last parity lane was gathered).
+* the core side's read data for the ring has no reset. The core reset swept across a ring read in the
+  testbench runs ``registers`` and ``otu2`` failed without it (a read answered OK with data that the
+  register never held).
 
 
 Verification
@@ -952,8 +955,12 @@ output word and register against its own expectations or against vectors written
    * - testbench runs
      - ``workload`` (``FIGURE words_per_cycle``, activity for power), ``otu2``, ``uncorrectable`` (with
        a multiframe of stale outer parity), ``burst``, ``lock``, ``slip``, ``registers``, ``log``,
-       ``injector``, ``resets`` (with 32 core timeouts counted), ``vectors``
-     - sign-off ``bench``, in Verilator
+       ``injector``, ``resets`` (with 32 core timeouts counted), ``vectors``, ``outer`` (codewords corrected
+       by the outer code alone, then eight multiframes of clean line). ``registers`` and ``otu2`` end with
+       a core reset swept across a ring read in steps of 10 ns. ``capacity`` puts P/320 of the inner
+       codewords in error
+     - sign-off ``bench``, in Verilator; ``capacity`` with the block built at P = 96 and P = 320 (target
+       ``bench-positions`` of ``tools/sim.mk``)
    * - unit tests
      - outer decoder against its vectors, re-encoder and injector against the model, ring node and
        merge against their own benches (a run with the recovery rule disabled must fail)
@@ -962,7 +969,9 @@ output word and register against its own expectations or against vectors written
      - clock switches between both line clocks and scan in both directions at six phase offsets, with no
        pulse narrower than 3.72 ns at a mux output, the reset at its minimum length in each mode, each
        reset alone and both together, from a random start state, scan capture, and the whole block with
-       no control output unknown after reset. The clock switches run again on the final netlist with the
+       no control output unknown after reset. The whole block's reset release, over 25 phases of the rise
+       of ``rst_n`` in each functional mode, fails if the last unit reset or the first sampled word comes
+       after the 16th line clock edge. The clock switches run again on the final netlist with the
        kit's cell and SRAM models, watched at the three mux outputs and at six leaf clock pins after the
        tree, each leaf checked for its clock's period after every switch
      - targets ``sim-clocking``, ``sim-xprop`` and ``sim-netlist-clocking`` of ``tools/sim.mk``
@@ -984,6 +993,14 @@ output word and register against its own expectations or against vectors written
    * - floorplan check
      - utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the placed design
      - ``make check-floorplan``
+   * - route check
+     - router violations (the router's DRC) and unrouted nets of the final database, after every ECO, and
+       the flow's own final slack
+     - ``make check-route``
+   * - injector registers
+     - each error injector register's next state in the synthesized and final netlists against the RTL,
+       from every state, with the registers paired by slot
+     - ``make injector-check`` (``scripts/injector_next_state.py``)
 
 Runs that decide something are recorded in ``runs/``. What each check gives on the present RTL and layout
 is kept in the README (section Status, and the table of targets and results) with the run record that
