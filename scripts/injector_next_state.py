@@ -88,7 +88,8 @@ def extract_cone(cells, netlist):
     if not flops or len(gates) != 1:
         sys.exit(f"{netlist}: no injector registers or no single {GATE_CELL}")
 
-    seen, leaves, used = set(), set(), set()
+    # a leaf is named by the register that drives it, since the layout may rename a register's output net
+    seen, leaves, used = set(), {}, set()
     stack = [pins["D"] for _, pins in flops] + [gates[0]["GATE"]]
     while stack:
         net = stack.pop()
@@ -96,8 +97,11 @@ def extract_cone(cells, netlist):
             continue
         seen.add(net)
         index = driver.get(net)
-        if index is None or instances[index][0].startswith(FLOPS):
-            leaves.add(net)
+        if index is None:
+            leaves[net] = net.lstrip("\\").strip()
+            continue
+        if instances[index][0].startswith(FLOPS):
+            leaves[net] = instances[index][1]
             continue
         used.add(index)
         cell, _, pins = instances[index]
@@ -121,12 +125,13 @@ def write_miter(folder, cells, netlist, pairing):
     flops, gate, leaves, names, lines, signal = extract_cone(cells, netlist)
     inputs = {}
     for net in sorted(leaves):
-        label = net.lstrip("\\").strip()
+        label = leaves[net]
         found = register_of(label)
         if found:
             register, slot, bit = found
             inputs[signal(net)] = f"q_{register}{rtl_bit(register, slot, bit, pairing)}"
             continue
+        label = re.sub(r"\$.*$", "", label)
         for pattern, port in DRIVERS:
             if re.fullmatch(pattern, label):
                 inputs[signal(net)] = re.sub(pattern, port, label)
