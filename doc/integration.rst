@@ -50,14 +50,14 @@ constraints are kept in ``flow``.
      - :doc:`interface`
      -
 
-Every view is built from the routed database of the flow; ``make views`` on the layout of ``55372c6``,
-which passed the whole sign-off at ``4c771d2`` (README, section Status; ``runs/014``), gives the views of
-the signed-off layout. Every figure below that depends on the layout names the run
-in ``runs/`` that measured it.
+Every view is built from the routed database of the flow. ``make views`` on the layout that the flow
+builds from the RTL of ``6cb80ae`` (README, section Status; ``runs/017``) gives the views of that layout.
+Every figure below that depends on the layout names the run in ``runs/`` that measured it.
 
-The timing views show the block's long clock tree: on the layout of ``4b5b58f`` the ``otu3`` view at the
-slow corner gives ``tx_data`` 3.49 to 4.78 ns after a rising edge at ``rx3_clk`` over its load range, and a
-hold requirement of up to 1.79 ns on ``rx_data`` after that edge (1.58 ns and 0.83 ns at the fast corner).
+The timing views show the block's long clock tree: on the layout of the RTL of ``6cb80ae`` the ``otu3``
+view at the slow corner gives ``tx_data`` 3.52 to 5.63 ns after a rising edge at ``rx3_clk`` over its
+tables' slew and load range, and a hold requirement of up to 2.34 ns on ``rx_data`` after that edge (1.57
+to 2.47 ns and 1.11 ns at the fast corner).
 The chip balances its neighbors' trees to the block's insertion delay (section Clocks).
 
 Pins
@@ -79,12 +79,60 @@ The insertion delay from a block clock pin to every flop and SRAM clock pin must
 functional modes, with a skew of at most 0.6 ns. The neighbors' clock trees launch ``rx_data`` and capture
 ``tx_data``, so the chip must balance them to the block's insertion delay. The port budgets of the SDCs are
 taken against the mean arrival of the block's tree. The insertion delay and skew for each mode are taken
-from the signed-off timing and recorded in ``runs/``. On the layout of ``55372c6`` (``runs/014``), from
-sign-off's parasitics, the insertion delay is 2.890 ns in ``otu3`` and 2.879 ns in ``otu2`` at the slow
-corner (1.954 ns typical, 1.387 ns fast) and the skew 0.546 ns (0.445 typical, 0.356 fast), within both
-limits. The port budgets count from the tree's mean arrival (2.576 ns for ``rx3_clk`` at the slow corner
-in ``otu3``, 1.691 ns typical, 1.172 ns fast), so the chip balances to
-that mean, not to the latest sink; the port registers lie within 0.091 ns of it.
+from the signed-off timing and recorded in ``runs/``. The port budgets count from the mean arrival of the
+registers, so the chip balances to that mean, not to the latest sink. The table gives the figures of the
+layout of the RTL of ``6cb80ae`` (``runs/017``), from ``scripts/clock_report.tcl`` on sign-off's
+parasitics. Insertion delay is the latest arrival at a register or SRAM clock pin, and skew the spread of
+the sinks' mean arrivals.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Mean arrival, line clock (ns)
+     - Mean arrival, ``ring_clk`` (ns)
+   * - ``otu3``
+     - slow
+     - 2.911
+     - 0.546
+     - 2.610
+     - 1.534
+   * - ``otu3``
+     - typical
+     - 1.905
+     - 0.367
+     - 1.715
+     - 0.975
+   * - ``otu3``
+     - fast
+     - 1.350
+     - 0.290
+     - 1.196
+     - 0.655
+   * - ``otu2``
+     - slow
+     - 2.908
+     - 0.546
+     - 2.608
+     - 1.534
+   * - ``otu2``
+     - typical
+     - 1.903
+     - 0.366
+     - 1.713
+     - 0.975
+   * - ``otu2``
+     - fast
+     - 1.349
+     - 0.289
+     - 1.195
+     - 0.655
+
+The ``ring_clk`` tree reaches 190 registers, with a skew of at most 0.016 ns. In ``shift`` every port is
+timed against the ``scan_clk`` pin, so no mean arrival applies there.
 
 The budgets that the neighbors must meet at each port are given in :doc:`interface`, section Ports.
 
