@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``016`` in this folder. ``signoff.csv`` holds the figures that the whole
+sign-off run. Records: ``001`` to ``017`` in this folder. ``signoff.csv`` holds the figures that the whole
 sign-off run of row 28 wrote (``--record``); rows 20 and 24 wrote those of the layout before.
 
 .. list-table::
@@ -92,7 +92,7 @@ sign-off run of row 28 wrote (``--record``); rows 20 and 24 wrote those of the l
      - 0.00 flow
      - 0.00 flow
      - +0.06 flow (otu3); shift repaired with 4,327 delay buffers
-     - 
+     -
      - 0
      - 244,870 plus about 5,300 buffers
      - as run 6
@@ -364,4 +364,54 @@ sign-off run of row 28 wrote (``--record``); rows 20 and 24 wrote those of the l
      - 244,661 synthesized, 285,698 placed
      - die 9.49
      - 016
-
+   * - 29 layout of the RTL with the outer records, the pipelined fold and the core read data fixed,
+       ``scan_en`` free in ``shift`` with the inputs' arcs through their gates timed; the shift ECO added
+       4,908 hold buffers and the ``otu3`` ECO took back their delay on the line inputs
+     - ``6cb80ae``
+     - final layout
+     - -0.95 after the ECO (+0.062 route)
+     - -96.1
+     - +0.05
+     - none beyond raw tracks
+     - 0
+     - 255,602 synthesized
+     - die 9.82
+     - 017
+   * - 30 the same with each line and ring input's arc through its gate disabled in ``shift`` (kept); rebuilt
+       from synthesis by ``make`` with the same figures
+     - ``6cb80ae``
+     - final layout
+     - +0.10 after the ECO (+0.062 route)
+     - 0
+     - +0.05
+     - none beyond raw tracks
+     - 0 (final database)
+     - 255,602 synthesized
+     - die 9.82
+     - 017
+   * - 31 whole sign-off runs on the layout of run 30 at ``d8f7d38`` (stopped after 14 minutes when ``make``
+       rebuilt the layout under it) and at ``6341382`` (stopped after 88 minutes when the shell that started
+       it was restarted, with the 21 checks that had ended all passed)
+     - ``6cb80ae``
+     - whole sign-off, stopped
+     - as run 32
+     -
+     -
+     -
+     -
+     -
+     -
+     - 017
+   * - 33 continuous integration at ``6341382`` (``.ci/run`` from a clean checkout with no HOME): pass in 55
+       minutes beside the whole sign-off run of row 32, final DEF and netlist byte for byte equal to those of
+       ``build/efec``
+     - ``6cb80ae``
+     - continuous integration
+     - +0.10 (flow)
+     - 0
+     - +0.05 (flow)
+     - none beyond raw tracks
+     - 0 (final database)
+     - 255,602 synthesized
+     - die 9.82
+     - 017

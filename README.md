@@ -11,87 +11,81 @@ macros, timed at 134.43 MHz at the slow corner (1.08 V, 125 C) in three modes (`
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `87c07d2`
-(29 checks passed; frozen, rebuilt, levels and faults not applicable; the record written to
-`runs/signoff.csv`), in every mode (`otu3`, `otu2`, `shift`) at every corner, on the layout that the flow
-builds from the RTL of `1d70602` (`build/efec`, `runs/016-dispatch-tags-and-new-layout.rst`). That RTL
-corrects the inner syndrome unit, which under sustained inner overload logged a dropped codeword under the
-wrong row, a fault that a new overload phase of the testbench found. The project's own clock report
-(`scripts/clock_report.tcl` on sign-off's parasitics of this layout) meets the limits of 3.0 ns of
-insertion delay and 0.6 ns of skew in both functional modes at every corner: 2.864 ns and 0.540 ns at the
-slow corner in `otu3`. `signoff/pending` is empty. The whole run at `1d70602` before it had failed the IR
-check alone, on the earlier layout's power-sources file, which `87c07d2` regenerates. The layout of the
-RTL of `a93d744` was signed off at `4c771d2` and `c002b7d` (`runs/014`, `runs/015`), and the layouts
-before it at `efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/013`).
+The present layout is the one that the flow builds from the RTL of `6cb80ae` (`build/efec`,
+`runs/017-outer-records-fold-and-scan-enable.rst`). That RTL mends three faults, each found by a
+testbench run that fails on the RTL before it: an outer codeword corrected once was corrected again every
+eighth multiframe, and a list record was reused before its codeword's last parity lane (run `outer`);
+at P = 320 about half of a fully loaded row's inner lists were discarded because the fold took one list
+at a time (run `capacity` with the block built at P = 320, `make bench-positions`); and a core reset
+during a ring read could answer OK with data that the register never held (runs `registers` and `otu2`).
+The constraints now time `scan_en` against `scan_clk` in `shift`, and the route check reads router
+violations and unrouted nets from the final database.
 
-The figures below are of the corrected RTL's layout, from the whole sign-off run at `87c07d2`, unless a
-row says otherwise.
+Sign-off: the whole run of this layout (`signoff run signoff/efec.toml --record` at `6341382`) is in
+progress; every check that has ended in it has passed, among them slack in every mode and corner, bench,
+coverage, gate-level simulation, equivalence, DRC and LVS. Two earlier whole runs of the same layout were
+stopped (`runs/017`). Until it ends, the last SIGNOFF PASS is that of the layout of `1d70602`, at
+`87c07d2`, and the table below holds that layout's figures.
 
-A whole run needs about 97 GB of memory and swap together (peaks of 48.3 GB in memory and 48.6 GB in
-swap, measured on an earlier layout): the mutant bench's compile alone takes about 43 GB in one compiler
-process, beside the DRC deck and the timing sessions. On this 47 GB machine it ran in 84 to 92 minutes at
-`-j 14` with 72 to 76 GB of swap, in 84 minutes at `-j 12` with 64 GB at `4c771d2` (29 GB of it in
-use when looked at during the mutants), in 78 minutes at `-j 12` with 68 GB at `c002b7d`, and in 80
-minutes at `-j 12` with 78 GB at `87c07d2`, in files under `/var/cache`, which are no part of the
-repository.
+The clock report (`scripts/clock_report.tcl` on sign-off's parasitics of this layout) meets the limits of
+3.0 ns of insertion delay and 0.6 ns of skew in both functional modes at every corner: 2.911 ns and
+0.546 ns at the slow corner in `otu3`. Its figures, with the registers' mean arrival from which the port
+budgets count, are in the integration notes (section Clocks). The flow's route check (`make check-route`)
+passes on this layout: 0 router violations and 0 unrouted nets on the final database, setup +0.10 ns and
+hold +0.05 ns by the flow's own extraction. The nine Liberty timing views are built by `make views`.
+
+Continuous integration (`.ci/run`, `make ci`) passed end to end at `6341382` from a clean checkout with no
+HOME in 55 minutes, beside a whole sign-off run: bench (twelve runs) and coverage, the same runs with the
+internal checks, `capacity` with the block built at P = 96 and P = 320, the model's tests, the four-state
+runs with the reset release run, the flow with its floorplan and route checks, the nine timing views, the
+injector check on both netlists, equivalence of the synthesized netlist with the RTL (3.7 minutes) and of
+the final netlist with the synthesized one (0.2 minutes), gate-level simulation of both netlists (24 of
+24), the scan shift simulation through all sixteen chains, and the clock switch run on the final netlist.
+Its flow built a final DEF and netlist byte for byte equal to those of `build/efec`.
+
+A whole sign-off run needs about 97 GB of memory and swap together (the mutant bench's compile alone takes
+about 43 GB in one compiler process), so it runs with swap files under `/var/cache`, which are no part of
+the repository.
 
 What the sign-off run leaves out, as its notes say: the DRC deck runs without the kit's extra rules (as
 sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros are the kit's black boxes
-in DRC and LVS; 5,545 of the RTL comparison's 87,342 compare points rest on 20,000 random cycles, and the
-error injector stands under `[[retimed]]`; and glitch power is not in the power figure.
+in DRC and LVS; about 5,300 of the RTL comparison's 91,641 compare points rest on 20,000 random cycles;
+and glitch power is not in the power figure. The comparison pairs the error injector's `hit` registers by
+their function, not their names (`[[retimed]]`): its RTL reader flattens that unpacked array with slot 0 at
+the top, while synthesis names each flop by its slot, so a pairing by name crosses slots. The project's
+own check, `make injector-check` (`scripts/injector_next_state.py`), compares every injector register of
+both netlists with the RTL from every state with the slots paired as synthesis names them: 0 of 546
+differ.
 
-Also run on the corrected RTL's layout: the flow's route check (`make check-route`) passes with an empty
-`signoff/pending`, and the nine Liberty timing views, one for each mode and corner, are built by
-`make views`.
+Open (`signoff/pending` is empty):
+- mutant survivors: at the layout of `1d70602` five mutants survived sign-off's mutant check (25, 104,
+  107, 109 and 110), since nothing changes at the block's outputs (`runs/016`); the internal checks of
+  `make bench-internal` catch 107 and 109, which sign-off's count does not include;
+- the fold's second engine and slots are built at every P, about 7,000 cells at P = 40, where one engine
+  would serve; eight corrections in every inner codeword at P = 320 that all fall into sets of one parity
+  get one fold a cycle and cannot be kept up with (specification, Outer decoder);
+- the outer records' lifetimes are exact to the cycle, and a record that expired early would show only as
+  a missed correction, which `outer` checks at the longest-lived record alone;
+- the run `burst` with the block built at P = 320 fails on counter 8 (265 log entries dropped against 0),
+  since it expects the log load of P = 40; it is not one of the project's runs;
+- the reset release figures (first line word at the 15th line clock edge, the 16th for a release that the
+  synchronizer takes one edge late) come from a simulation without timing;
+- a weakness found by a probe: the RTL bench from random starts (the simulator's random register values)
+  failed 17 of 24 runs at an earlier RTL, while both netlists pass from random starts; the simulator
+  applies an asynchronous reset low from time zero only at a clock edge (`runs/010`);
+- weaknesses found by reading the inner decoder's RTL (`runs/015`), none reached in any run: a Chien bank
+  cut that comes while the bank waits is not kept, and a syndrome unit restart in the same cycle as a
+  row's last word would be lost;
+- the flow's setup after the ECO varies from build to build with small changes of the clock tree
+  (`runs/014`); a layout of the RTL before the fixes, with the new shift constraints, missed by 0.16 ns at
+  sign-off at the inner syndrome unit's dispatch (`runs/017`), and a change that moves the tree may miss
+  again;
+- size: 255,602 synthesized cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's
+  size check passes, and an outline of 9.82 mm2 against about 5.9 mm2 (design review C1 and C9).
 
-Continuous integration (`.ci/run`, `make ci`) passed end to end at `1d70602` from a clean checkout with no
-HOME in 32.5 minutes: bench (eleven runs) and coverage, the same runs with the internal checks, the
-model's tests, the four-state runs, the flow with its floorplan and route checks, the nine timing views,
-equivalence of the synthesized netlist with the RTL (2.4 minutes) and of the final netlist with the
-synthesized one (0.1 minutes), gate-level simulation of both netlists from every start (22 of 22), the
-scan shift simulation through all sixteen chains, and the clock switch run on the final netlist. Its flow
-built a final DEF and netlist byte for byte equal to those of `build/efec`, and the same power-sources
-file as `87c07d2`. A proof of the final netlist against the RTL in one step gave no answer in 41 minutes,
-so the two steps stand (`tools/README.rst`, `runs/015`).
-
-Open (none of these is a sign-off check; `signoff/pending` is empty):
-- mutant survivors: the mutants pass their bars, 29 of 30 and 16 of 20 caught by sign-off's mutant check,
-  in every whole run since `b35fab9`. At `1d70602` the overload phase of `uncorrectable` catches mutant 90
-  (the inner dispatch's restart), and five survive, since nothing changes at the block's outputs
-  (`runs/016`). Internal checks bound into the RTL, which sign-off's bench may not hold, run the same
-  eleven runs again (`make bench-internal`, `runs/015`) and catch two of them, the outer fold's hold for
-  parity writes (mutant 107, three runs) and the early end of a Chien pass (mutant 109, nine runs), but
-  sign-off's count does not include them. Three stay uncaught, and no run keeping the specification and
-  the ring protocol can see them: a position register that is never reset (25), the core side's address
-  capture (104), and the inner key equation's step count never reset (110), which the solver loads with
-  0 at every start;
-- a weakness found by a probe: the RTL bench from random starts (the simulator's random register values
-  instead of zeros) failed 17 of 24 runs, while both netlists pass every run from random starts.
-  Traced for a ring timeout: the simulator applies an asynchronous reset that is low from time zero only
-  at a clock edge, so the ring clock mux's scan side kept a random 1 with `scan_clk` still, and the ring
-  clock never started; cells and silicon take the reset as a level. An assertion in the outer decoder's
-  Chien and Forney unit is not held off during reset and fires from such a start (`runs/010`);
-- weaknesses found by reading the inner decoder's RTL while writing the internal checks (`runs/015`), none
-  reached in any run: a Chien bank cut that comes while the bank waits is not kept, so that pass runs its
-  full 51 cycles (bank time only, no early end is specified); and in the syndrome unit's restart logic a
-  restart that falls in the same cycle as a row's last word would lose that row's restart, which needs a
-  dispatch about two rows long;
-- a weakness found by running the flow: its setup after the ECO varies from build to build with small
-  changes of the clock tree, with where the routed balance's 0.25 ns window puts the two ends of deep BCH
-  and line input paths. Of the nine builds from `efec44` to `efec52`, five missed by 0.02 to 0.38 ns
-  after the ECO, two of them with its clock repair (`efec51`, and `efec52` before the repair's hold margin
-  went from 0.03 to 0.02 ns), and the repairs of their logic did not mend the worst path at any price of
-  area (`runs/014`). The signed-off layout met with +0.018 ns, at a store read path, and the corrected
-  RTL's layout with +0.140 ns (`runs/016`); a change that moves the tree may miss again;
-- size: 244,661 cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's size check
-  passes, and an outline of 9.49 mm2 against about 5.9 mm2 (design review C1 and C9).
-
-RTL freeze: the RTL was frozen at `ea4200e`. Since then `1240831` changed comments, table constants that no
-logic reads and the Chien segment rule for other values of P, and `a93d744` holds the line and ring
-inputs at 0 while shifting, for sign-off's shift-mode hold report, and `1d70602` writes the inner
-syndrome unit's bank tags at the row's last word, for the failing overload phase of `uncorrectable`
-(specification, section RTL freeze). Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze: the RTL was frozen at `ea4200e`; the changes since then, each with the failing test or report
+behind it, are listed in the specification (section RTL freeze). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -147,13 +141,14 @@ the OpenROAD flow platform files under `$FLOW_HOME`, Python 3 with pytest, and t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, the eleven testbench runs and their coverage, the same runs again in the simulator with internal checks bound into the RTL, model tests, four-state runs, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation of both netlists, the scan shift simulation, and the clock switch run on the final netlist. Mutants are left out: their bench compile alone takes about 43 GB of memory |
+| `make ci` | the test command: lock, design, the twelve testbench runs and their coverage, the same runs again in the simulator with internal checks bound into the RTL, the `capacity` run with the block built at P = 96 and P = 320, model tests, four-state runs with the reset release run, the flow at full size to the final views and the timing views, with its floorplan and route checks, early sign-off of the placed design, the injector register check on both netlists, equivalence of the synthesized netlist with the RTL and of the final netlist with the synthesized one, gate-level simulation of both netlists, the scan shift simulation, and the clock switch run on the final netlist. Mutants are left out: their bench compile alone takes about 43 GB of memory |
 | `make route` | synthesis, floorplan, placement, clock tree and routing, each stage saving its database under `build/efec/` |
 | `make final` | fill, GDS, LEF, netlist and SPEF |
 | `make views` | Liberty timing views of the final layout for each mode and corner, under `build/efec/views` |
 | `make signoff` | everything from a clean checkout to GDS and the timing views, then `signoff run signoff/efec.toml`, the scan shift simulation, the clock switch run on the final netlist, both equivalence proofs and the clock latency report; the sign-off run needs about 97 GB of memory and swap together (Status) |
 | `make model-test`, `make unit-test`, `make sim-clocking` | the model's tests, the unit benches and the clock and reset simulations |
 | `make bench-internal`, `make sim-netlist-clocking` | the testbench runs with internal checks, and the clock switch run on the final netlist |
+| `make bench-positions`, `make injector-check`, `make check-route` | `capacity` at P = 96 and P = 320; the injector's registers of both netlists against the RTL from every state; router violations, unrouted nets and slack of the final database |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`); every result is
 rebuilt from committed files, and a stage is redone when the content of its inputs changes.
