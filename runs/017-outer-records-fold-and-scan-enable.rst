@@ -156,9 +156,43 @@ the mutant and gate-level builds failing on it, all mended above.
 Sign-off run
 ------------
 
-The whole run at ``6341382`` on this layout is in progress at the time of writing; every check that has
-ended has passed. Continuous integration at ``6341382`` passed in 55 minutes beside it, and its flow built
-a final DEF and netlist byte for byte equal to those of ``build/efec``.
+``signoff run signoff/efec.toml --record -j 12`` at ``6341382``, 132 minutes beside continuous
+integration::
+
+    PASS  slack        63 of 63 items passed, 3502 s
+    PASS  rtl          7 of 7 items passed, 5156 s
+    PASS  ir           2 of 2 items passed, 6188 s
+    PASS  mutants      2 of 2 items passed, 6682 s
+    PASS  routing      6 of 6 items passed, 7816 s
+    SIGNOFF PASS efec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_words_per_cycle=1 synth_cells=2.5559e+05 die_area_um2=9.8167e+06 ... power_mw=466.92
+    period_ns=7.4388 setup_slack_ns=0.11278 hold_slack_ns=0.042775 timed_endpoints=2.3429e+05 exceptions=19
+
+.. list-table:: Slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast
+     - Hold slow / typical / fast
+   * - ``otu3``
+     - +0.113 / +2.562 / +2.921
+     - +0.136 / +0.073 / +0.043
+   * - ``otu2``
+     - +4.507 / +5.461 / +5.969
+     - +0.136 / +0.073 / +0.043
+   * - ``shift``
+     - +5.136 / +5.767 / +6.140
+     - +0.136 / +0.073 / +0.043
+
+The worst setup path is the read of store macro 0 into its capture register. The other figures: IR drop
+at most 0.127%, 466.9 mW (105.8 mW in the clock network), 300,271 placed cells and 67.7% of the core,
+255,590 synthesized, 19.22 m of wire and 2,392,805 vias, worst clock slew 98.8 ps, coverage 98.4% of
+lines and 96.3% of branches, mutants 28 of 30 and 17 of 20. The five survivors (7, 24, 104, 108 and 110)
+are listed in the README. The clock report on this run's parasitics gives 2.911 ns of insertion and
+0.546 ns of skew at the slow corner in ``otu3`` (integration notes, section Clocks).
+
+Continuous integration at ``6341382`` passed in 55 minutes beside it, and its flow built a final DEF and
+netlist byte for byte equal to those of ``build/efec``.
 
 Not checked, and weaknesses
 ---------------------------
@@ -169,6 +203,7 @@ Not checked, and weaknesses
 - The records' lifetimes are exact to the cycle and follow from the open delay, the query delay of 505
   and the one-cycle read after the query; a record that expired early would show only as a missed
   correction, which ``outer`` checks at the longest-lived record alone.
+- Five mutants survive sign-off's check on this RTL; no test was added for them in this round.
 - The run ``burst`` with the block built at P = 320 fails on counter 8 (265 log entries dropped against
   0): the run expects the log load of P = 40. It is not one of the project's runs.
 - The reset release figures come from a simulation without timing.

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
 sign-off run. Records: ``001`` to ``017`` in this folder. ``signoff.csv`` holds the figures that the whole
-sign-off run of row 28 wrote (``--record``); rows 20 and 24 wrote those of the layout before.
+sign-off run of row 32 wrote (``--record``); rows 20, 24 and 28 wrote those of the layouts before.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +401,18 @@ sign-off run of row 28 wrote (``--record``); rows 20 and 24 wrote those of the l
      -
      -
      -
+     - 017
+   * - 32 the whole sign-off run at ``6341382`` on the layout of run 30: SIGNOFF PASS, 29 checks passed, the
+       record written; IR drop at most 0.127%, mutants 28 of 30 and 17 of 20
+     - ``6cb80ae``
+     - whole sign-off
+     - +0.113 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.043 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 255,590 synthesized, 300,271 placed
+     - die 9.82
      - 017
    * - 33 continuous integration at ``6341382`` (``.ci/run`` from a clean checkout with no HOME): pass in 55
        minutes beside the whole sign-off run of row 32, final DEF and netlist byte for byte equal to those of

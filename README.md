@@ -21,11 +21,14 @@ during a ring read could answer OK with data that the register never held (runs 
 The constraints now time `scan_en` against `scan_clk` in `shift`, and the route check reads router
 violations and unrouted nets from the final database.
 
-Sign-off: the whole run of this layout (`signoff run signoff/efec.toml --record` at `6341382`) is in
-progress; every check that has ended in it has passed, among them slack in every mode and corner, bench,
-coverage, gate-level simulation, equivalence, DRC and LVS. Two earlier whole runs of the same layout were
-stopped (`runs/017`). Until it ends, the last SIGNOFF PASS is that of the layout of `1d70602`, at
-`87c07d2`, and the table below holds that layout's figures.
+The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `6341382`
+(29 checks passed; frozen, rebuilt, levels, faults and record not applicable; the record written to
+`runs/signoff.csv`), in every mode (`otu3`, `otu2`, `shift`) at every corner, on this layout. The run took
+132 minutes at `-j 12` beside continuous integration. Two earlier whole runs of the same layout were
+stopped (`runs/017`). `signoff/pending` is empty. The layouts before it were signed off at `87c07d2`
+(RTL of `1d70602`, `runs/016`), `4c771d2` and `c002b7d` (`runs/014`, `runs/015`), and `efd4e79`,
+`c889c02` and `b35fab9` (`runs/011` to `runs/013`). The figures below are of this layout, from the whole
+run at `6341382`, unless a row says otherwise.
 
 The clock report (`scripts/clock_report.tcl` on sign-off's parasitics of this layout) meets the limits of
 3.0 ns of insertion delay and 0.6 ns of skew in both functional modes at every corner: 2.911 ns and
@@ -58,9 +61,13 @@ both netlists with the RTL from every state with the slots paired as synthesis n
 differ.
 
 Open (`signoff/pending` is empty):
-- mutant survivors: at the layout of `1d70602` five mutants survived sign-off's mutant check (25, 104,
-  107, 109 and 110), since nothing changes at the block's outputs (`runs/016`); the internal checks of
-  `make bench-internal` catch 107 and 109, which sign-off's count does not include;
+- mutant survivors: sign-off's mutant check catches 28 of 30 and 17 of 20 on this RTL, above its bars,
+  and five survive, none analysed to the end yet: the fold's answer pointer bit 1 stuck at 0 (7), which at
+  P = 40 only matters with more than two lists waiting, which the fold allows only above P = 140, so only
+  the runs at P = 320 can reach it; `merge_pos` never reset (24); the core side's synchronized request
+  inverted at the address capture (104); the outer syndrome unit's `parity_on_bank[1]` stuck at 0 in the
+  fold's hold (108); and bit 56 of the Chien search's current value inverted (110). No test was added for
+  them in this round;
 - the fold's second engine and slots are built at every P, about 7,000 cells at P = 40, where one engine
   would serve; eight corrections in every inner codeword at P = 320 that all fall into sets of one parity
   get one fold a cycle and cannot be kept up with (specification, Outer decoder);
@@ -89,48 +96,48 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Layout of the RTL of `1d70602` (`build/efec`), from the whole sign-off run at `87c07d2` and from
-`scripts/clock_report.tcl` on sign-off's parasitics of this layout (`runs/016`):
+Layout of the RTL of `6cb80ae` (`build/efec`), from the whole sign-off run at `6341382` and from
+`scripts/clock_report.tcl` on sign-off's parasitics of this layout (`runs/017`):
 
 | target | limit | measured | met |
 |---|---|---|---|
-| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.140 ns `otu3` (inner encoder input from the merge position), +2.775 ns `otu2`, +5.661 ns `shift`; TNS 0 | yes |
-| setup, typical and fast | as above | worst +2.327 ns (typical) and +2.873 ns (fast) in `otu3` | yes |
-| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.203 ns slow, +0.121 ns typical, +0.064 ns fast; TNS 0 | yes |
-| store read path (`B_DOUT` to capture) | met with the macros ahead | +0.177 ns at sign-off (store macro 8), each macro 0.37 to 0.42 ns ahead on a branch shared with its capture registers | yes |
-| insertion delay, functional modes | at most 3.0 ns | 2.864 ns `otu3`, 2.863 ns `otu2` (slow); 1.943 (typical); 1.402 (fast) | yes |
-| skew over every register and SRAM clock pin | at most 0.6 ns | 0.540 ns (slow), 0.447 ns (typical), 0.381 ns (fast), both modes | yes |
-| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 87.4 ps against 150 ps; port skew at most 0.091 ns in `otu3` against 0.5 ns); electrical passes | yes |
-| through latency | fixed, at most 530 cycles | 512 cycles in `otu3` and `otu2` (testbench, `runs/008`) | yes |
-| throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (sign-off's goals check) | yes |
-| power | | 453.4 mW (typical corner, workload activity; 102.2 mW in the clock network) | |
-| static IR drop per rail | at most 3% | 0.125% `VDD`, 0.102% `VSS`, fed at the 1,782 and 1,794 TopMetal2 crossings of the assumed chip grid | yes |
+| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.113 ns `otu3` (store macro 0 read data to its capture register), +4.507 ns `otu2`, +5.136 ns `shift`; TNS 0 | yes |
+| setup, typical and fast | as above | worst +2.562 ns (typical) and +2.921 ns (fast) in `otu3` | yes |
+| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.136 ns slow, +0.073 ns typical, +0.043 ns fast; TNS 0 | yes |
+| insertion delay, functional modes | at most 3.0 ns | 2.911 ns `otu3`, 2.908 ns `otu2` (slow); 1.905 (typical); 1.350 (fast) | yes |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 0.546 ns (slow), 0.367 ns (typical), 0.290 ns (fast) | yes |
+| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 98.8 ps against 150 ps); electrical passes | yes |
+| `scan_en` in `shift` | 40% of `scan_clk` against the pin, hold at the pin | timed; met in the slack check above | yes |
+| through latency | fixed, at most 530 cycles | 512 cycles in `otu3` and `otu2` (testbench) | yes |
+| throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (sign-off's goals check); P/320 of the inner codewords corrected at P = 96 and P = 320 (`make bench-positions`) | yes |
+| power | | 466.9 mW (typical corner, workload activity; 105.8 mW in the clock network) | |
+| static IR drop per rail | at most 3% | at most 0.127%, fed at the 1,820 `VDD` and 1,903 `VSS` TopMetal2 crossings of the assumed chip grid | yes |
 | DRC and LVS | clean | clean (the kit's deck without its extra rules; density not checked) | yes |
-| router violations, unrouted nets | 0 | 0, 0 (flow); sign-off's routing check passes (0 violations, opens or shorts of 286,727 nets) | yes |
-| overflow | 0 | none beyond the raw tracks; 4,608 global-route edges over the adjusted capacity by 5,726 tracks, all with free tracks, after the route stage's repairs (`build/efec/logs/5_route.log`) | yes |
-| utilization, cells | | 67.5% of the core, 285,698 placed cells; 244,661 synthesized (sign-off) | |
-| layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5 (18.28 m, 2,251,675 vias), supply pins on TopMetal1 | yes |
-| outline | about 5.9 mm2, 1.3:1 | 3503.5 x 2709.8 um, 9.49 mm2, 1.29:1 | no |
-| scan | 16 chains | 16 chains of 1,737 flops; shift simulation passes on the final netlist (continuous integration at `1d70602`, whose final netlist equals that of `build/efec`) | yes |
-| gate-level simulation | every bench run on both netlists, three random starts and all ones | 22 of 22 pass | yes |
-| coverage | 90% of lines and branches | 98.3% lines, 95.9% branches | yes |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | yes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `87c07d2`, 29 checks passed; `signoff/pending` empty | yes |
+| router violations, unrouted nets | 0 | 0, 0 on the final database (flow); sign-off's routing check passes | yes |
+| overflow | 0 | none beyond the raw tracks; 6,401 global-route edges over the adjusted capacity by 7,822 tracks, all with free tracks, after the route stage's repairs (`build/efec/logs/5_route.log`) | yes |
+| utilization, cells | | 67.7% of the core, 300,271 placed cells; 255,590 synthesized (sign-off) | |
+| layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5 (19.22 m, 2,392,805 vias), supply pins on TopMetal1 | yes |
+| outline | about 5.9 mm2, 1.3:1 | 3563.0 x 2755.1 um, 9.82 mm2, 1.29:1 | no |
+| scan | 16 chains | 16 chains of 1,826 or 1,827 flops; shift simulation passes on the final netlist (continuous integration at `6341382`) | yes |
+| gate-level simulation | every bench run on both netlists, three random starts and all ones | 24 of 24 pass | yes |
+| coverage | 90% of lines and branches | 98.4% lines, 96.3% branches | yes |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `6341382`, 29 checks passed; `signoff/pending` empty | yes |
 
-Worst slack (WNS) and total negative slack (TNS) by mode and corner, from the same sign-off run
-(`report.json` of that run). TNS is 0 ns in every cell, since no end has negative slack.
+Worst slack (WNS) by mode and corner, from the same sign-off run (`report.json` of that run). Total
+negative slack is 0 ns in every cell, since no end has negative slack.
 
-| mode | corner | setup WNS (ns) | setup TNS (ns) | hold WNS (ns) | hold TNS (ns) |
-|---|---|---|---|---|---|
-| `otu3` | slow 1.08 V 125 C | +0.140 | 0 | +0.203 | 0 |
-| `otu3` | typical 1.20 V 25 C | +2.327 | 0 | +0.121 | 0 |
-| `otu3` | fast 1.32 V -40 C | +2.873 | 0 | +0.064 | 0 |
-| `otu2` | slow | +2.775 | 0 | +0.203 | 0 |
-| `otu2` | typical | +4.423 | 0 | +0.121 | 0 |
-| `otu2` | fast | +5.334 | 0 | +0.064 | 0 |
-| `shift` | slow | +5.661 | 0 | +0.203 | 0 |
-| `shift` | typical | +6.196 | 0 | +0.121 | 0 |
-| `shift` | fast | +6.489 | 0 | +0.064 | 0 |
+| mode | corner | setup WNS (ns) | hold WNS (ns) |
+|---|---|---|---|
+| `otu3` | slow 1.08 V 125 C | +0.113 | +0.136 |
+| `otu3` | typical 1.20 V 25 C | +2.562 | +0.073 |
+| `otu3` | fast 1.32 V -40 C | +2.921 | +0.043 |
+| `otu2` | slow | +4.507 | +0.136 |
+| `otu2` | typical | +5.461 | +0.073 |
+| `otu2` | fast | +5.969 | +0.043 |
+| `shift` | slow | +5.136 | +0.136 |
+| `shift` | typical | +5.767 | +0.073 |
+| `shift` | fast | +6.140 | +0.043 |
 
 ## Building and testing
 
