@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
 sign-off run. Records: ``001`` to ``017`` in this folder. ``signoff.csv`` holds the figures that the whole
-sign-off run of row 32 wrote (``--record``); rows 20, 24 and 28 wrote those of the layouts before.
+sign-off run of row 33 wrote (``--record``); rows 20, 24 and 28 wrote those of the layouts before.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,21 @@ sign-off run of row 32 wrote (``--record``); rows 20, 24 and 28 wrote those of t
      - 244,661 synthesized, 285,698 placed
      - die 9.49
      - 016
-   * - 29 layout of the RTL with the outer records, the pipelined fold and the core read data fixed,
+   * - 29 the layout of the RTL of ``1d70602`` built again on a new machine, its shift ECO run with
+       ``scan_en`` free in ``shift`` and the inputs' arcs through their gates timed; sign-off's timing checks
+       alone: setup -0.159 ns in ``otu3`` at the inner syndrome unit's dispatch, and 321 shift hold misses of
+       up to 1.81 ns from the line inputs
+     - ``1d70602``
+     - final layout; sign-off timing
+     - -0.159 sign-off (-0.22 flow)
+     - -14.96 (flow)
+     - -1.81 sign-off (shift)
+     -
+     - 0
+     -
+     - die 9.49
+     - 017
+   * - 30 layout of the RTL with the outer records, the pipelined fold and the core read data fixed,
        ``scan_en`` free in ``shift`` with the inputs' arcs through their gates timed; the shift ECO added
        4,908 hold buffers and the ``otu3`` ECO took back their delay on the line inputs
      - ``6cb80ae``
@@ -377,7 +391,7 @@ sign-off run of row 32 wrote (``--record``); rows 20, 24 and 28 wrote those of t
      - 255,602 synthesized
      - die 9.82
      - 017
-   * - 30 the same with each line and ring input's arc through its gate disabled in ``shift`` (kept); rebuilt
+   * - 31 the same with each line and ring input's arc through its gate disabled in ``shift`` (kept); rebuilt
        from synthesis by ``make`` with the same figures
      - ``6cb80ae``
      - final layout
@@ -389,12 +403,12 @@ sign-off run of row 32 wrote (``--record``); rows 20, 24 and 28 wrote those of t
      - 255,602 synthesized
      - die 9.82
      - 017
-   * - 31 whole sign-off runs on the layout of run 30 at ``d8f7d38`` (stopped after 14 minutes when ``make``
+   * - 32 whole sign-off runs on the layout of run 31 at ``d8f7d38`` (stopped after 14 minutes when ``make``
        rebuilt the layout under it) and at ``6341382`` (stopped after 88 minutes when the shell that started
        it was restarted, with the 21 checks that had ended all passed)
      - ``6cb80ae``
      - whole sign-off, stopped
-     - as run 32
+     - as run 33
      -
      -
      -
@@ -402,7 +416,7 @@ sign-off run of row 32 wrote (``--record``); rows 20, 24 and 28 wrote those of t
      -
      -
      - 017
-   * - 32 the whole sign-off run at ``6341382`` on the layout of run 30: SIGNOFF PASS, 29 checks passed, the
+   * - 33 the whole sign-off run at ``6341382`` on the layout of run 31: SIGNOFF PASS, 29 checks passed, the
        record written; IR drop at most 0.127%, mutants 28 of 30 and 17 of 20
      - ``6cb80ae``
      - whole sign-off
@@ -414,8 +428,8 @@ sign-off run of row 32 wrote (``--record``); rows 20, 24 and 28 wrote those of t
      - 255,590 synthesized, 300,271 placed
      - die 9.82
      - 017
-   * - 33 continuous integration at ``6341382`` (``.ci/run`` from a clean checkout with no HOME): pass in 55
-       minutes beside the whole sign-off run of row 32, final DEF and netlist byte for byte equal to those of
+   * - 34 continuous integration at ``6341382`` (``.ci/run`` from a clean checkout with no HOME): pass in 55
+       minutes beside the whole sign-off run of row 33, final DEF and netlist byte for byte equal to those of
        ``build/efec``
      - ``6cb80ae``
      - continuous integration
