@@ -168,8 +168,9 @@ reset of at least 120 ns. The mux switches without a glitch, but the analyzer's 
 after the reset. A core reset does not touch the ring domain, so the ring may stay in service. Core register
 accesses made while the core clock switches or the core is in reset end with error 0x0003.
 
-The output is undefined for 512 line cycles after the release of ``rst_n``, until the first word sampled
-after it leaves. From then on a word sampled at rising edge *t* of the selected line clock leaves on
+The output is undefined after the release of ``rst_n`` until the first word sampled after it leaves, at the
+527th rising edge of the line clock (the 528th for a release within the synchronizers' recovery time of an
+edge). From then on a word sampled at rising edge *t* of the selected line clock leaves on
 ``tx_data`` from edge t + 512, and ``tx_sof`` with it, in both modes.
 
 Scan

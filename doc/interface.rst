@@ -265,10 +265,10 @@ occupies. With the ring otherwise idle, the response header to an access of ``CO
 ``INJ_THRESHOLD_*`` or ``INJ_SEED_*`` leaves 9 ``ring_clk`` cycles after the request header in OTU3 and 11
 cycles in OTU2. Every other core register (``STATUS``, ``COUNTER_*`` and the ``LOG_*`` registers) is
 reached through the statistics unit, whose read takes four more core cycles, and answers in 10 and 14
-cycles. At the nominal clock frequencies these figures are exact at any phase between the clocks, because
-the core side's part of an access ends more than a nanosecond before the ``ring_clk`` edge that takes its
-acknowledge. Near the lowest ``rx2_clk`` frequency that margin is gone, and an OTU2 response can leave one
-cycle later. No response leaves later than 132 cycles, which is the error response of a timeout.
+cycles. In OTU3 and in OTU2e these figures are exact at any phase between the clocks, because the core
+side's part of an access ends more than a nanosecond before the ``ring_clk`` edge that takes its
+acknowledge. In OTU2 (``rx2_clk`` at 33.47 MHz) that margin is gone, and a response can leave one cycle
+later. No response leaves later than 132 cycles, which is the error response of a timeout.
 
 The ring master keeps one request outstanding at a time. It must wait for the response before it
 sends the next request to this node, or that request is refused with error 0x0002.
