@@ -1,6 +1,9 @@
-// line clock edges allowed from the rise of rst_n to the last unit release and to the first word
-`ifndef RESET_EDGES
-`define RESET_EDGES 16
+// line clock edges from the rise of rst_n to the last unit release and to the first word
+`ifndef UNIT_RELEASE_EDGE
+`define UNIT_RELEASE_EDGE 14
+`endif
+`ifndef FIRST_WORD_EDGE
+`define FIRST_WORD_EDGE 15
 `endif
 
 module efec_reset_release_tb;
@@ -14,7 +17,8 @@ module efec_reset_release_tb;
     localparam time RING_PERIOD    = 40ns;
     localparam time INPUT_DELAY    = 1ns;
     localparam time CORE_RESET_MIN = 120ns;
-    localparam int  EDGE_LIMIT     = `RESET_EDGES;
+    localparam int  UNIT_EDGE      = `UNIT_RELEASE_EDGE;
+    localparam int  WORD_EDGE      = `FIRST_WORD_EDGE;
     localparam int  WAIT_EDGES     = 40;
     localparam int  SPREAD_PHASES  = 17;
     localparam int  PHASES         = SPREAD_PHASES + 8;
@@ -140,6 +144,23 @@ module efec_reset_release_tb;
         $error("%s", what);
     endtask
 
+    // the synchronizers have no recovery or removal window in a zero-delay run, so only a rise in the time
+    // step of an edge (phases 0 and 1) is at that edge and may be one edge late. every other rise must give
+    // the documented figure, even those within 0.03 ns of an edge (phases 2 to 7).
+    task automatic check_edge(input string name, input int phase, input string what, input int count,
+                              input int documented, input bit at_edge);
+        if (count == documented || (at_edge && count == documented + 1)) begin
+            return;
+        end
+        if (at_edge) begin
+            fail($sformatf("%s phase %0d: %s at line clock edge %0d, expected %0d or %0d for a rise at an edge",
+                           name, phase, what, count, documented, documented + 1));
+        end else begin
+            fail($sformatf("%s phase %0d: %s at line clock edge %0d, expected %0d", name, phase, what, count,
+                           documented));
+        end
+    endtask
+
     // rst_n low for exactly its minimum, rising at the given offset after a line clock edge
     task automatic release_core(input int phase);
         int    mode;
@@ -152,6 +173,7 @@ module efec_reset_release_tb;
         int    word_edge;
         int    sample_edge;
         int    word;
+        bit    at_edge;
         string rise;
         string other_phases;
 
@@ -177,8 +199,10 @@ module efec_reset_release_tb;
         rst_n = 1'b1;
 
         // an edge in the same time step as the rise counts as the first, whichever the simulator runs first
+        at_edge = offset == 0;
         base = edges - (line_rise == $time);
         rise = phase == 1 ? "with a line clock edge, after it is taken" :
+               at_edge ? "with a line clock edge, in the simulator's order" :
                $sformatf("%0.4f ns after a line clock edge", ns(offset));
         other_phases = $sformatf("rx3_clk %7.4f, rx2_clk %7.4f, scan_clk %7.4f, ring_clk %7.4f ns after their rise",
                                  ns($time - rx3_rise), ns($time - rx2_rise), ns($time - scan_rise),
@@ -232,14 +256,8 @@ module efec_reset_release_tb;
             fail($sformatf("%s phase %0d: last unit reset released at edge %0d, not before the first word at edge %0d",
                            name, phase, unit_edge, word_edge));
         end
-        if (unit_edge > EDGE_LIMIT) begin
-            fail($sformatf("%s phase %0d: last unit reset released at line clock edge %0d, limit %0d", name, phase,
-                           unit_edge, EDGE_LIMIT));
-        end
-        if (word_edge > EDGE_LIMIT) begin
-            fail($sformatf("%s phase %0d: first word sampled at line clock edge %0d, limit %0d", name, phase,
-                           word_edge, EDGE_LIMIT));
-        end
+        check_edge(name, phase, "last unit reset released", unit_edge, UNIT_EDGE, at_edge);
+        check_edge(name, phase, "first word sampled", word_edge, WORD_EDGE, at_edge);
 
         if (core_edge > worst_core[mode]) begin
             worst_core[mode] = core_edge;
@@ -274,13 +292,13 @@ module efec_reset_release_tb;
 
         errors += u_watch_core.faults;
         for (int mode = 0; mode < 2; mode++) begin
-            $display("%s worst: rst_n_core at edge %0d, last unit reset at edge %0d, first word at edge %0d (phase %0d, rst_n rises %s), limit %0d",
+            $display("%s worst: rst_n_core at edge %0d, last unit reset at edge %0d, first word at edge %0d (phase %0d, rst_n rises %s)",
                      mode == 0 ? "otu3" : "otu2", worst_core[mode], worst_unit[mode], worst_word[mode],
-                     worst_word_phase[mode], worst_word_rise[mode], EDGE_LIMIT);
+                     worst_word_phase[mode], worst_word_rise[mode]);
         end
         if (errors == 0) begin
-            $display("reset release: %0d releases of rst_n at its minimum, all within %0d line clock edges", 2 * PHASES,
-                     EDGE_LIMIT);
+            $display("reset release: %0d releases of rst_n at its minimum, last unit reset at line clock edge %0d and first word at edge %0d, one edge later at most for a rise at an edge",
+                     2 * PHASES, UNIT_EDGE, WORD_EDGE);
             $display("BENCH PASS");
         end else begin
             $error("BENCH FAIL: %0d errors", errors);
