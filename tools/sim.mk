@@ -39,13 +39,16 @@ sim-xprop: sim-reset-release
 	$(call run_sim,efec_xprop_tb,$(BLOCK_RTL) $(CELL_MODELS) $(SRAM_MODELS) tests/clocking/efec_xprop_tb.sv,--seed 1 -notimingchecks)
 
 # line clock edges from the rise of rst_n to the last unit release and to the first sampled word, in both
-# modes over 25 phases of the rise; RESET_EDGES=n sets another limit, logged apart
-RESET_EDGES ?=
+# modes over 25 phases of the rise. UNIT_RELEASE_EDGE and FIRST_WORD_EDGE set other figures than the
+# documented 14 and 15, and such a run is logged apart.
+UNIT_RELEASE_EDGE ?= 14
+FIRST_WORD_EDGE ?= 15
+RESET_RELEASE_LOG := $(if $(filter-out 14_15,$(UNIT_RELEASE_EDGE)_$(FIRST_WORD_EDGE)),_$(UNIT_RELEASE_EDGE)_$(FIRST_WORD_EDGE))
 .PHONY: sim-reset-release
 sim-reset-release:
 	$(call run_sim,efec_reset_release_tb,$(BLOCK_RTL) $(CELL_MODELS) $(SRAM_MODELS) tests/clocking/clock_watch.sv \
 		tests/clocking/efec_reset_release_tb.sv,--seed 1 -notimingchecks --threads 2 --build-threads 2 \
-		$(if $(RESET_EDGES),-DRESET_EDGES=$(RESET_EDGES)),$(if $(RESET_EDGES),_$(RESET_EDGES)))
+		-DUNIT_RELEASE_EDGE=$(UNIT_RELEASE_EDGE) -DFIRST_WORD_EDGE=$(FIRST_WORD_EDGE),$(RESET_RELEASE_LOG))
 
 # the clock switch run on the final netlist (design review R6), with the kit's cell models (tools/scan.mk)
 # and SRAM models; the netlist's clock tree is timed by sign-off, so its cells run without delays here
