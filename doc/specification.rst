@@ -573,6 +573,10 @@ the clock runs again. The minimum of ``ring_rst_n`` is four ``ring_clk`` cycles 
 steps. In scan mode the synchronizers are bypassed, and both figures cover two ``scan_clk`` periods for the
 gates of the scan sides.
 
+A rise is within the recovery time of an edge when it reaches the first register of the reset synchronizer
+on that clock less than the register's recovery time before the edge or less than its removal time after it,
+which the kit's slow corner gives as up to 0.80 ns and 0.03 ns, and that edge then counts as the first.
+
 In scan mode the outputs of the core and ring reset synchronizers are bypassed to the ``rst_n`` and
 ``ring_rst_n`` pins through a mux cell, so a zero shifted through a synchronizer resets nothing. Both pins
 are held high during a pattern.
@@ -970,8 +974,9 @@ output word and register against its own expectations or against vectors written
        pulse narrower than 3.72 ns at a mux output, the reset at its minimum length in each mode, each
        reset alone and both together, from a random start state, scan capture, and the whole block with
        no control output unknown after reset. The whole block's reset release, over 25 phases of the rise
-       of ``rst_n`` in each functional mode, fails if the last unit reset or the first sampled word comes
-       after the 16th line clock edge. The clock switches run again on the final netlist with the
+       of ``rst_n`` in each functional mode, must give the last unit reset at the 14th line clock edge and
+       the first sampled word at the 15th, or one edge later for a rise in the time step of an edge, since the
+       zero-delay run has no recovery window. The clock switches run again on the final netlist with the
        kit's cell and SRAM models, watched at the three mux outputs and at six leaf clock pins after the
        tree, each leaf checked for its clock's period after every switch
      - targets ``sim-clocking``, ``sim-xprop`` and ``sim-netlist-clocking`` of ``tools/sim.mk``
