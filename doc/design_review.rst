@@ -101,9 +101,9 @@ First review
        start state: passes. Whole-block four-state run with ring accesses in the first served cycle
        after each reset in both modes, and the ring unit test with a request in the first ring cycle
        after a core reset: passes. Whole-block reset release run in each functional mode over 25 phases
-       of the rise of ``rst_n``, which fails when the last unit reset or the first sampled word comes
-       after the 16th line clock edge: passes (worst 15th and 16th), and fails against the former
-       figure of 12. Testbench ``resets``: passes.
+       of the rise of ``rst_n``, which holds every phase to the last unit reset at the 14th line clock
+       edge and the first sampled word at the 15th, one edge later only for a rise in the time step
+       of an edge: passes, and fails with either figure one edge lower. Testbench ``resets``: passes.
    * - R9
      - Capture registers clocked 0.4 ns late left no room for the tree's spread within 3.0 ns and 0.6 ns
        of skew, while the store read path needs 7.49 ns against 7.44 ns with balanced clocks.
