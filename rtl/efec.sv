@@ -301,7 +301,9 @@ module efec #(
   logic [5:0]           outer_event_codeword;
   logic [15:0]          outer_event_mf;
 
-  rs_decoder u_rs_decoder (
+  rs_decoder #(
+      .CHIEN_POSITIONS (CHIEN_POSITIONS)
+  ) u_rs_decoder (
       .clk                  (core_clk),
       .rst_n                (rst_n_rs_decoder),
       .scan_en              (scan_en),

@@ -2,7 +2,9 @@ module rs_decoder
   import gf10_pkg::*;
   import rs_pkg::*;
   import efec_pkg::pos_t;
-(
+#(
+    parameter int CHIEN_POSITIONS = 40
+) (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             scan_en,
@@ -37,7 +39,9 @@ module rs_decoder
   logic [5:0]  start_codeword;
   logic [15:0] start_mf;
 
-  rs_syndrome u_syndrome (
+  rs_syndrome #(
+      .CHIEN_POSITIONS (CHIEN_POSITIONS)
+  ) u_syndrome (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),

@@ -2,7 +2,9 @@ module rs_fold
   import gf10_pkg::*;
   import rs_pkg::*;
   import efec_tables_pkg::*;
-(
+#(
+    parameter int BUS_ENGINES = 1
+) (
     input  logic                 clk,
     input  logic                 rst_n,
 
@@ -20,16 +22,17 @@ module rs_fold
     input  logic [1:0]           now_mf,
     input  logic [4:0]           now_base,
 
-    input  logic [1:0]           hold,
-    output logic [1:0]           fold_valid,
-    output logic [1:0][4:0]      fold_set,
-    output syndromes_t [1:0]     fold_value
+    input  logic [1:0]                        hold,
+    output logic [1:0][BUS_ENGINES-1:0]       fold_valid,
+    output logic [1:0][BUS_ENGINES-1:0][4:0]  fold_set,
+    output syndromes_t [1:0][BUS_ENGINES-1:0] fold_value
 );
 
   // a list is accepted only if every codeword it touches starts its key equation at least this many
-  // cycles after the position leaves the decode. On one bus that covers the rest of the decode and the
-  // answer (4), the folds of the three older slots (24) and its own (8), bus holds for closing and parity
-  // writes (up to 20) and the engine (4), with the rest kept as reserve.
+  // cycles after the position leaves the decode. On a bus with one engine that covers the rest of the
+  // decode and the answer (4), the folds of the three older slots (24) and its own (8), bus holds for
+  // closing and parity writes (up to 20) and the engine (4), with the rest kept as reserve. Two engines
+  // on a bus halve the fold cycles.
   localparam int FOLD_MARGIN = 64;
 
   typedef struct packed {
@@ -428,31 +431,31 @@ module rs_fold
     end
   end
 
-  // dispatch, one fold a cycle on each bus from the oldest slot that still has folds for it,
-  // none to a bus held for a closing or parity write
-  logic [1:0]      engine_valid;
-  logic [1:0][2:0] engine_entry;
-  logic [1:0]      bus_advance;
-  logic            release_slot;
+  // dispatch, the lowest waiting folds of the oldest slot that still has folds for the bus, one for each
+  // of its engines, none to a bus held for a closing or parity write
+  logic [1:0][BUS_ENGINES-1:0]      engine_valid;
+  logic [1:0][BUS_ENGINES-1:0][2:0] engine_entry;
+  logic [1:0]                       bus_advance;
+  logic                             release_slot;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [7:0] waiting;
       logic [7:0] left;
       for (int i = 0; i < 8; i++) begin
-        waiting[i] = pending[bus_pointer[b][1:0]][i] && targets[bus_pointer[b][1:0]][i].set[0] == 1'(b);
+        left[i] = pending[bus_pointer[b][1:0]][i] && targets[bus_pointer[b][1:0]][i].set[0] == 1'(b);
       end
-      engine_valid[b] = 1'b0;
-      engine_entry[b] = '0;
-      for (int i = 7; i >= 0; i--) begin
-        if (waiting[i] && !hold[b]) begin
-          engine_valid[b] = 1'b1;
-          engine_entry[b] = 3'(i);
+      for (int e = 0; e < BUS_ENGINES; e++) begin
+        engine_valid[b][e] = 1'b0;
+        engine_entry[b][e] = '0;
+        for (int i = 7; i >= 0; i--) begin
+          if (left[i] && !hold[b]) begin
+            engine_valid[b][e] = 1'b1;
+            engine_entry[b][e] = 3'(i);
+          end
         end
-      end
-      left = waiting;
-      if (engine_valid[b]) begin
-        left[engine_entry[b]] = 1'b0;
+        if (engine_valid[b][e]) begin
+          left[engine_entry[b][e]] = 1'b0;
+        end
       end
       bus_advance[b] = bus_pointer[b] != answer_pointer && left == '0;
     end
@@ -468,8 +471,10 @@ module rs_fold
         end
       end
       for (int b = 0; b < 2; b++) begin
-        if (engine_valid[b]) begin
-          pending[bus_pointer[b][1:0]][engine_entry[b]] <= 1'b0;
+        for (int e = 0; e < BUS_ENGINES; e++) begin
+          if (engine_valid[b][e]) begin
+            pending[bus_pointer[b][1:0]][engine_entry[b][e]] <= 1'b0;
+          end
         end
       end
     end
@@ -502,27 +507,21 @@ module rs_fold
     end
   end
 
-  // one fold engine for each bus
+  // fold engines of each bus, each driving its own lane of the bus
   for (genvar b = 0; b < 2; b++) begin : g_bus
-    logic       engine_out_valid;
-    logic [4:0] engine_out_set;
-    syndromes_t engine_out_value;
-
-    rs_fold_engine u_engine (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .in_valid    (engine_valid[b]),
-        .in_set      (targets[bus_pointer[b][1:0]][engine_entry[b]].set),
-        .in_exponent (targets[bus_pointer[b][1:0]][engine_entry[b]].exponent),
-        .in_bit      (targets[bus_pointer[b][1:0]][engine_entry[b]].bit_index),
-        .out_valid   (engine_out_valid),
-        .out_set     (engine_out_set),
-        .out_value   (engine_out_value)
-    );
-
-    assign fold_valid[b] = engine_out_valid;
-    assign fold_set[b] = engine_out_set;
-    assign fold_value[b] = engine_out_value;
+    for (genvar e = 0; e < BUS_ENGINES; e++) begin : g_engine
+      rs_fold_engine u_engine (
+          .clk         (clk),
+          .rst_n       (rst_n),
+          .in_valid    (engine_valid[b][e]),
+          .in_set      (targets[bus_pointer[b][1:0]][engine_entry[b][e]].set),
+          .in_exponent (targets[bus_pointer[b][1:0]][engine_entry[b][e]].exponent),
+          .in_bit      (targets[bus_pointer[b][1:0]][engine_entry[b][e]].bit_index),
+          .out_valid   (fold_valid[b][e]),
+          .out_set     (fold_set[b][e]),
+          .out_value   (fold_value[b][e])
+      );
+    end
   end
 
 endmodule

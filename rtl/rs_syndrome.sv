@@ -3,7 +3,9 @@ module rs_syndrome
   import rs_pkg::*;
   import efec_pkg::pos_t;
   import efec_tables_pkg::*;
-(
+#(
+    parameter int CHIEN_POSITIONS = 40
+) (
     input  logic                 clk,
     input  logic                 rst_n,
     input  logic                 scan_en,
@@ -29,6 +31,10 @@ module rs_syndrome
   localparam int FIX_WORD = LAST_DATA_WORD + 1;
   localparam int FIELD_START_WORD = LAST_DATA_WORD + 3;
   localparam logic [5:0] FIRST_START = first_start_codeword();
+
+  // above P = 160 the folds of a row's lists can all want one bus and outnumber its free cycles, so each
+  // bus gets a second fold engine there
+  localparam int BUS_ENGINES = (CHIEN_POSITIONS > 160) ? 2 : 1;
 
   function automatic symbol_t lane_of(logic [319:0] word, int lane);
     return word[319 - 10 * lane -: 10];
@@ -377,12 +383,14 @@ module rs_syndrome
   end
 
   // folds of inner corrections
-  logic [1:0]       fold_valid;
-  logic [1:0][4:0]  fold_set;
-  syndromes_t [1:0] fold_value;
-  logic [1:0]       hold;
+  logic [1:0][BUS_ENGINES-1:0]       fold_valid;
+  logic [1:0][BUS_ENGINES-1:0][4:0]  fold_set;
+  syndromes_t [1:0][BUS_ENGINES-1:0] fold_value;
+  logic [1:0]                        hold;
 
-  rs_fold u_fold (
+  rs_fold #(
+      .BUS_ENGINES (BUS_ENGINES)
+  ) u_fold (
       .clk         (clk),
       .rst_n       (rst_n),
       .list_valid  (list_valid),
@@ -403,12 +411,13 @@ module rs_syndrome
       .fold_value  (fold_value)
   );
 
-  // set write buses, one per bank of sets (even and odd set numbers)
-  logic [1:0]       bus_valid;
-  logic [1:0][4:0]  bus_set;
-  syndromes_t [1:0] bus_value;
-  logic [1:0]       close_on_bank;
-  logic [1:0]       parity_on_bank;
+  // set write buses, one per bank of sets (even and odd set numbers), with a lane for each fold engine.
+  // a closing or parity write takes lane 0 of a bus that carries no fold
+  logic [1:0][BUS_ENGINES-1:0]       bus_valid;
+  logic [1:0][BUS_ENGINES-1:0][4:0]  bus_set;
+  syndromes_t [1:0][BUS_ENGINES-1:0] bus_value;
+  logic [1:0]                        close_on_bank;
+  logic [1:0]                        parity_on_bank;
 
   always_comb begin
     close_grant = 1'b0;
@@ -420,17 +429,17 @@ module rs_syndrome
       bus_valid[b] = fold_valid[b];
       bus_set[b] = fold_set[b];
       bus_value[b] = fold_value[b];
-      if (!fold_valid[b]) begin
+      if (fold_valid[b] == '0) begin
         if (close_on_bank[b]) begin
           close_grant = 1'b1;
-          bus_valid[b] = 1'b1;
-          bus_set[b] = close_set;
-          bus_value[b] = close_value;
+          bus_valid[b][0] = 1'b1;
+          bus_set[b][0] = close_set;
+          bus_value[b][0] = close_value;
         end else if (parity_on_bank[b]) begin
           parity_grant = 1'b1;
-          bus_valid[b] = 1'b1;
-          bus_set[b] = parity_request_set;
-          bus_value[b] = parity_request_value;
+          bus_valid[b][0] = 1'b1;
+          bus_set[b][0] = parity_request_set;
+          bus_value[b][0] = parity_request_value;
         end
       end
     end
@@ -447,12 +456,26 @@ module rs_syndrome
   assign entering_set = frame_start ? word_block_set : set_add(word_block_set, 1);
 
   for (genvar s = 0; s < SET_COUNT; s++) begin : g_set
-    logic clear;
-    logic update;
-    logic set_clk;
+    logic                   clear;
+    logic [BUS_ENGINES-1:0] hit;
+    logic                   update;
+    logic                   set_clk;
+    syndromes_t             addend;
 
     assign clear = entering && (entering_set == 5'(s));
-    assign update = bus_valid[s % 2] && (bus_set[s % 2] == 5'(s));
+    for (genvar e = 0; e < BUS_ENGINES; e++) begin : g_lane
+      assign hit[e] = bus_valid[s % 2][e] && (bus_set[s % 2][e] == 5'(s));
+    end
+    assign update = hit != '0;
+
+    // the set's clock runs only on a hit, so a lane needs no mask unless the other lane hits too
+    if (BUS_ENGINES == 1) begin : g_one_lane
+      assign addend = bus_value[s % 2][0];
+    end else begin : g_two_lanes
+      assign addend = !hit[1] ? bus_value[s % 2][0]
+                    : !hit[0] ? bus_value[s % 2][1]
+                    : bus_value[s % 2][0] ^ bus_value[s % 2][1];
+    end
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -469,7 +492,7 @@ module rs_syndrome
       end else if (clear) begin
         value <= '0;
       end else begin
-        value <= value ^ bus_value[s % 2];
+        value <= value ^ addend;
       end
     end
 
@@ -565,12 +588,14 @@ module rs_syndrome
   assign start_mf = multiframe - 16'(start_back);
 
   // a write must never reach a valid set after its key equation has taken it
-  logic [1:0] late_write;
+  logic [1:0][BUS_ENGINES-1:0] late_write;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      late_write[b] = locked && bus_valid[b] && set_valid[bus_set[b][3:0]]
-                   && (!set_open[bus_set[b][3:0]] || (start_due && start_set == bus_set[b]));
+      for (int e = 0; e < BUS_ENGINES; e++) begin
+        late_write[b][e] = locked && bus_valid[b][e] && set_valid[bus_set[b][e][3:0]]
+                        && (!set_open[bus_set[b][e][3:0]] || (start_due && start_set == bus_set[b][e]));
+      end
     end
   end
 

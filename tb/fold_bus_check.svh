@@ -1,13 +1,18 @@
-module fold_bus_check (
-    input logic       clk,
-    input logic       rst_n,
-    input logic       close_request,
-    input logic [4:0] close_set,
-    input logic       close_grant,
-    input logic       parity_request,
-    input logic [4:0] parity_request_set,
-    input logic       parity_grant,
-    input logic [1:0] fold_valid
+module fold_bus_check #(
+    parameter int ENGINES = 1
+) (
+    input logic                         clk,
+    input logic                         rst_n,
+    input logic                         close_request,
+    input logic [4:0]                   close_set,
+    input logic                         close_grant,
+    input logic                         parity_request,
+    input logic [4:0]                   parity_request_set,
+    input logic                         parity_grant,
+    input logic [1:0][ENGINES-1:0]      fold_valid,
+    input logic [1:0][ENGINES-1:0]      bus_valid,
+    input logic [1:0][ENGINES-1:0][4:0] bus_set,
+    input logic [1:0][ENGINES-1:0][4:0] fold_set
 );
 
   logic [1:0] close_wants;
@@ -17,27 +22,43 @@ module fold_bus_check (
     assign close_wants[b] = close_request && close_set[0] == 1'(b);
     assign parity_wants[b] = parity_request && parity_request_set[0] == 1'(b);
 
-    // the hold stops the dispatch into the bus's fold engine, whose result reaches the bus four cycles
-    // later, so a fold already in the engine still takes the bus ahead of the write, which then waits
-    held_bus_takes_no_fold: assert property (
-        @(posedge clk) disable iff (!rst_n)
-        $past(close_wants[b] || parity_wants[b], 4) |-> !fold_valid[b])
-    else efec_tb.fail($sformatf("fold on set bus %0d dispatched while a closing or parity write held it", b));
+    // the hold stops the dispatch into every fold engine of the bus, whose results reach the bus four
+    // cycles later, so a fold already in an engine still takes the bus ahead of the write, which then waits
+    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+      held_bus_takes_no_fold: assert property (
+          @(posedge clk) disable iff (!rst_n)
+          $past(close_wants[b] || parity_wants[b], 4) |-> !fold_valid[b][e])
+      else efec_tb.fail($sformatf("fold on set bus %0d lane %0d dispatched while a closing or parity write held it",
+                                  b, e));
+
+      fold_on_own_bus: assert property (
+          @(posedge clk) disable iff (!rst_n)
+          fold_valid[b][e] |-> fold_set[b][e][0] == 1'(b))
+      else efec_tb.fail($sformatf("fold for set %0d on set bus %0d lane %0d", fold_set[b][e], b, e));
+
+      lane_carries_fold: assert property (
+          @(posedge clk) disable iff (!rst_n)
+          fold_valid[b][e] |-> bus_valid[b][e] && bus_set[b][e] == fold_set[b][e])
+      else efec_tb.fail($sformatf("fold of set bus %0d lane %0d lost on the bus", b, e));
+    end
 
     free_bus_takes_closing_write: assert property (
         @(posedge clk) disable iff (!rst_n)
-        close_wants[b] && !fold_valid[b] |-> close_grant)
+        close_wants[b] && fold_valid[b] == '0 |-> close_grant && bus_valid[b][0] && bus_set[b][0] == close_set)
     else efec_tb.fail($sformatf("closing write not granted on free set bus %0d", b));
 
     free_bus_takes_parity_write: assert property (
         @(posedge clk) disable iff (!rst_n)
-        parity_wants[b] && !close_wants[b] && !fold_valid[b] |-> parity_grant)
+        parity_wants[b] && !close_wants[b] && fold_valid[b] == '0
+        |-> parity_grant && bus_valid[b][0] && bus_set[b][0] == parity_request_set)
     else efec_tb.fail($sformatf("parity write not granted on free set bus %0d", b));
   end
 
 endmodule
 
-bind rs_syndrome fold_bus_check u_fold_bus_check (
+bind rs_syndrome fold_bus_check #(
+    .ENGINES (BUS_ENGINES)
+) u_fold_bus_check (
     .clk                (clk),
     .rst_n              (rst_n),
     .close_request      (close_request),
@@ -46,7 +67,10 @@ bind rs_syndrome fold_bus_check u_fold_bus_check (
     .parity_request     (parity_request),
     .parity_request_set (parity_request_set),
     .parity_grant       (parity_grant),
-    .fold_valid         (fold_valid)
+    .fold_valid         (fold_valid),
+    .bus_valid          (bus_valid),
+    .bus_set            (bus_set),
+    .fold_set           (fold_set)
 );
 
 module fold_answer_check (
