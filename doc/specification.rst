@@ -184,18 +184,24 @@ rs_decoder
    equation too soon. A list occupies one of four slots from the cycle it is taken until its last fold
    has left, and the next list is taken as soon as the previous one has entered the pipeline, so a list of
    n corrections holds the intake for 1 + ceil(n/2) cycles (five for eight). Lists are answered in the
-   order they were taken, ceil(n/2) + 10 cycles after they were taken. Each of the two set buses, one for
-   even and one for odd sets, has its own fold engine, which computes the syndrome contribution of one
-   correction a cycle. A bus takes the accepted corrections for its sets from the oldest slot that still
-   has any. A closing or parity write that wants a bus stops the dispatch of folds to that bus. The fold
-   engine's result reaches the bus four cycles after dispatch, and a fold already in the engine takes the
-   bus ahead of the write, which waits for the first free cycle. A closing write goes ahead of a parity
-   write.
+   order they were taken, ceil(n/2) + 10 cycles after they were taken.
 
-   At P = 320 a row of 16 lists with eight corrections each needs 80 cycles of intake and about 64
-   folds on each bus, within the row's 102 cycles. Corrections of one list go to the sets of its outer
-   codewords, which alternate between the buses. A load whose corrections all fall into sets of one
-   parity gets only that bus, one fold a cycle.
+   There are two set buses, one for even and one for odd sets. Each bus has one fold engine for P up to
+   160 and two for larger P, and each engine drives its own lane of the bus. A fold engine computes the
+   syndrome contribution of one correction a cycle. A bus takes the accepted corrections for its sets
+   from the oldest slot that still has any, the lowest waiting ones first and one for each engine, so n
+   corrections of a list hold a bus for n cycles with one engine and for ceil(n/2) cycles with two. A set
+   adds the values of all lanes that address it in the same cycle. A closing or parity write that wants a
+   bus stops the dispatch to all engines of that bus. An engine's result reaches the bus four cycles after
+   dispatch, and folds already in the engines take the bus ahead of the write, which goes on lane 0 in the
+   first cycle with no fold on that bus. A closing write goes ahead of a parity write.
+
+   Corrections of one list go to the sets of its outer codewords, which alternate between the buses, but
+   a load can send all the corrections of a row to one bus, for example when each of them lies in a data
+   lane of an even outer codeword. A load of P/320 of the inner codewords with eight corrections each then
+   gives that bus 0.4P folds a row. One engine keeps up with this up to about P = 200, where the folds
+   fill the bus's cycles that the closing and parity writes leave free. At P = 320 a row of 16 such lists
+   needs 80 cycles of intake and 64 cycles of its bus's two engines, within the row's 102 cycles.
 
    ``rs_key_equation`` runs inversionless Berlekamp-Massey, one iteration a cycle for 16 cycles, and then
    forms the evaluator Omega = S Lambda mod x^16 in eight more cycles on the same multipliers, while the
@@ -360,13 +366,14 @@ rule and is derived in :doc:`codes` (Decode timeline).
 
 ``rs_fold`` refuses an inner list (``fold_accept`` low) if any outer codeword that it touches starts its key
 equation less than ``FOLD_MARGIN`` = 64 cycles after the decode step of the position that touches it.
-While the flywheel is unlocked every list is accepted. On one bus the margin covers the rest of the decode
-and the answer (4 cycles), the folds of the three older slots (24) and of the list itself (8), bus holds
-for closing and parity writes (up to 20) and the fold engine (4), and 4 cycles are kept in reserve. The
-outer decoder itself never overloads, because the key equation takes a codeword every 32 cycles and
-codewords complete at the same mean rate, so the outer overload counter (7) stays at zero. A list is
-released only if every root lies within the 976 positions and their number equals the locator's degree.
-Otherwise the codeword is uncorrectable.
+While the flywheel is unlocked every list is accepted. On a bus with one fold engine the margin covers the
+rest of the decode and the answer (4 cycles), the folds of the three older slots (24) and of the list
+itself (8), bus holds for closing and parity writes (up to 20) and the fold engine (4), and 4 cycles are
+kept in reserve. Two engines on a bus need half the cycles for the folds. The outer decoder itself never
+overloads, because the key equation takes a codeword every 32 cycles and codewords complete at the same
+mean rate, so the outer overload counter (7) stays at zero. A list is released only if every root lies
+within the 976 positions and their number equals the locator's degree. Otherwise the codeword is
+uncorrectable.
 
 Inner and outer budgets together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -889,9 +896,10 @@ Sizing parameter
 ``CHIEN_POSITIONS`` (P) sets the number of positions that the inner Chien bank evaluates a cycle and is the
 only sizing parameter. A row needs 16 x 2040 = 32,640 Chien positions in 102 cycles, so P = 320 corrects
 every inner codeword and a smaller P corrects P/320 of them at full rate. The bank works in groups of
-gcd(2040, P) positions, and values with a larger common divisor need fewer scaling constants. The path of
-the lists to the outer fold does not depend on P and takes a list of eight corrections every five cycles,
-so it carries the 16 lists a row of P = 320.
+gcd(2040, P) positions, and values with a larger common divisor need fewer scaling constants. The outer
+fold takes a list of eight corrections every five cycles at every P, and the number of its fold engines
+follows P (section Units and pipeline), so the path of the lists to the outer fold carries the 16 lists a
+row of P = 320 wherever their corrections fall.
 
 P is set by trial synthesis to the value that comes nearest the planned 115,000 placed cells within 96 to
 320. It goes below 96 only if P = 96 still gives more than about 150,000 synthesized cells, which this
@@ -930,6 +938,10 @@ Changes since the freeze:
 * the core side's read data for the ring has no reset. The core reset swept across a ring read in the
   testbench runs ``registers`` and ``otu2`` failed without it (a read answered OK with data that the
   register never held).
+* above P = 160 each set bus of the outer fold has a second fold engine on a lane of its own. With the
+  block built at P = 320 and eight bit errors in every inner codeword, each in a data lane of an even
+  outer codeword, the testbench failed without it (counter 6 at 76 instead of zero). The block built at
+  P = 40 is unchanged, and its synthesized netlist is proved equal to the one before.
 
 
 Verification
