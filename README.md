@@ -68,9 +68,8 @@ Open (`signoff/pending` is empty):
   inverted at the address capture (104); the outer syndrome unit's `parity_on_bank[1]` stuck at 0 in the
   fold's hold (108); and bit 56 of the Chien search's current value inverted (110). No test was added for
   them in this round;
-- the fold's second engine and slots are built at every P, about 7,000 cells at P = 40, where one engine
-  would serve; eight corrections in every inner codeword at P = 320 that all fall into sets of one parity
-  get one fold a cycle and cannot be kept up with (specification, Outer decoder);
+- the fold's four slots and an engine on each set bus (two on each above P = 160) are built at every P,
+  about 7,000 cells at P = 40, where a single engine would serve;
 - the outer records' lifetimes are exact to the cycle, and a record that expired early would show only as
   a missed correction, which `outer` checks at the longest-lived record alone;
 - the run `burst` with the block built at P = 320 fails on counter 8 (265 log entries dropped against 0),
