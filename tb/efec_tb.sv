@@ -192,6 +192,17 @@ module efec_tb;
   int load_beyond_every = 0;
   int load_beyond_weight = 9;
 
+  // Load shapes by row range, with the random load above outside them. A one-parity codeword has its errors
+  // in lanes of even outer codewords alone, so that all its corrections go to one set bus of the outer fold.
+  typedef enum int {
+    LOAD_RANDOM,
+    LOAD_CLUSTERED,
+    LOAD_ONE_PARITY
+  } load_shape_t;
+  int shape_from[$];
+  int shape_to[$];
+  load_shape_t shape_kind[$];
+
   // Overload rows: every inner codeword of rows in [overload_from, overload_to) gets errors in its parity
   // zone alone, which the re-encoder rewrites, so the output stays exact whatever the decoder discards.
   // Whether each codeword was corrected or discarded is taken from the log and checked against its errors.
@@ -500,6 +511,54 @@ module efec_tb;
         add_error(row, INNER_ZONE + 90 * k + 89 - d);
   endfunction
 
+  // row bit of transmitted bit i of inner codeword k
+  function automatic int inner_bit(input int k, input int i);
+    return (i < INNER_INFO) ? INNER_INFO * k + i : INNER_ZONE + 90 * k + i - INNER_INFO;
+  endfunction
+
+  // seven bits of one group of 40 and the last bit of codeword k
+  function automatic void add_clustered_errors(input int row, input int k);
+    int group;
+    int old_size;
+    int added;
+    group = $urandom_range(INNER_LENGTH / 40 - 1, 0);
+    add_error(row, inner_bit(k, INNER_LENGTH - 1));
+    added = 0;
+    while (added < INNER_T - 1) begin
+      old_size = line_errors[row % 8].size();
+      add_error(row, inner_bit(k, 40 * group + $urandom_range(39, 0)));
+      if (line_errors[row % 8].size() > old_size)
+        added++;
+    end
+  endfunction
+
+  // eight lanes of even outer codewords among the first 90 of codeword k, one bit each
+  function automatic void add_one_parity_errors(input int row, input int k);
+    int lanes[$];
+    int codeword;
+    int position;
+    int share;
+    for (int lane = INNER_INFO / 10 * k; lane < INNER_INFO / 10 * k + 90; lane++)
+      if (line_code.outer_codeword_of(row, lane, codeword, position) && floor_mod(codeword, 2) == 0)
+        lanes.push_back(lane);
+    share = lanes.size() / INNER_T;
+    for (int i = 0; i < INNER_T; i++)
+      add_error(row, 10 * lanes[share * i + $urandom_range(share - 1, 0)] + $urandom_range(9, 0));
+  endfunction
+
+  function automatic load_shape_t load_shape(input int row);
+    foreach (shape_kind[i])
+      if (row >= shape_from[i] && row < shape_to[i])
+        return shape_kind[i];
+    return LOAD_RANDOM;
+  endfunction
+
+  function automatic void add_load_shape(input int from, input int to, input load_shape_t kind);
+    shape_from.push_back(from);
+    shape_to.push_back(to);
+    shape_kind.push_back(kind);
+  endfunction
+
   function automatic void plan_errors(input int row);
     longint order;
     longint correcting;
@@ -509,10 +568,15 @@ module efec_tb;
         order = longint'(row - load_from) * INNER_CODEWORDS + k;
         correcting = (order + 1) * load_numerator / load_denominator;
         if (correcting != order * load_numerator / load_denominator) begin
-          if (load_beyond_every > 0 && floor_mod(correcting, load_beyond_every) == load_beyond_every / 2)
-            add_spread_errors(row, k, load_beyond_weight);
-          else
-            add_inner_errors(row, k, $urandom_range(load_max, load_min));
+          case (load_shape(row))
+            LOAD_CLUSTERED: add_clustered_errors(row, k);
+            LOAD_ONE_PARITY: add_one_parity_errors(row, k);
+            default:
+              if (load_beyond_every > 0 && floor_mod(correcting, load_beyond_every) == load_beyond_every / 2)
+                add_spread_errors(row, k, load_beyond_weight);
+              else
+                add_inner_errors(row, k, $urandom_range(load_max, load_min));
+          endcase
         end
       end
     end
@@ -1072,13 +1136,14 @@ module efec_tb;
     overload_key.delete();
   endtask
 
-  task automatic test_workload(input bit otu3, input int multiframes);
+  task automatic test_workload(input bit otu3, input int multiframes, input int clustered_rows);
     logic [15:0] value;
     bit error;
     int round_trip;
     clear_expectations();
     load_from = FIRST_ERROR_ROW;
-    load_to = FIRST_ERROR_ROW + multiframes * MF_ROWS;
+    load_to = FIRST_ERROR_ROW + multiframes * MF_ROWS + clustered_rows;
+    add_load_shape(load_to - clustered_rows, load_to, LOAD_CLUSTERED);
     load_numerator = CHIEN_POSITIONS;
     load_beyond_every = 16;
     window_from = row_word(load_from);
@@ -1880,7 +1945,18 @@ module efec_tb;
     scan_clock_on = 1'b0;
   endtask
 
-  // load at the specified limit: P/320 of the inner codewords, 1 to 8 errors each and then exactly 8
+  // one shape of load from two rows ahead of the line, checked after it
+  task automatic shaped_load(input load_shape_t kind, input int rows, input string where);
+    load_from = stream_row + 2;
+    load_to = load_from + rows;
+    add_load_shape(load_from, load_to, kind);
+    wait_row(load_to + 1);
+    drain();
+    check_counters(where);
+  endtask
+
+  // load at the specified limit: P/320 of the inner codewords, 1 to 8 errors each and then exactly 8,
+  // then clustered and one-parity loads
   task automatic test_capacity();
     int exact_from;
     clear_expectations();
@@ -1898,6 +1974,9 @@ module efec_tb;
     check_counters("capacity");
     if (expected_counter[INNER_ONES] + expected_counter[INNER_ZEROS] == 0)
       fail("capacity: bench put no inner errors on the line");
+
+    shaped_load(LOAD_CLUSTERED, MF_ROWS, "clustered load");
+    shaped_load(LOAD_ONE_PARITY, 8, "one-parity load");
   endtask
 
   // a random nonzero error value on a lane
@@ -2105,9 +2184,9 @@ module efec_tb;
     $display("BENCH test %s, rx3_clk %0.4f ns, CHIEN_POSITIONS %0d", test, rx3_period, CHIEN_POSITIONS);
     known = 1'b1;
     case (test)
-      "workload": test_workload(1'b1, 2);
+      "workload": test_workload(1'b1, 2, MF_ROWS);
       "otu2": begin
-        test_workload(1'b0, 1);
+        test_workload(1'b0, 1, 0);
         test_reset_read(1'b0);
       end
       "uncorrectable": test_uncorrectable();

@@ -18,6 +18,7 @@ package efec_tb_pkg;
   localparam int INNER_CODEWORDS = 16;
   localparam int INNER_INFO = 1950;
   localparam int INNER_PARITY = 88;
+  localparam int INNER_LENGTH = 2040;
   localparam int INNER_T = 8;
 
   // outer code
