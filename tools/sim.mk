@@ -73,9 +73,9 @@ $(BENCH_TESTS:%=bench-internal-%): bench-internal-%:
 	@! grep -m5 'BENCH FAIL' $(BENCH_OUT)/$*.log || (echo "bench-internal $*: BENCH FAIL"; false)
 	@echo "bench-internal $*: pass"
 
-# the capacity run with the block and the testbench built at both ends of the specified range of P,
-# where a load of P/320 of the inner codewords must be corrected in full
-BENCH_POSITIONS := 96 320
+# the capacity run with the block and the testbench built at the block's own P of 40 and at both ends of the
+# specified range of P, where a load of P/320 of the inner codewords must be corrected in full
+BENCH_POSITIONS := 40 96 320
 .PHONY: bench-positions $(BENCH_POSITIONS:%=bench-positions-%)
 bench-positions: $(BENCH_POSITIONS:%=bench-positions-%)
 # the block is built from a copy of efec.sv whose default P is changed, since sign-off's bench keeps to a
