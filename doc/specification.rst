@@ -953,13 +953,17 @@ output word and register against its own expectations or against vectors written
        analyzer, and that the generated package and vectors are current
      - ``make model-test``
    * - testbench runs
-     - ``workload`` (``FIGURE words_per_cycle``, activity for power), ``otu2``, ``uncorrectable`` (with
-       a multiframe of stale outer parity), ``burst``, ``lock``, ``slip``, ``registers``, ``log``,
-       ``injector``, ``resets`` (with 32 core timeouts counted), ``vectors``, ``outer`` (codewords corrected
-       by the outer code alone, then eight multiframes of clean line). ``registers`` and ``otu2`` end with
-       a core reset swept across a ring read in steps of 10 ns. ``capacity`` puts P/320 of the inner
-       codewords in error
-     - sign-off ``bench``, in Verilator; ``capacity`` with the block built at P = 96 and P = 320 (target
+     - ``workload`` (``FIGURE words_per_cycle``, activity for power, ending with a multiframe of clustered
+       load), ``otu2``, ``uncorrectable`` (with a multiframe of stale outer parity), ``burst``, ``lock``,
+       ``slip``, ``registers``, ``log``, ``injector``, ``resets`` (with 32 core timeouts counted),
+       ``vectors``, ``outer`` (codewords corrected by the outer code alone, then eight multiframes of clean
+       line). ``registers`` and ``otu2`` end with a core reset swept across a ring read in steps of 10 ns.
+       ``capacity`` puts P/320 of the inner codewords in error, with random errors, then with clustered
+       load and then with one-parity load. A clustered codeword has seven errors in one group of 40
+       transmitted bits and one on its last bit. A one-parity codeword has eight errors in its first 900
+       bits, each in a lane of an even outer codeword, so that its corrections all go to one set bus of the
+       outer fold
+     - sign-off ``bench``, in Verilator; ``capacity`` with the block built at P = 40, 96 and 320 (target
        ``bench-positions`` of ``tools/sim.mk``)
    * - unit tests
      - outer decoder against its vectors, re-encoder and injector against the model, ring node and
