@@ -40,7 +40,7 @@ module bch_chien
   endfunction
 
   function automatic int segment_size(input int group_size);
-    for (int size = 40; size > 1; size--) begin
+    for (int size = 8; size > 1; size--) begin
       if (group_size % size == 0) begin
         return size;
       end
@@ -52,12 +52,12 @@ module bch_chien
   localparam int GROUP = greatest_divisor(CODEWORD_BITS, POSITIONS);
   localparam int GROUPS = POSITIONS / GROUP;
   localparam int CODEWORD_GROUPS = CODEWORD_BITS / GROUP;
-  // root extraction segments lie inside one group and hold at most 40 positions
+  // root compaction segments lie inside one group and hold at most 8 positions
   localparam int SEGMENT = segment_size(GROUP);
   localparam int SEGMENTS = POSITIONS / SEGMENT;
-  localparam int CANDIDATES = 2 * SEGMENTS;
-  localparam int SCAN_CYCLES = (CODEWORD_GROUPS + GROUPS - 1) / GROUPS + 4;
-  localparam int SEGMENT_BITS = $clog2(SEGMENT);
+  localparam int OFFSET_BITS = SEGMENT > 1 ? $clog2(SEGMENT) : 1;
+  localparam int INDEX_BITS = $clog2(CODEWORD_BITS / SEGMENT);
+  localparam int SCAN_CYCLES = (CODEWORD_GROUPS + GROUPS - 1) / GROUPS + 5;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   typedef struct packed {
@@ -218,8 +218,8 @@ module bch_chien
 
   assign advance = bank_enable && (a_valid || b_valid || head_scan);
 
-  // A pass ends once its list holds as many roots as the locator's degree. The count is registered
-  // two cycles after the evaluation, so the locator in the bank is cut only if it is still the same one.
+  // A pass ends once its list holds as many roots as the locator's degree. The count of an evaluation
+  // is known two cycles after it, so the locator in the bank is cut only if it is still the same one.
   assign cut_bank = cut && low_generation == a_generation && a_valid && !a_end;
   assign queue_pop = (advance && (load_a || load_b)) || direct_take;
 
@@ -338,44 +338,56 @@ module bch_chien
   end
 
   // root registers
-  // A second root register takes the bank's output while the first is still being emptied, so the
-  // bank's enable comes from a register and not from the end of the root extraction.
+  // A second root register takes the bank's output while the list intake holds the pipeline, so the
+  // bank's enable comes from a register and not from the intake.
 
   typedef struct packed {
-    logic [POSITIONS-1:0] found;
-    logic                 low_valid;
-    logic                 low_end;
-    logic                 low_generation;
-    logic [7:0]           low_groups;
-    logic [10:0]          low_base;
-    logic [TAG_BITS-11:0] low_tag;
-    logic [3:0]           low_degree;
-    logic                 high_valid;
-    logic [7:0]           high_start;
+    logic [POSITIONS-1:0]  found;
+    logic                  low_valid;
+    logic                  low_end;
+    logic                  low_generation;
+    logic [7:0]            low_groups;
+    logic [INDEX_BITS-1:0] low_segment;
+    logic [TAG_BITS-11:0]  low_tag;
+    logic [3:0]            low_degree;
+    logic                  high_valid;
+    logic [7:0]            high_start;
   } flags_t;
+
+  typedef struct packed {
+    logic [SEGMENTS-1:0][3:0]                         count;
+    logic [SEGMENTS-1:0][3:0]                         base;
+    logic [SEGMENTS-1:0][SEGMENT-1:0][OFFSET_BITS-1:0] offset;
+    logic [SEGMENTS-1:0]                              low;
+    logic [3:0]                                       low_total;
+    logic [3:0]                                       high_total;
+    logic                                             low_valid;
+    logic                                             low_end;
+    logic                                             low_generation;
+    logic [INDEX_BITS-1:0]                            low_segment;
+    logic [TAG_BITS-11:0]                             low_tag;
+    logic [3:0]                                       low_degree;
+    logic                                             high_valid;
+    logic [7:0]                                       high_start;
+  } roots_t;
 
   flags_t               evaluated;
   flags_t               current;
   flags_t               waiting;
   logic                 waiting_valid;
-  logic [POSITIONS-1:0] found;
+  roots_t               compacted;
+  roots_t               extracted;
   logic                 low_valid;
   logic                 low_end;
   logic                 emitted;
   logic                 emitted_generation;
   logic                 stale;
-  logic [7:0]           low_groups;
-  logic [10:0]          low_base;
   logic [TAG_BITS-11:0] low_tag;
   logic [3:0]           low_degree;
   logic                 high_valid;
-  logic [7:0]           high_start;
-  logic [POSITIONS-1:0] taken;
-  logic                 more;
-  logic                 final_step;
+  logic                 switch_owner;
   logic                 result_hold;
   logic                 commit;
-  logic                 current_done;
 
   always_comb begin
     evaluated.found = roots & {POSITIONS{advance}};
@@ -383,138 +395,157 @@ module bch_chien
     evaluated.low_end = a_end;
     evaluated.low_generation = a_generation;
     evaluated.low_groups = split;
-    evaluated.low_base = 11'((CODEWORD_GROUPS - int'(a_left)) * GROUP);
+    evaluated.low_segment = INDEX_BITS'((CODEWORD_GROUPS - int'(a_left)) * (GROUP / SEGMENT));
     evaluated.low_tag = a_tag;
     evaluated.low_degree = a_degree;
     evaluated.high_valid = b_valid && advance;
     evaluated.high_start = b_start;
   end
 
-  assign current_done = commit && !more;
-
+  // the whole pipeline behind the bank holds while a finished list waits for the intake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
       waiting <= '0;
       waiting_valid <= 1'b0;
-    end else if (current_done) begin
+      extracted <= '0;
+    end else if (commit) begin
       current <= waiting_valid ? waiting : evaluated;
       waiting_valid <= 1'b0;
-    end else begin
-      if (commit) begin
-        current.found <= current.found & ~taken;
-      end
-      if (advance) begin
-        waiting <= evaluated;
-        waiting_valid <= 1'b1;
-      end
+      extracted <= compacted;
+    end else if (advance) begin
+      waiting <= evaluated;
+      waiting_valid <= 1'b1;
     end
   end
 
-  assign found = current.found;
-  assign low_valid = current.low_valid;
-  assign low_end = current.low_end;
-  assign low_generation = current.low_generation;
-  assign low_groups = current.low_groups;
-  assign low_base = current.low_base;
-  assign low_tag = current.low_tag;
-  assign low_degree = current.low_degree;
-  assign high_valid = current.high_valid;
-  assign high_start = current.high_start;
+  // root compaction
+  // The root of rank r within its segment takes slot r, and each segment gets the number of roots in the
+  // owner's earlier segments, so that every root of an evaluation is extracted in one cycle. These numbers
+  // are counted directly within blocks of up to five segments and summed across the blocks.
 
-  // root extraction
-  // Each segment gives up its lowest and highest root a cycle; a third one holds the bank.
-
-  logic [CANDIDATES-1:0]       candidate_valid;
-  logic [CANDIDATES-1:0]       candidate_low;
-  logic [CANDIDATES-1:0][10:0] candidate_position;
+  localparam int BLOCK = 5;
+  localparam int BLOCKS = (SEGMENTS + BLOCK - 1) / BLOCK;
 
   always_comb begin
-    taken = '0;
-    more = 1'b0;
+    logic [SEGMENTS-1:0][SEGMENT-1:0] bits;
+    logic [9:0]                       low_sum;
+    logic [9:0]                       high_sum;
+    bits = current.found;
     for (int s = 0; s < SEGMENTS; s++) begin
-      logic [SEGMENT-1:0] bits;
-      logic [SEGMENT-1:0] ends;
-      logic [SEGMENT_BITS-1:0] first;
-      logic [SEGMENT_BITS-1:0] last;
-      bits = found[s * SEGMENT +: SEGMENT];
-      first = '0;
-      last = '0;
-      for (int i = SEGMENT - 1; i >= 0; i--) begin
-        if (bits[i]) begin
-          first = SEGMENT_BITS'(i);
+      logic [3:0] below;
+      compacted.low[s] = GROUPS == 1 || 8'((s * SEGMENT) / GROUP) < current.low_groups;
+      compacted.count[s] = 4'($countones(bits[s]));
+      compacted.offset[s] = '0;
+      for (int q = 0; q < SEGMENT; q++) begin
+        below = 4'($countones(bits[s] & SEGMENT'((1 << q) - 1)));
+        for (int r = 0; r <= q; r++) begin
+          if (bits[s][q] && below == 4'(r)) begin
+            compacted.offset[s][r] = compacted.offset[s][r] | OFFSET_BITS'(q);
+          end
         end
-      end
-      for (int i = 0; i < SEGMENT; i++) begin
-        if (bits[i]) begin
-          last = SEGMENT_BITS'(i);
-        end
-      end
-      ends = '0;
-      ends[first] = |bits;
-      ends[last] = |bits;
-      taken[s * SEGMENT +: SEGMENT] = ends;
-      more = more || (bits & ~ends) != '0;
-      candidate_valid[2 * s] = |bits;
-      candidate_valid[2 * s + 1] = |bits && first != last;
-      candidate_low[2 * s] = 8'((s * SEGMENT) / GROUP) < low_groups;
-      candidate_low[2 * s + 1] = candidate_low[2 * s];
-      if (candidate_low[2 * s]) begin
-        candidate_position[2 * s] = low_base + 11'(s * SEGMENT) + 11'(first);
-        candidate_position[2 * s + 1] = low_base + 11'(s * SEGMENT) + 11'(last);
-      end else begin
-        candidate_position[2 * s] = 11'(s * SEGMENT) + 11'(first) - 11'(high_start * GROUP);
-        candidate_position[2 * s + 1] = 11'(s * SEGMENT) + 11'(last) - 11'(high_start * GROUP);
       end
     end
+
+    // roots of the owner's earlier segments
+    low_sum = '0;
+    high_sum = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      logic [BLOCK-1:0][SEGMENT-1:0] low_bits;
+      logic [BLOCK-1:0][SEGMENT-1:0] high_bits;
+      low_bits = '0;
+      high_bits = '0;
+      for (int k = 0; k < BLOCK && b * BLOCK + k < SEGMENTS; k++) begin
+        logic [BLOCK-1:0][SEGMENT-1:0] earlier_bits;
+        logic [9:0]                    earlier;
+        earlier_bits = compacted.low[b * BLOCK + k] ? low_bits : high_bits;
+        earlier = (compacted.low[b * BLOCK + k] ? low_sum : high_sum) + 10'($countones(earlier_bits));
+        compacted.base[b * BLOCK + k] = earlier > 10'd8 ? 4'd8 : earlier[3:0];
+        if (compacted.low[b * BLOCK + k]) begin
+          low_bits[k] = bits[b * BLOCK + k];
+        end else begin
+          high_bits[k] = bits[b * BLOCK + k];
+        end
+      end
+      low_sum = low_sum + 10'($countones(low_bits));
+      high_sum = high_sum + 10'($countones(high_bits));
+    end
+    compacted.low_total = low_sum > 10'd8 ? 4'd9 : low_sum[3:0];
+    compacted.high_total = high_sum > 10'd8 ? 4'd9 : high_sum[3:0];
+    compacted.low_valid = current.low_valid;
+    compacted.low_end = current.low_end;
+    compacted.low_generation = current.low_generation;
+    compacted.low_segment = current.low_segment;
+    compacted.low_tag = current.low_tag;
+    compacted.low_degree = current.low_degree;
+    compacted.high_valid = current.high_valid;
+    compacted.high_start = current.high_start;
   end
 
+  assign low_valid = extracted.low_valid;
+  assign low_end = extracted.low_end;
+  assign low_generation = extracted.low_generation;
+  assign low_tag = extracted.low_tag;
+  assign low_degree = extracted.low_degree;
+  assign high_valid = extracted.high_valid;
+
   // lists of the two owners
+  // Slot r of a segment goes to the owner's count plus the segment's base plus r. A count above 8 is
+  // kept as 9, which no degree matches.
 
   logic [3:0]       low_count;
   logic [7:0][10:0] low_positions;
-  logic [3:0]       high_count;
-  logic [7:0][10:0] high_positions;
   logic [3:0]       low_count_next;
   logic [7:0][10:0] low_positions_next;
   logic [3:0]       high_count_next;
   logic [7:0][10:0] high_positions_next;
 
   always_comb begin
-    int low_rank;
-    int high_rank;
-    low_rank = int'(low_count);
-    high_rank = int'(high_count);
-    low_positions_next = low_positions;
-    high_positions_next = high_positions;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      if (candidate_valid[c] && candidate_low[c]) begin
-        if (low_rank < 8) begin
-          low_positions_next[low_rank] = candidate_position[c];
-        end
-        if (low_rank < 9) begin
-          low_rank = low_rank + 1;
-        end
+    logic [7:0]       low_hit;
+    logic [7:0][10:0] low_entry;
+    logic [4:0]       low_sum;
+    low_hit = '0;
+    low_entry = '0;
+    high_positions_next = '0;
+    for (int s = 0; s < SEGMENTS; s++) begin
+      logic [10:0] index;
+      logic [4:0]  first;
+      if (extracted.low[s]) begin
+        index = 11'(extracted.low_segment) + 11'(s);
+        first = 5'(low_count) + 5'(extracted.base[s]);
+      end else begin
+        index = 11'(s) - 11'(extracted.high_start * (GROUP / SEGMENT));
+        first = 5'(extracted.base[s]);
       end
-      if (candidate_valid[c] && !candidate_low[c]) begin
-        if (high_rank < 8) begin
-          high_positions_next[high_rank] = candidate_position[c];
-        end
-        if (high_rank < 9) begin
-          high_rank = high_rank + 1;
+      for (int r = 0; r < SEGMENT; r++) begin
+        logic [10:0] position;
+        position = index * 11'(SEGMENT) + 11'(extracted.offset[s][r]);
+        for (int j = r; j < 8; j++) begin
+          if (4'(r) < extracted.count[s] && first == 5'(j - r)) begin
+            if (extracted.low[s]) begin
+              low_hit[j] = 1'b1;
+              low_entry[j] = low_entry[j] | position;
+            end else begin
+              high_positions_next[j] = high_positions_next[j] | position;
+            end
+          end
         end
       end
     end
-    low_count_next = 4'(low_rank);
-    high_count_next = 4'(high_rank);
+    for (int j = 0; j < 8; j++) begin
+      low_positions_next[j] = low_hit[j] ? low_entry[j] : low_positions[j];
+    end
+    low_sum = 5'(low_count) + 5'(extracted.low_total);
+    low_count_next = low_sum > 5'd8 ? 4'd9 : low_sum[3:0];
+    high_count_next = extracted.high_total;
   end
 
   // result register
 
-  assign final_step = !more;
   assign stale = emitted && emitted_generation == low_generation;
-  assign cut = low_valid && !low_end && !stale && low_degree != 4'd0 && low_count == low_degree;
-  assign list_done = low_valid && !stale && ((final_step && low_end) || cut);
+  assign cut = low_valid && !low_end && !stale && low_degree != 4'd0 && low_count_next == low_degree;
+  assign list_done = low_valid && !stale && (low_end || cut);
+  assign switch_owner = !low_valid || low_end || cut;
   assign result_hold = list_done && result_valid && !result_ready;
   assign commit = !result_hold;
   assign bank_enable = !waiting_valid;
@@ -523,25 +554,21 @@ module bch_chien
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_count <= '0;
-      high_count <= '0;
     end else if (commit) begin
-      if ((final_step && (!low_valid || low_end)) || cut) begin
+      if (switch_owner) begin
         low_count <= high_valid ? high_count_next : 4'd0;
-        high_count <= '0;
       end else begin
         low_count <= low_count_next;
-        high_count <= high_count_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      if ((final_step && (!low_valid || low_end)) || cut) begin
+      if (switch_owner) begin
         low_positions <= high_positions_next;
       end else begin
         low_positions <= low_positions_next;
-        high_positions <= high_positions_next;
       end
     end
   end
@@ -554,7 +581,7 @@ module bch_chien
     end else if (commit && cut) begin
       emitted <= 1'b1;
       emitted_generation <= low_generation;
-    end else if (commit && final_step && low_valid && low_generation != emitted_generation) begin
+    end else if (commit && low_valid && low_generation != emitted_generation) begin
       emitted <= 1'b0;
     end
   end
