@@ -1,7 +1,9 @@
 """Inner decoder vectors from the reference model.
 
 Arguments: output folder, rows, bank width P (the rows then need correction in P/320 of their codewords,
-spread evenly) or -1 for a heavy mix with uncorrectable codewords, seed.
+spread evenly) or -1 for a heavy mix with uncorrectable codewords, seed, and the placement of the errors
+in a codeword that needs correction: random (default) or grouped, which gives every such codeword eight
+errors, seven within one group of 40 transmitted bits and one on its last bit.
 
 key.hex     {positions j 8 x 11, count 4, status 4, syndromes S15..S1 8 x 11} a codeword
 rows.hex    one 320-bit line word a line, rx_data order
@@ -106,7 +108,14 @@ def row_weights(rng, corrected):
     return weights
 
 
-def write_rows(words_path, expect_path, rng, rows, bank):
+def error_positions(rng, weight, placement):
+    if placement == "grouped" and weight > 0:
+        group = rng.randrange(LENGTH // 40 - 1)
+        return rng.sample(range(40 * group, 40 * group + 40), 7) + [LENGTH - 1]
+    return rng.sample(range(LENGTH), weight)
+
+
+def write_rows(words_path, expect_path, rng, rows, bank, placement):
     words = []
     outcomes = []
     for row in range(rows):
@@ -118,7 +127,7 @@ def write_rows(words_path, expect_path, rng, rows, bank):
         weights = row_weights(rng, corrected)
         for codeword in range(16):
             weight = weights[codeword]
-            positions = rng.sample(range(LENGTH), weight)
+            positions = error_positions(rng, weight, placement)
             for position in positions:
                 row_value ^= line.bit_mask(row_bit(codeword, position))
             status, found = expected(positions)
@@ -144,13 +153,16 @@ def main():
     rows = int(sys.argv[2]) if len(sys.argv) > 2 else 20
     bank = int(sys.argv[3]) if len(sys.argv) > 3 else -1
     seed = int(sys.argv[4]) if len(sys.argv) > 4 else 2040
+    placement = sys.argv[5] if len(sys.argv) > 5 else "random"
+    if placement not in ("random", "grouped"):
+        sys.exit("unknown placement " + placement)
     os.makedirs(out, exist_ok=True)
     rng = random.Random(seed)
     cases, statuses = write_key(os.path.join(out, "key.hex"), rng, 260)
-    write_rows(os.path.join(out, "rows.hex"), os.path.join(out, "expect.hex"), rng, rows, bank)
-    print("inner vectors in %s: %d key cases (clean %d, corrected %d, uncorrectable %d), %d rows, %s"
+    write_rows(os.path.join(out, "rows.hex"), os.path.join(out, "expect.hex"), rng, rows, bank, placement)
+    print("inner vectors in %s: %d key cases (clean %d, corrected %d, uncorrectable %d), %d rows, %s, %s errors"
           % (out, cases, statuses[0], statuses[1], statuses[2], rows,
-             "heavy load" if bank < 0 else "load of a %d-position bank" % bank))
+             "heavy load" if bank < 0 else "load of a %d-position bank" % bank, placement))
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ mkdir -p "$out"
 python3 "$root/tests/unit/inner/inner_vectors.py" "$out/heavy" 20 -1
 for p in $positions; do
     python3 "$root/tests/unit/inner/inner_vectors.py" "$out/load$p" 20 "$p"
+    python3 "$root/tests/unit/inner/inner_vectors.py" "$out/grouped$p" 20 "$p" 2040 grouped
 done
 
 rtl="$root/rtl"
@@ -31,6 +32,8 @@ for p in $positions; do
     build tb_bch_decoder "$p"
     "$out/obj_tb_bch_decoder_$p/Vtb_bch_decoder" +vectors="$out/load$p" | tee "$out/run_decoder_load_$p.log"
     grep -q "^PASS tb_bch_decoder P=$p" "$out/run_decoder_load_$p.log" || status=1
+    "$out/obj_tb_bch_decoder_$p/Vtb_bch_decoder" +vectors="$out/grouped$p" | tee "$out/run_decoder_grouped_$p.log"
+    grep -q "^PASS tb_bch_decoder P=$p" "$out/run_decoder_grouped_$p.log" || status=1
     "$out/obj_tb_bch_decoder_$p/Vtb_bch_decoder" +vectors="$out/heavy" +allow_overload \
         | tee "$out/run_decoder_heavy_$p.log"
     grep -q "^PASS tb_bch_decoder P=$p" "$out/run_decoder_heavy_$p.log" || status=1
