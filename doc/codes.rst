@@ -210,20 +210,25 @@ from the codeword and the low three bits of the multiframe count.
 The inner decoder solves a row's 16 codewords once their parity is in, starting with codeword 15, which
 holds the outer field. Its Chien bank scans ``CHIEN_POSITIONS`` (P) positions a cycle and runs on from
 one locator into the next at a boundary of gcd(2040, P) positions, and a pass ends once it has found as
-many roots as the locator's degree. The model assumes two cycles from the last parity word to the
-syndromes, ten cycles a codeword in each of the two key-equation solvers and three cycles of Chien
-pipeline. The lists then pass to the outer fold, which takes a list of n corrections in 1 + ceil(n/2)
-cycles into one of four slots, answers it ceil(n/2) + 10 cycles after taking it and writes its folds one a
-cycle on each of the two set buses, four cycles after dispatch. Bus holds for closing and parity writes
-are left out. The table gives the latest list, answer and fold after the row's last word over 64 rows,
-with every correcting pass scanning all 2040 positions, the correcting codewords spread evenly and eight
-corrections at random positions in each list.
+many roots as the locator's degree. The model takes the first syndromes six cycles after the row's last
+word and one more each cycle, ten cycles a codeword in each of the two key-equation solvers and a queue of
+four locators. Root extraction costs the bank no cycle, and a list is released 11 cycles after the last
+cycle of its pass, five of them in the Chien pipeline. The outer fold takes a list of n corrections in
+1 + ceil(n/2) cycles into one of four slots and answers it ceil(n/2) + 10 cycles after taking it. Each
+of the two set buses then writes the list's folds for its own sets, one a cycle with one fold engine (P up
+to 160) and two a cycle with two engines (larger P), and a fold is written four cycles after dispatch.
+Bus holds for closing and parity writes are left out. The table gives the latest list, answer and fold
+after the row's last word over 64 rows. Every correcting pass scans all 2040 positions, the correcting
+codewords are spread evenly and each list holds eight corrections. These lie at random positions, or
+on one bus, where every correction of a row falls into an outer codeword of even number and so every fold
+uses the same set bus.
 
 .. list-table:: Inner Chien bank
    :header-rows: 1
 
    * - P
      - Codewords corrected
+     - Corrections
      - Overloads
      - Latest list after row end
      - Latest answer
@@ -231,47 +236,61 @@ corrections at random positions in each list.
      - Largest queue
    * - 320
      - all
+     - random
      - 0
-     - 127 cycles
-     - 141 cycles
-     - 152 cycles
+     - 128 cycles
+     - 142 cycles
+     - 149 cycles
+     - 4
+   * - 320
+     - all
+     - one bus
+     - 0
+     - 128 cycles
+     - 142 cycles
+     - 149 cycles
      - 4
    * - 160
      - 1 in 2
+     - random
      - 0
-     - 127 cycles
-     - 141 cycles
-     - 152 cycles
+     - 128 cycles
+     - 142 cycles
+     - 153 cycles
      - 4
-   * - 120
-     - 3 in 8
+   * - 160
+     - 1 in 2
+     - one bus
      - 0
-     - 127 cycles
-     - 141 cycles
-     - 151 cycles
+     - 128 cycles
+     - 142 cycles
+     - 153 cycles
      - 4
    * - 96
      - 3 in 10
+     - random
      - 0
-     - 144 cycles
-     - 158 cycles
-     - 168 cycles
+     - 145 cycles
+     - 159 cycles
+     - 169 cycles
      - 4
    * - 120
      - all
+     - random
      - 639 of 1024
-     - 144 cycles
-     - 158 cycles
-     - 168 cycles
+     - 145 cycles
+     - 159 cycles
+     - 169 cycles
      - 4
 
 Since the outer key equation of a codeword starts at least 209 cycles after its last parity symbol, and
 that symbol lies in word 95 to 97 of its row, the inner lists of the parity row have at least 203 cycles
 after the row's last word to reach the fold. At P = 320 with every codeword corrected the last list leaves
-the bank 127 cycles after the row's last word and the last fold is written 152 cycles after it, which
-leaves 51 cycles of margin. The fold refuses a list whose outer codewords start their key equation less than
-``FOLD_MARGIN`` = 64 cycles after it checks the positions. In the table's run at P = 320 every start comes
-at least 160 cycles after the check of a position that touches its codeword, so no list is refused. A
+the bank 128 cycles after the row's last word and the last fold is written 149 cycles after it, with the
+corrections at random or on one bus, which leaves 54 cycles of margin. The fold refuses a list whose outer
+codewords start their key equation less than ``FOLD_MARGIN`` = 64 cycles after it checks the positions. In
+both runs at P = 320 every start comes at least 159 cycles after the check of a position that touches its
+codeword, so no list is refused. A
 larger ``OUTER_WAIT`` would give the inner lists more time, but the outer lists' deadline margin of 9
 cycles bounds it, and any cycles that the outer pipeline adds to the 53 above come out of that margin. The figures come from ``python3 -m efec.schedule``, run in
 ``model``.

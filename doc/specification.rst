@@ -159,11 +159,13 @@ bch_decoder
    codeword with zero syndromes or without validity is not dispatched. Each ``bch_key_equation`` runs binary
    Berlekamp-Massey, one iteration a cycle, eight iterations a codeword. ``bch_chien`` queues up to four
    locators and evaluates P positions a cycle in groups of gcd(2040, P) positions (40 at P = 320), so that
-   one locator can end and the next begin in the same cycle. The roots of a codeword are counted, and its
-   list is released (status 1) only if their number equals the locator's degree and the degree is not
-   zero. Otherwise the codeword is uncorrectable (status 2). ``bch_lists`` hands each released list
-   straight to the outer fold and keeps the lists that the fold has taken until they are answered and
-   written, up to four, or two with a store row of at most eight lists (P up to 140). It writes an
+   one locator can end and the next begin in the same cycle. Every root of an evaluation enters its
+   locator's list within the next two cycles: the first gives each root its slot, and the second writes
+   the roots into the list. The bank stops only while ``bch_lists`` holds back a finished list. The roots
+   of a codeword are counted, and its list is released (status 1) only if their number equals the
+   locator's degree and the degree is not zero. Otherwise the codeword is uncorrectable (status 2).
+   ``bch_lists`` hands each released list straight to the outer fold and keeps the lists that the fold
+   has taken until they are answered and written, up to four, or two with a store row of at most eight lists (P up to 140). It writes an
    accepted list into a store of five rows, which shifts at word 0 of every queried row, and decodes the
    lists of the queried word into ``inner_mask``. A row of the store holds
    min(ceil(16P/320) + 1, 16) lists, three at P = 40, one more than the specified load corrects, and a
@@ -302,7 +304,7 @@ equation starts, so the inner deadlines are set by the fold, not by the query.
    * - ``INNER_BUDGET``
      - 150
      - A locator whose Chien pass cannot end before its row's last word plus 150 cycles is discarded as
-       overload. The pass takes ceil(2040/P) + 4 cycles (11 at P = 320, 55 at P = 40).
+       overload. The pass takes ceil(2040/P) + 5 cycles (12 at P = 320, 56 at P = 40).
    * - locator queue
      - 4 entries
      - A full queue stops the key-equation solvers, and the dispatch budget then drops the codewords
@@ -379,8 +381,8 @@ than ``FOLD_MARGIN``, so the outer fold, not this budget, makes the final decisi
 
 At P = 40 a load of one codeword in eight gives two correcting codewords a row, and their passes fill
 the bank's 102 cycles a row exactly, so the bank never idles and its lag behind the rows stays constant.
-The second list of a row then leaves the bank about 12 + 2 x 51 + 4 = 118 cycles after the row's last
-word (syndromes and key equation, two passes, pipeline), 32 cycles inside ``INNER_BUDGET``. This margin is
+The second list of a row then leaves the bank about 12 + 2 x 51 + 5 = 119 cycles after the row's last
+word (syndromes and key equation, two passes, pipeline), 31 cycles inside ``INNER_BUDGET``. This margin is
 an estimate from the pipeline depths, and the ``workload`` run at P = 40 is its check.
 
 Codeword validity
@@ -927,6 +929,11 @@ Changes since the freeze:
 * the outer list records are eight, taken in start order, and each is cleared after the last query that
   reads it. The testbench run ``outer`` failed without it (a corrected codeword corrected again eight
   multiframes later, and a record opened again before its codeword's last parity lane was gathered).
+* the inner Chien bank places every root of an evaluation in its list at once, in two stages behind the
+  bank, so a pass takes one more cycle of pipeline and the bank no longer stops while roots are taken out
+  two a segment each cycle. With several roots in one 40-bit group at full load those stops added up until
+  locators were discarded. The inner unit test ``grouped`` (seven errors in one group of 40 bits and one on
+  the last bit) failed without it at P = 40, 64, 96 and 320.
 * the core side's read data for the ring has no reset. The core reset swept across a ring read in the
   testbench runs ``registers`` and ``otu2`` failed without it (a read answered OK with data that the
   register never held).

@@ -137,7 +137,7 @@ OUTER_WAIT = 209
 INNER_SYNDROME_LATENCY = 6
 INNER_KE_CYCLES = 10
 INNER_SOLVERS = 2
-CHIEN_PIPELINE = 4
+CHIEN_PIPELINE = 5
 LIST_LATENCY = 5
 CHIEN_QUEUE = 4
 DISPATCH_BUDGET = 90
@@ -184,7 +184,8 @@ def scan_length(exponents, corrected):
 
 
 # Locators of a row are dispatched after its last word, one a cycle. A solver result waits for room in the
-# locator queue, so a full queue delays the solvers and the dispatch budget then drops codewords.
+# locator queue, so a full queue delays the solvers and the dispatch budget then drops codewords. The bank
+# extracts every root of an evaluation in one cycle behind it, so a pass costs the bank only its groups.
 class InnerDecoder:
 
     def __init__(self, positions):
@@ -283,12 +284,18 @@ class FoldTiming:
 
 
 # A list is taken once the decode's intake and a slot are free. Its positions enter the decode two a
-# cycle, the answer comes after the eight decode steps, and its folds then leave one a cycle on each bus
-# behind those of older slots. A bus spends one cycle on a slot with no fold for it. Bus holds for closing
-# and parity writes are left out, and so is the inner side's limit of two waiting lists up to P = 140.
+# cycle, the answer comes after the eight decode steps, and its folds then leave on each bus behind those
+# of older slots, one a cycle with one fold engine a bus and two a cycle with two. A bus spends one cycle
+# on a slot with no fold for it. Bus holds for closing and parity writes are left out, and so is the inner
+# side's limit of two waiting lists up to P = 140.
+def fold_engines(positions):
+    return 1 if positions <= 160 else 2
+
+
 class FoldPath:
 
-    def __init__(self):
+    def __init__(self, engines=1):
+        self.engines = engines
         self.intake_free = 0
         self.slot_free = [0] * FOLD_SLOTS
         self.bus_free = [0, 0]
@@ -308,11 +315,11 @@ class FoldPath:
         answer = cycle + pairs + FOLD_DECODE_STEPS + 2
         folded = answer
         for bus in range(2):
-            folds = buses.count(bus)
+            cycles = -(-buses.count(bus) // self.engines)
             start = max(answer, self.bus_free[bus])
-            self.bus_free[bus] = start + max(folds, 1)
-            if folds:
-                folded = max(folded, start + folds - 1 + FOLD_ENGINE)
+            self.bus_free[bus] = start + max(cycles, 1)
+            if cycles:
+                folded = max(folded, start + cycles - 1 + FOLD_ENGINE)
         self.slot_free[self.slot] = max(self.bus_free) + 1
         self.slot = (self.slot + 1) % FOLD_SLOTS
         return FoldTiming(cycle, answer, folded)
@@ -329,13 +336,24 @@ class InnerLoad:
     fold_lead: int
 
 
+# positions of a codeword whose row bits fold on the given set bus
+def bus_exponents(row, k, bus):
+    exponents = []
+    for exponent in range(layout.INNER_LENGTH):
+        owner = fold_owner(row, layout.inner_bit(k, exponent))
+        if owner is not None and owner % 2 == bus:
+            exponents.append(exponent)
+    return exponents
+
+
 # Every correcting pass scans all 2040 positions unless worst is false. Each list holds eight corrections
-# at random positions of its codeword. A list that the fold takes after its row's window, or that touches
-# an outer codeword starting its key equation less than FOLD_MARGIN cycles after the check, is overload.
-def chien_load(positions, rows, load, worst=True, seed=1):
+# at random positions of its codeword, or with one_bus at positions whose folds all use set bus 0. A list
+# that the fold takes after its row's window, or that touches an outer codeword starting its key equation
+# less than FOLD_MARGIN cycles after the check, is overload.
+def chien_load(positions, rows, load, worst=True, seed=1, one_bus=False):
     rng = random.Random(seed)
     decoder = InnerDecoder(positions)
-    fold = FoldPath()
+    fold = FoldPath(fold_engines(positions))
     timings = outer_schedule(OUTER_WAIT)
     overloads = 0
     latest = latest_answer = latest_fold = 0
@@ -348,7 +366,10 @@ def chien_load(positions, rows, load, worst=True, seed=1):
         bits = {}
         for k in range(layout.INNER_CODEWORDS):
             if math.floor((index + 1) * load) > math.floor(index * load):
-                errors = rng.sample(range(layout.INNER_LENGTH), 8)
+                if one_bus:
+                    errors = rng.sample(bus_exponents(row, k, 0), 8)
+                else:
+                    errors = rng.sample(range(layout.INNER_LENGTH), 8)
                 exponents = [0] if worst else errors
                 outcomes[k] = (True, exponents)
                 bits[k] = [layout.inner_bit(k, e) for e in errors]
@@ -395,9 +416,12 @@ def report():
           f" longest at codewords {[c for c, life in enumerate(lives) if life == max(lives)]}")
     print(f"record reuse margin {min(margins)} cycles"
           f" at codewords {[c for c, m in enumerate(margins) if m == min(margins)]}")
-    for positions, load in ((320, 1.0), (160, 0.5), (120, 120 / 320), (96, 96 / 320), (120, 1.0)):
-        result = chien_load(positions, 64, load)
-        print(f"chien P {positions} load {load:.3f}: overloads {result.overloads} in 1024 codewords,"
+    cases = ((320, 1.0, False), (320, 1.0, True), (160, 0.5, False), (160, 0.5, True), (120, 120 / 320, False),
+             (96, 96 / 320, False), (120, 1.0, False))
+    for positions, load, one_bus in cases:
+        result = chien_load(positions, 64, load, one_bus=one_bus)
+        print(f"chien P {positions} load {load:.3f} {'one bus' if one_bus else 'random'}:"
+              f" overloads {result.overloads} in 1024 codewords,"
               f" last list {result.latest}, answer {result.latest_answer} and fold {result.latest_fold}"
               f" cycles after row end, queue {result.queue}, key-equation start at least {result.check_lead}"
               f" after the fold's check and {result.fold_lead} after the last fold")

@@ -30,6 +30,17 @@ def test_parity_row_lists_fold_in_time():
         assert row_end + result.latest_fold < t.start
 
 
+def test_full_inner_load_keeps_pace_with_every_fold_on_one_bus():
+    assert [schedule.fold_engines(p) for p in (40, 160, 200, 320)] == [1, 1, 2, 2]
+    for positions, load in ((320, 1.0), (160, 0.5)):
+        short = schedule.chien_load(positions, 16, load, one_bus=True)
+        result = schedule.chien_load(positions, 64, load, one_bus=True)
+        assert result.overloads == 0
+        assert result.check_lead >= schedule.FOLD_MARGIN
+        assert result.latest == short.latest
+        assert result.latest_fold == short.latest_fold
+
+
 def test_syndrome_sets_and_queue():
     timings = schedule.outer_schedule(schedule.OUTER_WAIT)
     assert schedule.open_sets(timings) == 14
