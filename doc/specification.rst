@@ -941,18 +941,20 @@ Changes since the freeze:
 * the outer list records are eight, taken in start order, and each is cleared after the last query that
   reads it. The testbench run ``outer`` failed without it (a corrected codeword corrected again eight
   multiframes later, and a record opened again before its codeword's last parity lane was gathered).
-* the inner Chien bank places every root of an evaluation in its list at once, in two stages behind the
-  bank, so a pass takes one more cycle of pipeline and the bank no longer stops while roots are taken out
-  two a segment each cycle. With several roots in one 40-bit group at full load those stops added up until
-  locators were discarded. The inner unit test ``grouped`` (seven errors in one group of 40 bits and one on
-  the last bit) failed without it at P = 40, 64, 96 and 320.
 * the core side's read data for the ring has no reset. The core reset swept across a ring read in the
   testbench runs ``registers`` and ``otu2`` failed without it (a read answered OK with data that the
   register never held).
 * above P = 160 each set bus of the outer fold has a second fold engine on a lane of its own. With the
   block built at P = 320 and eight bit errors in every inner codeword, each in a data lane of an even
-  outer codeword, the testbench failed without it (counter 6 at 76 instead of zero). The block built at
-  P = 40 is unchanged, and its synthesized netlist is proved equal to the one before.
+  outer codeword, the one-parity phase of the testbench run ``capacity`` failed without it (codewords 11 to
+  14 of every row discarded). The block built at P = 40 is unchanged, and its synthesized netlist is proved
+  equal to the one before.
+* the inner Chien bank places every root of an evaluation in its list at once, in two stages behind the
+  bank, so a pass takes one more cycle of pipeline and the bank no longer stops while roots are taken out
+  two a segment each cycle. With several roots in one 40-bit group at full load those stops added up until
+  locators were discarded. The clustered load (seven errors in one group of 40 bits and one on the last
+  bit) failed without it in the testbench runs ``workload`` at P = 40 (counter 6 at 2) and ``capacity`` at
+  P = 40, 96 and 320, and in the inner unit test ``grouped`` at P = 40, 64, 96 and 320.
 
 
 Verification
