@@ -38,6 +38,8 @@ foreach entry [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
         }
     }
     puts "place: store slice $slice fences $members cells"
+    set store_group($slice) $group
+    set store_macro_of($slice) $macro
 }
 
 # clock muxes
@@ -79,6 +81,57 @@ detailed_placement
 improve_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# repair buffers on the store pins
+# a buffer tree that the repairs put between a macro pin and the registers of its fence joins the fence,
+# because outside it the legalizer can move the buffers past the macro, and the read path then crosses the
+# macro twice
+foreach slice [lsort -integer [array names store_group]] {
+    set group $store_group($slice)
+    set macro $store_macro_of($slice)
+    set joined 0
+    foreach pin [$macro getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set buffers {}
+        set inside 1
+        set frontier [list $net]
+        set seen [list $net]
+        while {[llength $frontier] > 0} {
+            set net [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {$inst eq $macro || [lsearch -exact $buffers $inst] >= 0} {
+                    continue
+                }
+                if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+                    if {[$inst getGroup] ne $group} {
+                        set inside 0
+                    }
+                    continue
+                }
+                lappend buffers $inst
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" && [lsearch -exact $seen $next] < 0} {
+                        lappend seen $next
+                        lappend frontier $next
+                    }
+                }
+            }
+        }
+        if {$inside} {
+            foreach inst $buffers {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+    puts "place: store slice $slice fence takes $joined repair buffers"
+}
 detailed_placement
 check_placement
 
