@@ -307,8 +307,8 @@ after a loss of lock, is never valid.
 Overload
 --------
 
-An inner locator whose Chien pass can no longer finish before the query of its codeword's first word is
-discarded and counted as inner overload. An inner list that has not been folded by the key-equation start
+An inner locator whose Chien pass can no longer end within ``INNER_BUDGET`` (150 cycles) of its row's last
+word is discarded and counted as inner overload (specification, Inner budgets). An inner list that has not been folded by the key-equation start
 of every outer codeword it touches is discarded everywhere: it is neither folded nor applied at the
 merge, and it is counted as inner overload. A list whose positions all lie in the inner zone or in unused
 outer-field lanes touches no outer codeword and is accepted at once. The outer decoder runs on its fixed

@@ -300,3 +300,58 @@ schedule rebuilt in a short script of the review's own.
      - Open, with C1. The outline is derived from the synthesized cell area with every register counted as its
        scan twin, at 58% utilization outside the macros and halos.
      - Floorplan check in CI.
+
+Review of the Chien extraction and fold engine changes
+------------------------------------------------------
+
+The one-cycle root extraction of the inner Chien bank and the fold engines by P were reviewed from the
+requirements and the plan alone. The cases were then run as probes at P = 240 and P = 320 with a copy of
+the testbench that adds the review's loads and a monitor of the fold slots, the list intake and the bank
+(seeds 1 to 3, 8 to 32 multiframes each, in the simulator). That copy is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Above about P = 215 with two engines a bus, closing and parity writes that come close together on
+       one bus could stop the fold's dispatch long enough to fill its four slots, stop the list intake and
+       then the bank, which has no spare cycle when every pass runs to the codeword's end.
+     - high
+     - None needed so far. With every pass full and every fold of a list on one bus, the slots were full
+       for 300 to 460 cycles in eight multiframes at P = 320 but never while a list waited, the longest bus
+       hold was 6 cycles, and no codeword was discarded. The same load with one engine a bus fails at
+       P = 320 (439 codewords dropped).
+     - Probe at P = 240 and 320 with full one-bus passes: passes. Not yet a project run.
+   * - E2
+     - The plan does not state how many closing and parity writes a bus takes in a row or how long each
+       holds the dispatch, and the busier bus alternates from row to row, so a load of even sets alone is
+       not the worst placement.
+     - medium
+     - Open for the documents. Loads that put every row's folds on the bus with more writes in that row or
+       in the next, or alternate by row, pass at P = 240, 280, 300 and 320.
+     - Probe: passes. The project's one-parity phase uses even sets only.
+   * - E3
+     - The bank learns of a held list two cycles late, so lists that end back to back while the fold intake
+       is busy must be kept, and the plan gave no depth.
+     - medium
+     - Both stages behind the bank hold while a finished list waits, and the bank's last evaluation waits
+       in a register of its own, so no list or root is lost (specification, Units and pipeline). Eight
+       errors in the first 40 bits of every codeword, which ends each pass after one evaluation, pass at
+       P = 320.
+     - Probe over 32 multiframes at P = 320: passes. Inner unit tests at full load: pass.
+   * - E4
+     - The codes chapter discarded a locator by the query of its codeword's first word, the specification
+       at 150 cycles after its row's last word; a pass that starts inside an evaluation spans one more
+       evaluation than ceil(2040/P); and the two documents estimate the last list at P = 40 differently.
+     - medium
+     - The codes chapter now gives the specification's rule. The lateness allowance covers the extra
+       evaluation, because the next locator is taken in the evaluation where the previous pass ends: at
+       P = 320 the longest time from taking a locator to its finished list was 10 cycles against an
+       allowance of 12. The two P = 40 estimates stay open.
+     - Probe at P = 320: passes. ``workload`` at P = 40: passes.

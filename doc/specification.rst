@@ -161,7 +161,8 @@ bch_decoder
    locators and evaluates P positions a cycle in groups of gcd(2040, P) positions (40 at P = 320), so that
    one locator can end and the next begin in the same cycle. Every root of an evaluation enters its
    locator's list within the next two cycles: the first gives each root its slot, and the second writes
-   the roots into the list. The bank stops only while ``bch_lists`` holds back a finished list. The roots
+   the roots into the list. The bank stops only while ``bch_lists`` holds back a finished list: both
+   stages then hold, and the bank's last evaluation waits in a register of its own, so no root is lost. The roots
    of a codeword are counted, and its list is released (status 1) only if their number equals the
    locator's degree and the degree is not zero. Otherwise the codeword is uncorrectable (status 2).
    ``bch_lists`` hands each released list straight to the outer fold and keeps the lists that the fold
