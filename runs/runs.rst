@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
-sign-off run. Records: ``001`` to ``017`` in this folder. ``signoff.csv`` holds the figures that the whole
+sign-off run. Records: ``001`` to ``018`` in this folder. ``signoff.csv`` holds the figures that the whole
 sign-off run of row 33 wrote (``--record``); rows 20, 24 and 28 wrote those of the layouts before.
 
 .. list-table::
@@ -441,3 +441,40 @@ sign-off run of row 33 wrote (``--record``); rows 20, 24 and 28 wrote those of t
      - 255,602 synthesized
      - die 9.82
      - 017
+   * - 35 layout of the RTL with the Chien extraction and fold engine fixes; the read of store macro 9
+       crossed the macro twice through a repair buffer outside its fence, and the shift ECO's load repair
+       chained small buffers on it
+     - ``505e072``
+     - final layout
+     - -1.20 after the ECO (+0.033 route)
+     - -2.92
+     - +0.05
+     - none beyond raw tracks
+     - 0 (final database)
+     - 258,882 synthesized
+     - die 9.82
+     - 018
+   * - 36 the same with the store pins' repair buffers placed in their fences (kept)
+     - ``505e072``
+     - final layout
+     - +0.05 after the ECO (+0.033 route)
+     - 0
+     - +0.06
+     - none beyond raw tracks; 5,090 global-route edges over the adjusted capacity by 5,699 tracks, all
+       with free tracks
+     - 0 (final database)
+     - 258,882 synthesized
+     - die 9.82
+     - 018
+   * - 37 sign-off's slack and electrical checks on the layout of run 36 at ``d024223``: both pass,
+       ``SIGNOFF PARTIAL``
+     - ``505e072``
+     - sign-off, slack and electrical
+     - +0.071 sign-off
+     - 0 sign-off
+     - +0.046 sign-off (fast)
+     -
+     -
+     -
+     -
+     - 018
