@@ -76,8 +76,17 @@ Open (`signoff/pending` is empty):
   a missed correction, which `outer` checks at the longest-lived record alone;
 - the run `burst` with the block built at P = 320 fails on counter 8 (265 log entries dropped against 0),
   since it expects the log load of P = 40; it is not one of the project's runs;
-- the reset release figures (first line word at the 15th line clock edge, the 16th for a release that the
-  synchronizer takes one edge late) come from a simulation without timing;
+- the reset release run holds each of its 25 phases to the documented figures (last unit reset at the 14th
+  line clock edge, first word at the 15th, one edge later for a rise in the time step of an edge) in a
+  simulation without timing, so the synchronizers' recovery window is modelled only by a rise at an edge;
+- the review of the Chien and fold changes (design review E1 to E4) was run as probes with a copy of the
+  testbench at P = 240 and 320, which passed and is not part of the project; the documents do not yet
+  state the closing and parity writes a set bus takes in a row, and the two estimates of the last inner
+  list at P = 40 (specification, Inner budgets, and the codes chapter) disagree;
+- at P = 320 the Chien bank's insertion stage selects among 40 segments of eight slots, and its size and
+  timing there were not synthesized; the one-engine limit of the fold up to P = 160 rests on the model
+  and the probes, since the project's runs build P = 40, 96 and 320 only;
+- the twelve testbench runs take 49 s together in sign-off's bench, over its guide of 40 s;
 - a weakness found by a probe: the RTL bench from random starts (the simulator's random register values)
   failed 17 of 24 runs at an earlier RTL, while both netlists pass from random starts; the simulator
   applies an asynchronous reset low from time zero only at a clock edge (`runs/010`);
@@ -85,10 +94,10 @@ Open (`signoff/pending` is empty):
   cut that comes while the bank waits is not kept, and a syndrome unit restart in the same cycle as a
   row's last word would be lost;
 - the flow's setup after the ECO varies from build to build with small changes of the clock tree
-  (`runs/014`); a layout of the RTL before the fixes, with the new shift constraints, missed by 0.16 ns at
-  sign-off at the inner syndrome unit's dispatch (`runs/017`), and a change that moves the tree may miss
-  again;
-- size: 255,602 synthesized cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's
+  and placement (`runs/014`, `runs/017`); the first layout of the present RTL missed by 1.20 ns after the
+  ECO at a store read until the store pins' repair buffers were kept in their fences (`runs/018`), and a
+  change that moves the tree may miss again;
+- size: 258,882 synthesized cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's
   size check passes, and an outline of 9.82 mm2 against about 5.9 mm2 (design review C1 and C9).
 
 RTL freeze: the RTL was frozen at `ea4200e`; the changes since then, each with the failing test or report
