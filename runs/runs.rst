@@ -478,3 +478,16 @@ sign-off run of row 33 wrote (``--record``); rows 20, 24 and 28 wrote those of t
      -
      -
      - 018
+   * - 38 continuous integration at ``d024223`` (``.ci/run`` from a clean checkout with no HOME): pass in 55
+       minutes beside the whole sign-off run of the layout of run 36, final DEF and netlist byte for byte
+       equal to those of ``build/efec``
+     - ``505e072``
+     - continuous integration
+     - +0.05 (flow)
+     - 0
+     - +0.06 (flow)
+     - none beyond raw tracks
+     - 0 (final database)
+     - 258,882 synthesized
+     - die 9.82
+     - 018

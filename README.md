@@ -28,9 +28,8 @@ violations and 0 unrouted nets, and sign-off's slack and electrical checks passe
 (setup +0.071 ns, hold +0.046 ns; `SIGNOFF PARTIAL`, the other checks not run). The whole sign-off run of
 it is in progress. The layout before it (RTL of `6cb80ae`, `runs/017`) was signed off at `6341382`
 (`SIGNOFF PASS`, 29 checks, the record in `runs/signoff.csv`), and earlier ones at `87c07d2`, `4c771d2`,
-`c002b7d`, `efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/016`). The figures below, the clock
-report and the paragraphs on continuous integration are of the layout of `6cb80ae` until they are
-replaced.
+`c002b7d`, `efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/016`). The figures below and the clock
+report are of the layout of `6cb80ae` until they are replaced.
 
 The clock report (`scripts/clock_report.tcl` on sign-off's parasitics of this layout) meets the limits of
 3.0 ns of insertion delay and 0.6 ns of skew in both functional modes at every corner: 2.911 ns and
@@ -39,14 +38,14 @@ budgets count, are in the integration notes (section Clocks). The flow's route c
 passes on this layout: 0 router violations and 0 unrouted nets on the final database, setup +0.10 ns and
 hold +0.05 ns by the flow's own extraction. The nine Liberty timing views are built by `make views`.
 
-Continuous integration (`.ci/run`, `make ci`) passed end to end at `6341382` from a clean checkout with no
-HOME in 55 minutes, beside a whole sign-off run: bench (twelve runs) and coverage, the same runs with the
+Continuous integration (`.ci/run`, `make ci`) passed end to end at `d024223` from a clean checkout with no
+HOME in 55 minutes, beside the whole sign-off run: bench (twelve runs) and coverage, the same runs with the
 internal checks, `capacity` with the block built at P = 40, 96 and 320, the model's tests, the four-state
 runs with the reset release run, the flow with its floorplan and route checks, the nine timing views, the
-injector check on both netlists, equivalence of the synthesized netlist with the RTL (3.7 minutes) and of
+injector check on both netlists, equivalence of the synthesized netlist with the RTL (3.9 minutes) and of
 the final netlist with the synthesized one (0.2 minutes), gate-level simulation of both netlists (24 of
-24), the scan shift simulation through all sixteen chains, and the clock switch run on the final netlist.
-Its flow built a final DEF and netlist byte for byte equal to those of `build/efec`.
+24), the scan shift simulation through all sixteen chains, and the clock switch run on the final netlist. Its flow built
+a final DEF and netlist byte for byte equal to those of `build/efec`.
 
 A whole sign-off run needs about 97 GB of memory and swap together (the mutant bench's compile alone takes
 about 43 GB in one compiler process), so it runs with swap files under `/var/cache`, which are no part of
