@@ -51,13 +51,13 @@ constraints are kept in ``flow``.
      -
 
 Every view is built from the routed database of the flow. ``make views`` on the layout that the flow
-builds from the RTL of ``6cb80ae`` (README, section Status; ``runs/017``) gives the views of that layout.
+builds from the RTL of ``505e072`` (README, section Status; ``runs/018``) gives the views of that layout.
 Every figure below that depends on the layout names the run in ``runs/`` that measured it.
 
-The timing views show the block's long clock tree: on the layout of the RTL of ``6cb80ae`` the ``otu3``
-view at the slow corner gives ``tx_data`` 3.52 to 5.63 ns after a rising edge at ``rx3_clk`` over its
-tables' slew and load range, and a hold requirement of up to 2.34 ns on ``rx_data`` after that edge (1.57
-to 2.47 ns and 1.11 ns at the fast corner).
+The timing views show the block's long clock tree: on the layout of the RTL of ``505e072`` the ``otu3``
+view at the slow corner gives ``tx_data`` 3.63 to 5.71 ns after a rising edge at ``rx3_clk`` over its
+tables' slew and load range, and a hold requirement of up to 2.49 ns on ``rx_data`` after that edge (1.63
+to 2.49 ns and 1.17 ns at the fast corner).
 The chip balances its neighbors' trees to the block's insertion delay (section Clocks).
 
 Pins
@@ -81,7 +81,7 @@ functional modes, with a skew of at most 0.6 ns. The neighbors' clock trees laun
 taken against the mean arrival of the block's tree. The insertion delay and skew for each mode are taken
 from the signed-off timing and recorded in ``runs/``. The port budgets count from the mean arrival of the
 registers, so the chip balances to that mean, not to the latest sink. The table gives the figures of the
-layout of the RTL of ``6cb80ae`` (``runs/017``), from ``scripts/clock_report.tcl`` on sign-off's
+layout of the RTL of ``505e072`` (``runs/018``), from ``scripts/clock_report.tcl`` on sign-off's
 parasitics. Insertion delay is the latest arrival at a register or SRAM clock pin, and skew the spread of
 the sinks' mean arrivals.
 
@@ -96,42 +96,42 @@ the sinks' mean arrivals.
      - Mean arrival, ``ring_clk`` (ns)
    * - ``otu3``
      - slow
-     - 2.911
-     - 0.546
-     - 2.610
-     - 1.534
+     - 2.866
+     - 0.581
+     - 2.561
+     - 1.541
    * - ``otu3``
      - typical
-     - 1.905
-     - 0.367
-     - 1.715
-     - 0.975
+     - 1.923
+     - 0.436
+     - 1.678
+     - 0.988
    * - ``otu3``
      - fast
-     - 1.350
-     - 0.290
-     - 1.196
-     - 0.655
+     - 1.378
+     - 0.351
+     - 1.169
+     - 0.678
    * - ``otu2``
      - slow
-     - 2.908
-     - 0.546
-     - 2.608
-     - 1.534
+     - 2.852
+     - 0.581
+     - 2.548
+     - 1.541
    * - ``otu2``
      - typical
-     - 1.903
-     - 0.366
-     - 1.713
-     - 0.975
+     - 1.915
+     - 0.436
+     - 1.671
+     - 0.988
    * - ``otu2``
      - fast
-     - 1.349
-     - 0.289
-     - 1.195
-     - 0.655
+     - 1.373
+     - 0.351
+     - 1.164
+     - 0.678
 
-The ``ring_clk`` tree reaches 190 registers, with a skew of at most 0.016 ns. In ``shift`` every port is
+The ``ring_clk`` tree reaches 190 registers, with a skew of at most 0.027 ns. In ``shift`` every port is
 timed against the ``scan_clk`` pin, so no mean arrival applies there.
 
 The budgets that the neighbors must meet at each port are given in :doc:`interface`, section Ports.
