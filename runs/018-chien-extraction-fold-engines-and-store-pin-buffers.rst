@@ -134,6 +134,49 @@ The route check reads 0 router violations and 0 unrouted nets on the final datab
 Sign-off run
 ------------
 
+Sign-off's slack and electrical checks (``--only slack,electrical``, 39 minutes) passed on the layout first,
+with setup +0.071 ns and hold +0.046 ns. Then ``signoff run signoff/efec.toml --record -j 12`` at
+``d024223``, 129 minutes beside continuous integration::
+
+    PASS  slack        63 of 63 items passed, 3530 s
+    PASS  rtl          7 of 7 items passed, 4872 s
+    PASS  mutants      2 of 2 items passed, 5863 s
+    PASS  ir           2 of 2 items passed, 6217 s
+    PASS  routing      6 of 6 items passed, 7708 s
+    SIGNOFF PASS efec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_words_per_cycle=1 synth_cells=2.5887e+05 die_area_um2=9.8903e+06 ... power_mw=472.85
+    period_ns=7.4388 setup_slack_ns=0.07129 hold_slack_ns=0.045865 timed_endpoints=2.3544e+05 exceptions=19
+
+.. list-table:: Slack by mode and corner (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast
+     - Hold slow / typical / fast
+   * - ``otu3``
+     - +0.071 / +2.767 / +3.047
+     - +0.181 / +0.088 / +0.046
+   * - ``otu2``
+     - +4.752 / +5.629 / +6.117
+     - +0.181 / +0.088 / +0.046
+   * - ``shift``
+     - +5.544 / +6.131 / +6.427
+     - +0.181 / +0.088 / +0.046
+
+The worst setup path is the read of store macro 1 into its capture register, and the worst hold path the
+write data of store macro 4 at the fast corner. The other figures: IR drop at most 0.136%, 472.8 mW
+(105.0 mW in the clock network), 302,464 placed cells and 67.4% of the core, 258,870 synthesized, a die of
+3575.0 x 2766.5 um, 19.33 m of wire and 2,404,863 vias, worst clock slew 61.0 ps, coverage 98.4% of lines
+and 96.2% of branches. The mutant check caught 28 of 30 and 15 of 20 and proved one more equivalent
+(101, a start offset of a second locator in the Chien bank, which P = 40 never has). The seven survivors
+are listed in the README; two of them (93 and 100) are in the new insertion stage's list of that second
+locator, which the runs at P = 40 cannot reach. The bench's twelve runs took 49 s.
+
+The clock report on this run's parasitics gives 2.866 ns of insertion and 0.581 ns of skew at the slow
+corner in ``otu3`` (integration notes, section Clocks). Continuous integration at ``d024223`` passed in 55
+minutes beside the run, and its flow built a final DEF and netlist byte for byte equal to those of
+``build/efec``.
+
 Not checked, and weaknesses
 ---------------------------
 
@@ -142,3 +185,6 @@ Not checked, and weaknesses
 - At P = 320 the Chien bank's insertion stage selects among 40 segments of eight slots; its size and timing
   there are not synthesized.
 - The twelve bench runs take 49 s together, over sign-off's guide of 40 s.
+- Seven mutants survive, three of them in logic that P = 40 never reaches; none got a new test.
+- The review of the two changes (design review E1 to E4) ran as probes with a copy of the testbench that is
+  not kept; the write costs of a set bus are not yet stated in the documents.

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack figures are in ns at the slow corner in ``otu3`` from the
 flow's own timing (ideal clocks before the tree, estimated wires before routing), unless the row names the
 sign-off run. Records: ``001`` to ``018`` in this folder. ``signoff.csv`` holds the figures that the whole
-sign-off run of row 33 wrote (``--record``); rows 20, 24 and 28 wrote those of the layouts before.
+sign-off run of row 39 wrote (``--record``); rows 20, 24, 28 and 33 wrote those of the layouts before.
 
 .. list-table::
    :header-rows: 1
@@ -490,4 +490,16 @@ sign-off run of row 33 wrote (``--record``); rows 20, 24 and 28 wrote those of t
      - 0 (final database)
      - 258,882 synthesized
      - die 9.82
+     - 018
+   * - 39 the whole sign-off run at ``d024223`` on the layout of run 36: SIGNOFF PASS, 29 checks passed, the
+       record written; IR drop at most 0.136%, mutants 28 of 30 and 15 of 20
+     - ``505e072``
+     - whole sign-off
+     - +0.071 sign-off
+     - 0 sign-off (every mode and corner)
+     - +0.046 sign-off (fast)
+     - none beyond raw tracks
+     - 0
+     - 258,870 synthesized, 302,464 placed
+     - die 9.89
      - 018

@@ -23,20 +23,21 @@ P = 160 each set bus has two fold engines. The placement keeps the repair buffer
 pins inside the pins' fences, without which the first layout of this RTL missed setup by 1.20 ns after
 the ECO at a store read.
 
-This layout is **not yet signed off**: its flow figures are setup +0.05 ns and hold +0.06 ns with 0 router
-violations and 0 unrouted nets, and sign-off's slack and electrical checks passed on it at `d024223`
-(setup +0.071 ns, hold +0.046 ns; `SIGNOFF PARTIAL`, the other checks not run). The whole sign-off run of
-it is in progress. The layout before it (RTL of `6cb80ae`, `runs/017`) was signed off at `6341382`
-(`SIGNOFF PASS`, 29 checks, the record in `runs/signoff.csv`), and earlier ones at `87c07d2`, `4c771d2`,
-`c002b7d`, `efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/016`). The figures below and the clock
-report are of the layout of `6cb80ae` until they are replaced.
+The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `d024223`
+(29 checks passed; frozen, rebuilt, levels, faults and record not applicable; the record written to
+`runs/signoff.csv`), in every mode (`otu3`, `otu2`, `shift`) at every corner, on this layout. The run took
+129 minutes at `-j 12` beside continuous integration. The commits after `d024223` change documents and
+run records only. `signoff/pending` is empty. The layouts before it were signed off at `6341382` (RTL of
+`6cb80ae`, `runs/017`), `87c07d2` (`runs/016`), `4c771d2` and `c002b7d` (`runs/014`, `runs/015`), and
+`efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/013`). The figures below are of this layout, from
+the whole run at `d024223`, unless a row says otherwise.
 
 The clock report (`scripts/clock_report.tcl` on sign-off's parasitics of this layout) meets the limits of
-3.0 ns of insertion delay and 0.6 ns of skew in both functional modes at every corner: 2.911 ns and
-0.546 ns at the slow corner in `otu3`. Its figures, with the registers' mean arrival from which the port
+3.0 ns of insertion delay and 0.6 ns of skew in both functional modes at every corner: 2.866 ns and
+0.581 ns at the slow corner in `otu3`. Its figures, with the registers' mean arrival from which the port
 budgets count, are in the integration notes (section Clocks). The flow's route check (`make check-route`)
-passes on this layout: 0 router violations and 0 unrouted nets on the final database, setup +0.10 ns and
-hold +0.05 ns by the flow's own extraction. The nine Liberty timing views are built by `make views`.
+passes on this layout: 0 router violations and 0 unrouted nets on the final database, setup +0.05 ns and
+hold +0.06 ns by the flow's own extraction. The nine Liberty timing views are built by `make views`.
 
 Continuous integration (`.ci/run`, `make ci`) passed end to end at `d024223` from a clean checkout with no
 HOME in 55 minutes, beside the whole sign-off run: bench (twelve runs) and coverage, the same runs with the
@@ -44,8 +45,8 @@ internal checks, `capacity` with the block built at P = 40, 96 and 320, the mode
 runs with the reset release run, the flow with its floorplan and route checks, the nine timing views, the
 injector check on both netlists, equivalence of the synthesized netlist with the RTL (3.9 minutes) and of
 the final netlist with the synthesized one (0.2 minutes), gate-level simulation of both netlists (24 of
-24), the scan shift simulation through all sixteen chains, and the clock switch run on the final netlist. Its flow built
-a final DEF and netlist byte for byte equal to those of `build/efec`.
+24), the scan shift simulation through all sixteen chains, and the clock switch run on the final
+netlist. Its flow built a final DEF and netlist byte for byte equal to those of `build/efec`.
 
 A whole sign-off run needs about 97 GB of memory and swap together (the mutant bench's compile alone takes
 about 43 GB in one compiler process), so it runs with swap files under `/var/cache`, which are no part of
@@ -53,7 +54,7 @@ the repository.
 
 What the sign-off run leaves out, as its notes say: the DRC deck runs without the kit's extra rules (as
 sign-off runs it above 10,000 cells) and density is not checked; the SRAM macros are the kit's black boxes
-in DRC and LVS; about 5,300 of the RTL comparison's 91,641 compare points rest on 20,000 random cycles;
+in DRC and LVS; 5,474 of the RTL comparison's 91,962 compare points rest on 20,000 random cycles;
 and glitch power is not in the power figure. The comparison pairs the error injector's `hit` registers by
 their function, not their names (`[[retimed]]`): its RTL reader flattens that unpacked array with slot 0 at
 the top, while synthesis names each flop by its slot, so a pairing by name crosses slots. The project's
@@ -62,13 +63,16 @@ both netlists with the RTL from every state with the slots paired as synthesis n
 differ.
 
 Open (`signoff/pending` is empty):
-- mutant survivors: sign-off's mutant check catches 28 of 30 and 17 of 20 on this RTL, above its bars,
-  and five survive, none analysed to the end yet: the fold's answer pointer bit 1 stuck at 0 (7), which at
-  P = 40 only matters with more than two lists waiting, which the fold allows only above P = 140, so only
-  the runs at P = 320 can reach it; `merge_pos` never reset (24); the core side's synchronized request
-  inverted at the address capture (104); the outer syndrome unit's `parity_on_bank[1]` stuck at 0 in the
-  fold's hold (108); and bit 56 of the Chien search's current value inverted (110). No test was added for
-  them in this round;
+- mutant survivors: sign-off's mutant check catches 28 of 30 and 15 of 20 on this RTL, above its bars, with
+  one more proved equivalent, and seven survive. Three lie in logic that the built P = 40 never reaches,
+  so the twelve runs at P = 40 cannot catch them: the fold's answer pointer bit 1 stuck at 0 (7), which
+  matters only with more than two lists waiting, which the fold allows only above P = 140; and two in the
+  Chien bank's list of a second locator that starts in the evaluation where the first one ends (93, 100),
+  which happens only where a group is smaller than P (the equivalent one, 101, is in the same path). The
+  other four are not analysed to the end: `merge_pos` never reset (24), the inner syndrome unit's restart
+  condition stuck at 1 (90), the core side's synchronized request inverted at the address capture (105),
+  and the outer syndrome unit's `parity_on_bank[1]` stuck at 0 in the fold's hold (109). No test was added
+  for them in this round;
 - the fold's four slots and an engine on each set bus (two on each above P = 160) are built at every P,
   about 7,000 cells at P = 40, where a single engine would serve;
 - the outer records' lifetimes are exact to the cycle, and a record that expired early would show only as
@@ -105,48 +109,48 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Layout of the RTL of `6cb80ae` (`build/efec`), from the whole sign-off run at `6341382` and from
-`scripts/clock_report.tcl` on sign-off's parasitics of this layout (`runs/017`):
+Layout of the RTL of `505e072` (`build/efec`), from the whole sign-off run at `d024223` and from
+`scripts/clock_report.tcl` on sign-off's parasitics of this layout (`runs/018`):
 
 | target | limit | measured | met |
 |---|---|---|---|
-| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.113 ns `otu3` (store macro 0 read data to its capture register), +4.507 ns `otu2`, +5.136 ns `shift`; TNS 0 | yes |
-| setup, typical and fast | as above | worst +2.562 ns (typical) and +2.921 ns (fast) in `otu3` | yes |
-| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.136 ns slow, +0.073 ns typical, +0.043 ns fast; TNS 0 | yes |
-| insertion delay, functional modes | at most 3.0 ns | 2.911 ns `otu3`, 2.908 ns `otu2` (slow); 1.905 (typical); 1.350 (fast) | yes |
-| skew over every register and SRAM clock pin | at most 0.6 ns | 0.546 ns (slow), 0.367 ns (typical), 0.290 ns (fast) | yes |
-| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 98.8 ps against 150 ps); electrical passes | yes |
+| setup, slow corner | 7.4388 ns, 3% uncertainty, 5% OCV | worst +0.071 ns `otu3` (store macro 1 read data to its capture register), +4.752 ns `otu2`, +5.544 ns `shift`; TNS 0 | yes |
+| setup, typical and fast | as above | worst +2.767 ns (typical) and +3.047 ns (fast) in `otu3` | yes |
+| hold, every mode | 0 ns, 50 ps uncertainty | worst +0.181 ns slow, +0.088 ns typical, +0.046 ns fast; TNS 0 | yes |
+| insertion delay, functional modes | at most 3.0 ns | 2.866 ns `otu3`, 2.852 ns `otu2` (slow); 1.923 (typical); 1.378 (fast) | yes |
+| skew over every register and SRAM clock pin | at most 0.6 ns | 0.581 ns (slow), 0.436 ns (typical), 0.351 ns (fast) | yes |
+| clock edges, electrical limits | sign-off's limits | clocks passes (worst clock slew 61.0 ps against 150 ps); electrical passes | yes |
 | `scan_en` in `shift` | 40% of `scan_clk` against the pin, hold at the pin | timed; met in the slack check above | yes |
 | through latency | fixed, at most 530 cycles | 512 cycles in `otu3` and `otu2` (testbench) | yes |
 | throughput | `bench_words_per_cycle` at least 1.0 | 1.0 (sign-off's goals check); P/320 of the inner codewords corrected with random, clustered and one-parity loads at P = 40, 96 and 320 (`make bench-positions`) | yes |
-| power | | 466.9 mW (typical corner, workload activity; 105.8 mW in the clock network) | |
-| static IR drop per rail | at most 3% | at most 0.127%, fed at the 1,820 `VDD` and 1,903 `VSS` TopMetal2 crossings of the assumed chip grid | yes |
+| power | | 472.8 mW (typical corner, workload activity; 105.0 mW in the clock network) | |
+| static IR drop per rail | at most 3% | at most 0.136%, fed at the 1,902 `VDD` and 1,890 `VSS` TopMetal2 crossings of the assumed chip grid | yes |
 | DRC and LVS | clean | clean (the kit's deck without its extra rules; density not checked) | yes |
 | router violations, unrouted nets | 0 | 0, 0 on the final database (flow); sign-off's routing check passes | yes |
-| overflow | 0 | none beyond the raw tracks; 6,401 global-route edges over the adjusted capacity by 7,822 tracks, all with free tracks, after the route stage's repairs (`build/efec/logs/5_route.log`) | yes |
-| utilization, cells | | 67.7% of the core, 300,271 placed cells; 255,590 synthesized (sign-off) | |
-| layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5 (19.22 m, 2,392,805 vias), supply pins on TopMetal1 | yes |
-| outline | about 5.9 mm2, 1.3:1 | 3563.0 x 2755.1 um, 9.82 mm2, 1.29:1 | no |
-| scan | 16 chains | 16 chains of 1,826 or 1,827 flops; shift simulation passes on the final netlist (continuous integration at `6341382`) | yes |
+| overflow | 0 | none beyond the raw tracks; 5,090 global-route edges over the adjusted capacity by 5,699 tracks, all with free tracks, after the route stage's repairs (`build/efec/logs/5_route.log`) | yes |
+| utilization, cells | | 67.4% of the core, 302,464 placed cells; 258,870 synthesized (sign-off) | |
+| layers | Metal1 to TopMetal1 | signal routing Metal2 to Metal5 (19.33 m, 2,404,863 vias), supply pins on TopMetal1 | yes |
+| outline | about 5.9 mm2, 1.3:1 | 3575.0 x 2766.5 um, 9.89 mm2, 1.29:1 | no |
+| scan | 16 chains | 16 chains of 1,833 or 1,834 flops; shift simulation passes on the final netlist (continuous integration at `d024223`) | yes |
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | 24 of 24 pass | yes |
-| coverage | 90% of lines and branches | 98.4% lines, 96.3% branches | yes |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | yes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `6341382`, 29 checks passed; `signoff/pending` empty | yes |
+| coverage | 90% of lines and branches | 98.4% lines, 96.2% branches | yes |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 (one more proved equivalent) | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `d024223`, 29 checks passed; `signoff/pending` empty | yes |
 
 Worst slack (WNS) by mode and corner, from the same sign-off run (`report.json` of that run). Total
 negative slack is 0 ns in every cell, since no end has negative slack.
 
 | mode | corner | setup WNS (ns) | hold WNS (ns) |
 |---|---|---|---|
-| `otu3` | slow 1.08 V 125 C | +0.113 | +0.136 |
-| `otu3` | typical 1.20 V 25 C | +2.562 | +0.073 |
-| `otu3` | fast 1.32 V -40 C | +2.921 | +0.043 |
-| `otu2` | slow | +4.507 | +0.136 |
-| `otu2` | typical | +5.461 | +0.073 |
-| `otu2` | fast | +5.969 | +0.043 |
-| `shift` | slow | +5.136 | +0.136 |
-| `shift` | typical | +5.767 | +0.073 |
-| `shift` | fast | +6.140 | +0.043 |
+| `otu3` | slow 1.08 V 125 C | +0.071 | +0.181 |
+| `otu3` | typical 1.20 V 25 C | +2.767 | +0.088 |
+| `otu3` | fast 1.32 V -40 C | +3.047 | +0.046 |
+| `otu2` | slow | +4.752 | +0.181 |
+| `otu2` | typical | +5.629 | +0.088 |
+| `otu2` | fast | +6.117 | +0.046 |
+| `shift` | slow | +5.544 | +0.181 |
+| `shift` | typical | +6.131 | +0.088 |
+| `shift` | fast | +6.427 | +0.046 |
 
 ## Building and testing
 
