@@ -274,6 +274,14 @@ uses the same set bus.
      - 159 cycles
      - 169 cycles
      - 4
+   * - 40
+     - 1 in 8
+     - random
+     - 0
+     - 128 cycles
+     - 142 cycles
+     - 152 cycles
+     - 1
    * - 120
      - all
      - random

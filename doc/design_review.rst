@@ -353,5 +353,6 @@ the testbench that adds the review's loads and a monitor of the fold slots, the 
      - The codes chapter now gives the specification's rule. The lateness allowance covers the extra
        evaluation, because the next locator is taken in the evaluation where the previous pass ends: at
        P = 320 the longest time from taking a locator to its finished list was 10 cycles against an
-       allowance of 12. The two P = 40 estimates stay open.
+       allowance of 12. The specification now takes the schedule model's figure for P = 40 (the last
+       list 128 cycles after the row's end), which the codes chapter's table gives.
      - Probe at P = 320: passes. ``workload`` at P = 40: passes.

@@ -389,9 +389,10 @@ than ``FOLD_MARGIN``, so the outer fold, not this budget, makes the final decisi
 
 At P = 40 a load of one codeword in eight gives two correcting codewords a row, and their passes fill
 the bank's 102 cycles a row exactly, so the bank never idles and its lag behind the rows stays constant.
-The second list of a row then leaves the bank about 12 + 2 x 51 + 5 = 119 cycles after the row's last
-word (syndromes and key equation, two passes, pipeline), 31 cycles inside ``INNER_BUDGET``. This margin is
-an estimate from the pipeline depths, and the ``workload`` run at P = 40 is its check.
+The schedule model gives the second list of a row 128 cycles after the row's last word (codes chapter,
+Inner Chien bank), 22 cycles inside ``INNER_BUDGET``. The model's inner timing is an estimate of the RTL
+pipeline, and the ``workload`` run at P = 40, whose last multiframe makes every correcting pass scan the
+whole codeword, is its check.
 
 Codeword validity
 ~~~~~~~~~~~~~~~~~

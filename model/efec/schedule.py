@@ -417,7 +417,7 @@ def report():
     print(f"record reuse margin {min(margins)} cycles"
           f" at codewords {[c for c, m in enumerate(margins) if m == min(margins)]}")
     cases = ((320, 1.0, False), (320, 1.0, True), (160, 0.5, False), (160, 0.5, True), (120, 120 / 320, False),
-             (96, 96 / 320, False), (120, 1.0, False))
+             (96, 96 / 320, False), (40, 40 / 320, False), (120, 1.0, False))
     for positions, load, one_bus in cases:
         result = chien_load(positions, 64, load, one_bus=one_bus)
         print(f"chien P {positions} load {load:.3f} {'one bus' if one_bus else 'random'}:"

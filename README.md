@@ -26,8 +26,9 @@ the ECO at a store read.
 The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `d024223`
 (29 checks passed; frozen, rebuilt, levels, faults and record not applicable; the record written to
 `runs/signoff.csv`), in every mode (`otu3`, `otu2`, `shift`) at every corner, on this layout. The run took
-129 minutes at `-j 12` beside continuous integration. The commits after `d024223` change documents and
-run records only. `signoff/pending` is empty. The layouts before it were signed off at `6341382` (RTL of
+129 minutes at `-j 12` beside continuous integration. The commits after `d024223` change documents, run
+records and the cases that the schedule model reports, nothing that the layout or the testbench reads, and
+sign-off's lock and design checks pass at the last of them. `signoff/pending` is empty. The layouts before it were signed off at `6341382` (RTL of
 `6cb80ae`, `runs/017`), `87c07d2` (`runs/016`), `4c771d2` and `c002b7d` (`runs/014`, `runs/015`), and
 `efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/013`). The figures below are of this layout, from
 the whole run at `d024223`, unless a row says otherwise.
@@ -83,9 +84,8 @@ Open (`signoff/pending` is empty):
   line clock edge, first word at the 15th, one edge later for a rise in the time step of an edge) in a
   simulation without timing, so the synchronizers' recovery window is modelled only by a rise at an edge;
 - the review of the Chien and fold changes (design review E1 to E4) was run as probes with a copy of the
-  testbench at P = 240 and 320, which passed and is not part of the project; the documents do not yet
-  state the closing and parity writes a set bus takes in a row, and the two estimates of the last inner
-  list at P = 40 (specification, Inner budgets, and the codes chapter) disagree;
+  testbench at P = 240 and 320, which passed and is not part of the project, and the documents do not yet
+  state the closing and parity writes a set bus takes in a row;
 - at P = 320 the Chien bank's insertion stage selects among 40 segments of eight slots, and its size and
   timing there were not synthesized; the one-engine limit of the fold up to P = 160 rests on the model
   and the probes, since the project's runs build P = 40, 96 and 320 only;
