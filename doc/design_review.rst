@@ -333,8 +333,9 @@ the testbench that adds the review's loads and a monitor of the fold slots, the 
        holds the dispatch, and the busier bus alternates from row to row, so a load of even sets alone is
        not the worst placement.
      - medium
-     - Open for the documents. Loads that put every row's folds on the bus with more writes in that row or
-       in the next, or alternate by row, pass at P = 240, 280, 300 and 320.
+     - The specification now states at most two closing and two parity writes a bus a row, each stopping
+       the bus's dispatch for at most five cycles. Loads that put every row's folds on the bus with more
+       writes in that row or in the next, or alternate by row, pass at P = 240, 280, 300 and 320.
      - Probe: passes. The project's one-parity phase uses even sets only.
    * - E3
      - The bank learns of a held list two cycles late, so lists that end back to back while the fold intake

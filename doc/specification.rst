@@ -197,7 +197,11 @@ rs_decoder
    adds the values of all lanes that address it in the same cycle. A closing or parity write that wants a
    bus stops the dispatch to all engines of that bus. An engine's result reaches the bus four cycles after
    dispatch, and folds already in the engines take the bus ahead of the write, which goes on lane 0 in the
-   first cycle with no fold on that bus. A closing write goes ahead of a parity write.
+   first cycle with no fold on that bus. A closing write goes ahead of a parity write. A parity write
+   carries all 16 parity lanes of a codeword, and the codewords that close or complete their parity in a
+   row alternate between the buses, so a row brings each bus at most two closing and two parity writes.
+   Each stops the bus's dispatch for at most five cycles (up to four for the folds in its engines and one
+   for the write), 20 cycles a row at most.
 
    Corrections of one list go to the sets of its outer codewords, which alternate between the buses, but
    a load can send all the corrections of a row to one bus, for example when each of them lies in a data

@@ -187,4 +187,5 @@ Not checked, and weaknesses
 - The twelve bench runs take 49 s together, over sign-off's guide of 40 s.
 - Seven mutants survive, three of them in logic that P = 40 never reaches; none got a new test.
 - The review of the two changes (design review E1 to E4) ran as probes with a copy of the testbench that is
-  not kept; the write costs of a set bus are not yet stated in the documents.
+  not kept; the bound on a set bus's writes in a row is derived, not measured by a project run (the
+  probes saw a longest hold of 6 cycles).
