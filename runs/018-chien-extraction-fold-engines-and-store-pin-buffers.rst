@@ -170,7 +170,10 @@ write data of store macro 4 at the fast corner. The other figures: IR drop at mo
 and 96.2% of branches. The mutant check caught 28 of 30 and 15 of 20 and proved one more equivalent
 (101, a start offset of a second locator in the Chien bank, which P = 40 never has). The seven survivors
 are listed in the README; two of them (93 and 100) are in the new insertion stage's list of that second
-locator, which the runs at P = 40 cannot reach. The bench's twelve runs took 49 s.
+locator, which the runs at P = 40 cannot reach. Applied by hand to a copy of the RTL built at P = 320, both
+fail the inner unit test (positions missing from the lists) and ``capacity`` (wrong output words from row
+22 and row 32), and survivor 7 (the fold's answer pointer bit 1 stuck at 0 in the refusal) passes
+``capacity`` there, since no list in it is refused. The bench's twelve runs took 49 s.
 
 The clock report on this run's parasitics gives 2.866 ns of insertion and 0.581 ns of skew at the slow
 corner in ``otu3`` (integration notes, section Clocks). Continuous integration at ``d024223`` passed in 55

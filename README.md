@@ -69,7 +69,9 @@ Open (`signoff/pending` is empty):
   so the twelve runs at P = 40 cannot catch them: the fold's answer pointer bit 1 stuck at 0 (7), which
   matters only with more than two lists waiting, which the fold allows only above P = 140; and two in the
   Chien bank's list of a second locator that starts in the evaluation where the first one ends (93, 100),
-  which happens only where a group is smaller than P (the equivalent one, 101, is in the same path). The
+  which happens only where a group is smaller than P (the equivalent one, 101, is in the same path). With
+  the block built at P = 320, 93 and 100 fail both the inner unit test and `capacity` (wrong output
+  words), while 7 passes `capacity` there too, since no list in it is refused. The
   other four are not analysed to the end: `merge_pos` never reset (24), the inner syndrome unit's restart
   condition stuck at 1 (90), the core side's synchronized request inverted at the address capture (105),
   and the outer syndrome unit's `parity_on_bank[1]` stuck at 0 in the fold's hold (109). No test was added
