@@ -23,15 +23,15 @@ P = 160 each set bus has two fold engines. The placement keeps the repair buffer
 pins inside the pins' fences, without which the first layout of this RTL missed setup by 1.20 ns after
 the ECO at a store read.
 
-The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `d024223`
-(29 checks passed; frozen, rebuilt, levels, faults and record not applicable; the record written to
+The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIGNOFF PASS** at `d024223` (29
+checks passed; frozen, rebuilt, levels, faults and record not applicable; the record written to
 `runs/signoff.csv`), in every mode (`otu3`, `otu2`, `shift`) at every corner, on this layout. The run took
 129 minutes at `-j 12` beside continuous integration. The commits after `d024223` change documents, run
 records and the cases that the schedule model reports, nothing that the layout or the testbench reads, and
-sign-off's lock and design checks pass at the last of them. `signoff/pending` is empty. The layouts before it were signed off at `6341382` (RTL of
-`6cb80ae`, `runs/017`), `87c07d2` (`runs/016`), `4c771d2` and `c002b7d` (`runs/014`, `runs/015`), and
-`efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/013`). The figures below are of this layout, from
-the whole run at `d024223`, unless a row says otherwise.
+sign-off's lock and design checks pass at the last of them. `signoff/pending` is empty. The layouts before it
+were signed off at `6341382` (RTL of `6cb80ae`, `runs/017`), `87c07d2` (`runs/016`), `4c771d2` and `c002b7d`
+(`runs/014`, `runs/015`), and `efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/013`). The figures
+below are of this layout, from the whole run at `d024223`, unless a row says otherwise.
 
 The clock report (`scripts/clock_report.tcl` on sign-off's parasitics of this layout) meets the limits of
 3.0 ns of insertion delay and 0.6 ns of skew in both functional modes at every corner: 2.866 ns and
