@@ -131,6 +131,21 @@ fenced cells lie in their strips.
 
 The route check reads 0 router violations and 0 unrouted nets on the final database.
 
+Reset release run
+-----------------
+
+The whole-block reset release run held every phase of the rise of ``rst_n`` to one limit of 16 edges, so a
+design that sampled its first word or released a unit stage one edge late at every phase would have passed.
+It now holds each of its 25 phases in each functional mode to the documented figures, the last unit reset
+at line clock edge 14 and the first word at edge 15, and allows 15 and 16 only for a rise in the time step
+of an edge (phases 0 and 1), since the run has no timing and so no recovery window. Every phase gives 14 and
+15 except phase 1, which gives 15 and 16. With either figure one edge lower the run fails at 48 of its 50
+releases::
+
+    otu2 phase 10: first word sampled at line clock edge 15, expected 14
+    otu3 phase 2: last unit reset released at line clock edge 14, expected 13
+    BENCH FAIL: 48 errors
+
 Sign-off run
 ------------
 
