@@ -503,3 +503,17 @@ sign-off run of row 39 wrote (``--record``); rows 20, 24, 28 and 33 wrote those 
      - 258,870 synthesized, 302,464 placed
      - die 9.89
      - 018
+   * - 40 trial syntheses of this round, before the layout of run 35: at P = 40 the fold change alone gave
+       the same 255,602 cells and a netlist proved equal to the one before, and with the Chien change
+       258,882 cells, the bank's worst path no longer among the block's 20 worst (ideal clocks, slack -1.18
+       at the block against -1.33 before); at P = 320 the fold change gave 358,196 cells against 344,602
+     - ``567f844``, ``34fbe9f``
+     - synthesis
+     - -1.18 (ideal clocks, P = 40)
+     -
+     -
+     -
+     -
+     - 258,882 synthesized (P = 40)
+     -
+     - 018
