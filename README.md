@@ -103,7 +103,8 @@ Open (`signoff/pending` is empty):
   ECO at a store read until the store pins' repair buffers were kept in their fences (`runs/018`), and a
   change that moves the tree may miss again;
 - size: 258,882 synthesized cells against the plan's 115,000 (`CHIEN_POSITIONS` = 40), which sign-off's
-  size check passes, and an outline of 9.82 mm2 against about 5.9 mm2 (design review C1 and C9).
+  size check passes, and an outline of 3575.0 x 2766.5 um (9.89 mm2, layout of `runs/018`) against about
+  5.9 mm2 (design review C1 and C9).
 
 RTL freeze: the RTL was frozen at `ea4200e`; the changes since then, each with the failing test or report
 behind it, are listed in the specification (section RTL freeze). Later RTL changes need a reason from a
