@@ -27,8 +27,9 @@ The block is **signed off**: `signoff run signoff/efec.toml --record` gave **SIG
 checks passed; frozen, rebuilt, levels, faults and record not applicable; the record written to
 `runs/signoff.csv`), in every mode (`otu3`, `otu2`, `shift`) at every corner, on this layout. The run took
 129 minutes at `-j 12` beside continuous integration. The commits after `d024223` change documents, run
-records and the cases that the schedule model reports, nothing that the layout or the testbench reads, and
-sign-off's lock and design checks pass at the last of them. `signoff/pending` is empty. The layouts before it
+records, the cases that the schedule model reports and the project's own outline row in `signoff/pending`
+(Open), nothing that the layout or the testbench reads, and sign-off's lock and design checks pass at the
+last of them. `signoff/pending` holds no row of sign-off's own checks. The layouts before it
 were signed off at `6341382` (RTL of `6cb80ae`, `runs/017`), `87c07d2` (`runs/016`), `4c771d2` and `c002b7d`
 (`runs/014`, `runs/015`), and `efd4e79`, `c889c02` and `b35fab9` (`runs/011` to `runs/013`). The figures
 below are of this layout, from the whole run at `d024223`, unless a row says otherwise.
@@ -63,7 +64,7 @@ own check, `make injector-check` (`scripts/injector_next_state.py`), compares ev
 both netlists with the RTL from every state with the slots paired as synthesis names them: 0 of 546
 differ.
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` lists the outline, under a key of the project's own that sign-off does not judge):
 - mutant survivors: sign-off's mutant check catches 28 of 30 and 15 of 20 on this RTL, above its bars, with
   one more proved equivalent, and seven survive. Three lie in logic that the built P = 40 never reaches,
   so the twelve runs at P = 40 cannot catch them: the fold's answer pointer bit 1 stuck at 0 (7), which
@@ -138,7 +139,7 @@ Layout of the RTL of `505e072` (`build/efec`), from the whole sign-off run at `d
 | gate-level simulation | every bench run on both netlists, three random starts and all ones | 24 of 24 pass | yes |
 | coverage | 90% of lines and branches | 98.4% lines, 96.2% branches | yes |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 (one more proved equivalent) | yes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `d024223`, 29 checks passed; `signoff/pending` empty | yes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `d024223`, 29 checks passed; `signoff/pending` lists only the outline (project's own row) | yes |
 
 Worst slack (WNS) by mode and corner, from the same sign-off run (`report.json` of that run). Total
 negative slack is 0 ns in every cell, since no end has negative slack.
