@@ -333,9 +333,10 @@ the testbench that adds the review's loads and a monitor of the fold slots, the 
        holds the dispatch, and the busier bus alternates from row to row, so a load of even sets alone is
        not the worst placement.
      - medium
-     - The specification now states at most two closing and two parity writes a bus a row, each stopping
-       the bus's dispatch for at most five cycles. Loads that put every row's folds on the bus with more
-       writes in that row or in the next, or alternate by row, pass at P = 240, 280, 300 and 320.
+     - The specification (section Units and pipeline, rs_decoder) now bounds the closing and parity writes
+       that a row brings each bus and the dispatch cycles that each stops. Loads that put every row's folds
+       on the bus with more writes in that row or in the next, or alternate by row, pass at P = 240, 280,
+       300 and 320.
      - Probe: passes. The project's one-parity phase uses even sets only.
    * - E3
      - The bank learns of a held list two cycles late, so lists that end back to back while the fold intake

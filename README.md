@@ -87,8 +87,8 @@ Open (`signoff/pending` lists the outline, under a key of the project's own that
   line clock edge, first word at the 15th, one edge later for a rise in the time step of an edge) in a
   simulation without timing, so the synchronizers' recovery window is modelled only by a rise at an edge;
 - the review of the Chien and fold changes (design review E1 to E4) was run as probes with a copy of the
-  testbench at P = 240 and 320, which passed and is not part of the project, and the bound of two closing
-  and two parity writes a set bus a row is derived in the specification, not measured by a project run;
+  testbench at P = 240 and 320, which passed and is not part of the project, and the bound on a set bus's
+  closing and parity writes in a row is derived in the specification, not measured by a project run;
 - at P = 320 the Chien bank's insertion stage selects among 40 segments of eight slots, and its size and
   timing there were not synthesized; the one-engine limit of the fold up to P = 160 rests on the model
   and the probes, since the project's runs build P = 40, 96 and 320 only;
