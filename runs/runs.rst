@@ -519,7 +519,8 @@ sign-off run of row 39 wrote (``--record``); rows 20, 24, 28 and 33 wrote those 
      - 018
    * - 41 sign-off's lock and design checks (``--only lock,design``) after the documents-only change of
        the README's outline figure, at ``617216a``, and again with the outline row of the project's own in
-       ``signoff/pending``, which sign-off reads without judging it: 2 of 2 and 14 of 14 pass both times
+       ``signoff/pending``, which sign-off reads without judging it, and at each documents commit after
+       it: 2 of 2 and 14 of 14 pass every time
      - ``505e072``
      - sign-off lock and design
      -
