@@ -266,6 +266,14 @@ uses the same set bus.
      - 142 cycles
      - 153 cycles
      - 4
+   * - 120
+     - 3 in 8
+     - random
+     - 0
+     - 128 cycles
+     - 142 cycles
+     - 152 cycles
+     - 4
    * - 96
      - 3 in 10
      - random
