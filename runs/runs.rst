@@ -531,3 +531,17 @@ sign-off run of row 39 wrote (``--record``); rows 20, 24, 28 and 33 wrote those 
      -
      -
      -
+   * - 42 continuous integration (``.ci/run``) from a clean clone with no HOME at ``165d499``, the
+       outline row in ``signoff/pending``: passed in 52 minutes; bench, coverage, internal checks,
+       ``capacity`` at P = 40, 96 and 320, floorplan, early and route checks, both equivalence proofs
+       (3.8 and 0.1 minutes), gate-level simulation 24 of 24, scan shift and clock switch runs
+     - ``505e072``
+     - continuous integration, flow to final views
+     - +0.05 flow
+     -
+     - +0.06 flow
+     -
+     - 0
+     - 258,882 synthesized
+     - die 9.89
+     -

@@ -48,7 +48,9 @@ runs with the reset release run, the flow with its floorplan and route checks, t
 injector check on both netlists, equivalence of the synthesized netlist with the RTL (3.9 minutes) and of
 the final netlist with the synthesized one (0.2 minutes), gate-level simulation of both netlists (24 of
 24), the scan shift simulation through all sixteen chains, and the clock switch run on the final
-netlist. Its flow built a final DEF and netlist byte for byte equal to those of `build/efec`.
+netlist. Its flow built a final DEF and netlist byte for byte equal to those of `build/efec`. It passed
+again at `165d499`, which adds the outline row to `signoff/pending`, in 52 minutes on its own, with the
+route check at setup +0.05 ns and hold +0.06 ns by the flow's extraction (runs table, row 42).
 
 A whole sign-off run needs about 97 GB of memory and swap together (the mutant bench's compile alone takes
 about 43 GB in one compiler process), so it runs with swap files under `/var/cache`, which are no part of
